@@ -1,0 +1,35 @@
+# Port partition (sqm_port): one hardened block, placed eight times at the top.
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = ["core_clk*"]
+modes = ["fast", "slow", "shift"]
+period_ns = 1.0667
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = ["rx_fast*"]
+modes = ["fast", "slow", "shift"]
+period_ns = 1.2413
+uncertainty_ns = [0.008, 0.0373]
+
+[[timing.clock]]
+name = ["rx_slow*"]
+modes = ["fast", "slow", "shift"]
+period_ns = 3.1031
+uncertainty_ns = [0.008, 0.0931]
+
+[[timing.clock]]
+name = ["scan_clk*"]
+modes = ["fast", "slow", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
