@@ -1,0 +1,152 @@
+=========================
+Piddock-SQM design review
+=========================
+
+The plan was given, with the requirements and the locked limits, to reviewers who had no part in it.
+They worked concrete cases through it and reported only faults that they could show. The plan in
+doc/plan.rst carries every fix below. The budgets that they recomputed and found sound are the port
+budgets (644 ps and 1.61 ns left on the rx inputs, 550 ps on the egress outputs), the pin pitch on
+every edge, four 75 um partitions and three 12 um channels in a 350 um row, the column's macros (50
+of 87 um), and the test-and-set loop (about 740 ps left for the logic).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The bank was cleared to zero. With a first number of 1,000, each of the next 255 word advances
+       retires an all-zero word from before the start, so 16,320 numbers in order with nothing lost
+       count 16,320 gaps.
+     - high
+     - The bank is filled with ones after a reset or an enable, and the first descriptor writes its
+       word with bits up to s set and the rest clear.
+     - window, core_reset
+   * - R2
+     - A 256-slot clear or a jump of 256 words stopped pops for 512 cycles (546 ns). At line rate
+       about 20 frames arrive on each path, DESC_DEPTH 16 fills after 430 ns, and the same numbers
+       are lost on both paths. No depth up to 20 covers it.
+     - high
+     - The fill is write-only at one word a cycle (273 ns, about 10 frames). A jump only marks the
+       leaving words stale, and they are retired when touched or in idle slots (84% at line rate),
+       so pops never stop.
+     - window, core_reset, pipeline model
+   * - R3
+     - Every frame waited MERGE_HOLD. Keeping a 64-byte frame behind an older 1,518-byte one needs a
+       hold of 410 cycles in FAST or 1,100 in SLOW, and at that hold a two-entry verdict queue loses
+       about 75% of the numbers.
+     - high
+     - A head leaves when no other enabled port can still deliver an older frame, judged by each
+       port's bound. MERGE_HOLD is only a timeout for a stopped clock. DESC_DEPTH covers the frames
+       that arrive during another port's maximum frame plus the crossing.
+     - merge_order, workload, ab_lossless
+   * - R4
+     - In FAST, with the B paths down and four feeds sending 1,518-byte frames that start together,
+       frame n+1 needs free space 164 cycles after frame n's EOP. The third and fourth ports start
+       reading only after 190 and 285 cycles, and they lose every other frame at 82% egress load.
+     - medium
+     - None within the requirements, which fix the FIFO at two 128x64 macros and the egress at one
+       word a cycle. The limit is stated in the plan (two concurrent maximum-frame streams on one
+       path in FAST), and FIFO-full drops have their own counter.
+     - fifo_limits
+   * - R5
+     - Number 5,000 passed on port 0 and waited in its verdict queue, or was on the egress at word 40
+       of 95, when rx0_rst_n flushed both sides of the crossing. Port 4's copy then found the bit set,
+       so the number never left the chip and the egress showed an SOP without an EOP.
+     - high
+     - A frame is committed when its descriptor is popped. An rx reset drops only the frame being
+       received and the unpopped descriptors, and the core side sends every committed frame before
+       the rx side leaves its hold.
+     - rx_resets
+   * - R6
+     - At DESC_DEPTH 20 the pointers count modulo 40, and the step from 39 to 0 in plain Gray code
+       changes three bits. A synchronizer that samples 010000 decodes 31, and the reader pops stale
+       descriptors. Depth 12 fails the same way.
+     - high
+     - The pointers use an offset Gray code, which is cyclic for any even depth, and DESC_DEPTH is
+       even.
+     - bench pointer assertion, rx_resets at DESC_DEPTH 12 and 20
+   * - R7
+     - With every port in SLOW, presetn returned the rate register to FAST and moved every running
+       mux to rx_fast while the PCS still sent at 10 Gb/s, so every frame failed its FCS. The feed
+       IDs and enables reset too.
+     - high
+     - presetn alone resets only the APB interface and its shadows. The rate select and the feed
+       configuration are working copies loaded by an apply command and reset only with their own
+       domains.
+     - apb_reset
+   * - R8
+     - The locked cell ceilings are twice the estimates, so the size check passes a design up to
+       three times the estimate.
+     - low
+     - None. The ceiling is deliberate, because synthesis settings alone move a count by half. The
+       real size is held by the README's figures against 19,000 and 17,000 cells, DESC_DEPTH and the
+       utilization target.
+     - README targets table at every synthesis
+
+Later reading of the plan
+=========================
+
+A later reading of the fixed plan found six more cases. The plan carries these fixes too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A dropped frame was freed by moving the published read pointer past all its entries in one
+       step. Several Gray bits then change at once, the partition can sample a mix, and it may write
+       over entries that the top has not read yet.
+     - high
+     - Dropped frames are freed in FIFO order, and the Gray read pointer steps one entry per core
+       cycle.
+     - sizes_errors, fifo_limits, bench pointer assertion
+   * - L2
+     - The two ports of a feed were tested in arrival order at the top. A later copy on one path could
+       pass before the first copy on the other, and the feed's numbers left out of order.
+     - high
+     - Each feed tests its two ports in timestamp order against the other port's bound, ties to A,
+       and holds the younger head while the older one waits for verdict-queue space.
+     - merge_order, ab_lossless
+   * - L3
+     - The descriptor depth covered another port's maximum frame but not the readout of the other
+       feeds' maximum frames ahead. With both paths up, a port kept receiving minimum frames for
+       796 ns and lost some on both paths.
+     - high
+     - A 16-entry verdict queue per port at the top, so that DESC_DEPTH + VERDICT_DEPTH >= 32 and
+       DESC_DEPTH is at least 16.
+     - merge_order, review_cases
+   * - L4
+     - The merge bound skipped descriptors inside the test-and-set pipeline, so for a few cycles a
+       port looked as if it had nothing older, and a younger frame could leave first.
+     - medium
+     - The bound includes the port's oldest descriptor in the pipeline, and the partition holds the
+       SOP timestamp as its bound from the SOP until the descriptor is written or the frame dropped.
+     - merge_order, review_cases
+   * - L5
+     - Timestamps were compared as plain numbers. When the 48-bit count wraps, a port's new
+       timestamps look older than everything else, and another port is blocked for a whole counter
+       period.
+     - high
+     - Timestamps are compared as signed 48-bit modular differences in the RTL and in the reference
+       model.
+     - merge_order across the wrap
+   * - L6
+     - The working rate select was reset with a single domain. A core or rx reset alone could move a
+       running port to the other rate clock while its PCS kept sending at the old rate.
+     - high
+     - The working copy changes only on an apply command, and follows the register only while both
+       the core reset and the port's rx reset are asserted.
+     - rx_resets, core_reset, apb_reset, resets_together, rate_switch

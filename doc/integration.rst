@@ -1,0 +1,119 @@
+=============================
+Piddock-SQM integration notes
+=============================
+
+Piddock-SQM is delivered as one hard block, sqm_top, with its eight sqm_port partitions inside. Chip
+integration places the block, connects its supply to the M7 straps, and drives it as the interface
+document describes (doc/interface.rst). This page lists what is handed over and what the neighbours
+must do.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - Levels
+     - Contents
+   * - GDS
+     - sqm_port, sqm_top
+     - layout, the partition once, the top with eight placements of it
+   * - LEF
+     - sqm_port, sqm_top
+     - abstract with pins, obstructions up to M6 (partition) and M7 (top)
+   * - Liberty
+     - sqm_top
+     - timing model at SS, TT and FF, for each mode
+   * - Netlist
+     - sqm_port, sqm_top
+     - final Verilog netlist with scan chains stitched
+   * - SPEF
+     - sqm_port, sqm_top
+     - extracted parasitics of the final layout
+   * - SDC
+     - sqm_port, sqm_top
+     - one constraint set per mode: fast, slow and shift
+   * - Insertion reports
+     - sqm_top
+     - measured insertion and skew of each clock (core_clk, every rx_fast and rx_slow, pclk,
+       scan_clk) at each corner and mode
+
+The views come from the flow, which builds them from a clean checkout with make. They are not in this
+version yet.
+
+
+Placement of the partitions
+===========================
+
+The first estimate of the die is 350 x 175 um, a 2:1 rectangle. Partitions 0 to 3 are placed upright
+(R0) along the north edge and partitions 4 to 7 mirrored about the x axis (MX) along the south edge,
+so that every partition faces its own PCS pins and the centre band. Partition p of the north row
+sits at x = 7 + 87 (p mod 4) um, and partition p+4 directly below it. The final outline follows the
+first synthesis and is given with the views.
+
+Pins are placed by edge. PCS ports 0 to 3 are on the north edge and 4 to 7 on the south edge, each
+above or below its partition. The egress port is on the east edge. Clocks, resets, APB and scan are
+on the west edge.
+
+The block routes on M1 to M7 and uses only M7 over the partitions. Its supply pins are the vertical
+M7 straps, and the chip grid must tie to them. The block's static IR drop limits (1.0% in the
+partitions and 2.0% at the top) are measured from those straps, so the drop of the chip grid comes on
+top of them.
+
+
+Neighbours
+==========
+
+The egress MAC and every PCS build their clock trees to the same figures as the block: core_clk
+insertion at most 560 ps to every sink with at most 100 ps skew, and rx insertion at most 500 ps. The
+egress constraints depend on that match, because the block's own core_clk insertion can reach
+560 ps, more than the 550 ps that its output budget leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Neighbour
+     - What it must meet
+   * - Egress MAC
+     - captures egress_data, egress_keep, egress_sop, egress_eop, egress_ts, egress_port and
+       egress_valid with an external delay of at most 485 ps, and launches egress_ready at most
+       535 ps after its core_clk edge. It accepts gaps between frames but none inside one, may hold
+       egress_ready low for any time, and treats core_rst_n as a reset of the interface.
+   * - PCS, port p
+     - drives rxP_data, rxP_keep, rxP_sop, rxP_eop, rxP_err, rxP_valid and rxP_ts at most 560 ps
+       after rxP_fast_clk in FAST and 1.40 ns after rxP_slow_clk in SLOW. Both clocks run whenever
+       the port is out of reset. rxP_ts is the common nanosecond time of all ports.
+   * - APB master
+     - APB3 on pclk with 4.0 ns input and output budgets, waits on apb_pready.
+
+
+Reset and start-up
+==================
+
+The minimum lengths are 24 ns for each rxP_rst_n, 40 ns for core_rst_n and 50 ns for presetn, with
+every clock running. At power-up the sequence is:
+
+1. Assert every reset with all clocks running, and keep them asserted together for at least 40 ns.
+2. Release presetn and write the shadow registers, RATE_SEL first. While core_rst_n and a port's
+   rx reset are both asserted, that port's rate select follows RATE_SEL.
+3. Release core_rst_n. Each feed fills its bank for 256 core cycles (STATUS[11:8]).
+4. Issue APPLY_CORE if the shadows differ from their reset values, and wait for STATUS[0] to clear.
+5. Release the rx resets. Traffic may start once each port has left its hold.
+
+A rate change later is made with that port's traffic stopped: write RATE_SEL, issue APPLY_RATE, and
+wait for STATUS[1] to clear. A port whose PCS clock stops must be held in rx reset until the clock
+runs again, and a port whose clock was stopped during a core reset must be given an rx reset before
+it carries traffic.
+
+
+Not yet delivered
+=================
+
+This version holds the specification, the RTL and its testbench. The hand-off views, the insertion
+reports and the measured figures come from the flow and are not in this version yet. The outline,
+pin positions and budgets above are the first estimate and are replaced by the figures of the first
+synthesis and placement.

@@ -1,0 +1,1058 @@
+===========================
+Piddock-SQM design and plan
+===========================
+
+Piddock-SQM is the sequence-number merger of the lossless mirror aggregator. It takes the A and B
+capture paths of four sequenced feeds on eight Ethernet ports, each at 25 Gb/s or 10 Gb/s, and sends
+one stream in which every sequence number appears once, in arrival-time order. The output is 128 bits
+wide at 937.5 MHz. The block is built in ASAP7 as eight copies of one hardened port partition
+(``sqm_port``) and a top (``sqm_top``) that holds all 20 SRAM macros.
+
+Feed f (0 to 3) arrives on port f, its path A, on the north edge, and on port f+4, its path B, on the
+south edge. Both copies of a feed therefore land in the same column of the die, next to that feed's
+bitmap bank, and only the merge and the read path run the length of the block.
+
+This document is the specification. The ports, the registers and the frame format are specified in
+the Piddock-SQM interface document (doc/interface.rst), and the review of this plan is kept in
+doc/design_review.rst.
+
+
+Data flow
+=========
+
+A frame goes through five steps.
+
+1. The partition registers every PCS input at its pins, checks the FCS with a parallel CRC-32 over
+   32 bits a cycle, and finds the feed ID and the sequence number. It packs the 32-bit words into
+   64-bit halves and writes them into its frame FIFO at the top on its own rx clock. Every frame
+   starts on a 16-byte entry boundary.
+2. When a good frame ends, the partition writes a descriptor into its descriptor FIFO (sequence
+   number, feed ID, SOP timestamp, first entry, stored length). The core side reads it show-ahead on
+   core_clk.
+3. The feed's test-and-set engine pops the heads of its two ports in timestamp order and tests each
+   number against the feed's window in its bitmap bank. The first copy of a number passes and every
+   later copy is dropped as a duplicate. The verdict is registered at most seven core cycles after
+   the pop and joins the port's verdict queue at the top.
+4. The merge tree compares the timestamps of the eight ports. A passed head leaves when no other
+   port can still deliver an older frame. The read spine then streams the frame's entries west to
+   east, one 128-bit word per core cycle, to the egress assembler.
+5. A dropped frame is freed in FIFO order, and the read pointer that the partition sees steps one
+   entry per core cycle.
+
+For example, a 64-byte frame on port 2 in FAST mode arrives as 16 rx words in 19.9 ns. The top sees
+its descriptor a few core cycles after the EOP, the verdict follows within seven more, and if no
+other port holds or is receiving an older frame, its four 128-bit words leave on four consecutive
+core cycles.
+
+A frame is committed when its descriptor is popped. From then on, only a core reset can lose it.
+
+
+Frames and the FCS
+==================
+
+A sequenced frame is an untagged Ethernet II, IPv4 (IHL 5) and UDP frame whose UDP payload starts
+with a 16-bit feed ID and a 32-bit sequence number, both big-endian. The byte offsets, the byte lanes
+and the drop reasons in their priority order are given in the interface document, section Frames.
+The FCS is checked and stripped, and the egress MAC appends its own.
+
+The FCS is the IEEE 802.3 CRC-32 (polynomial 0x04C11DB7, initial value 0xFFFFFFFF). We run the CRC
+in its reflected form, so that bit 0 of byte lane 0 is the first bit into the register, and a frame
+is good when the register holds the residue 0xDEBB20E3 after every byte including the FCS. The FCS
+field carries the complement of the CRC over the other bytes, least significant byte first. Two
+references bear on this bit order. The EDAboard forum thread "VHDL code explaination for CRC" shows,
+in the reply that closes it, that a parallel Ethernet CRC written for most-significant-bit-first data
+needs its input reversed and its result reversed and complemented. The "MSP430FR5969 CRC16 module
+notes", in the section "One polynomial, two bit orders, four registers", show that the reflected and
+the plain conventions differ only by bit reversal on the way in and on the way out. We use the
+reflected register directly, so fcs_check needs neither reversal.
+
+Neither reference says anything about the bitmap window. The window rules below are this
+specification's own.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Level
+     - Unit
+     - Clock
+     - Job
+   * - sqm_port
+     - rx_clock_mux
+     - rx_fast, rx_slow, scan_clk
+     - glitch-free rate mux, then the scan mux, drives the rx flops and fifo_wclk
+   * - sqm_port
+     - rx_input
+     - rx
+     - registers every PCS input at the pins
+   * - sqm_port
+     - fcs_check
+     - rx
+     - parallel CRC-32, 32 bits a cycle, 1 to 4 valid bytes in the last word
+   * - sqm_port
+     - frame_parser
+     - rx
+     - length, sequenced check, feed ID, sequence number, drop reason
+   * - sqm_port
+     - frame_writer
+     - rx
+     - packs words into 64-bit halves, writes the FIFO macros, rewinds a dropped frame, writes
+       the descriptor
+   * - sqm_port
+     - port_stats
+     - rx
+     - ten 32-bit counters, read through a handshake from core_clk
+   * - sqm_port
+     - desc_fifo
+     - rx to core_clk
+     - DESC_DEPTH flop entries, offset Gray pointers, show-ahead read
+   * - sqm_port
+     - time_bound
+     - rx to core_clk
+     - the port's merge bound, crossed together with the descriptor write pointer
+   * - both
+     - reset_sync
+     - each
+     - one per domain
+   * - sqm_top
+     - fifo_read (8)
+     - core_clk
+     - verdict queue, frees dropped frames, reads passed ones, publishes the read pointer
+   * - sqm_top
+     - tas_engine (4)
+     - core_clk
+     - feed ordering, window, test-and-set, stale vector, gap count, bank fill
+   * - sqm_top
+     - merge_tree
+     - core_clk
+     - 8-way timestamp merge in three pipelined levels
+   * - sqm_top
+     - read_spine
+     - core_clk
+     - pipelined 128-bit 8:1 read along the block
+   * - sqm_top
+     - egress_assembler
+     - core_clk
+     - 128-bit valid/ready output with keep and sideband, skid buffer, read credits
+   * - sqm_top
+     - apb_regs
+     - pclk, core_clk
+     - APB3 registers, shadows, working copies, snapshot and counter reads
+   * - sqm_top
+     - core_clock_mux
+     - core_clk, pclk, scan_clk
+     - scan muxes at the two roots
+
+SRAMs, clock gates and synchronizers stand behind the wrappers frame_fifo_half, bitmap_ram,
+clock_gate and bit_sync. Clock gates are ICGx1 cells with their test enable tied to scan_en. Every
+flop outside a reset synchronizer has a synchronous reset or is a data register qualified by a valid
+bit that has one, because no ASAP7 scan flop has an asynchronous reset.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 8 46
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - u_frame_fifo[p].u_half[h]
+     - fakeregfile_128x64
+     - 16
+     - port p's frame FIFO, 128 entries of 16 bytes. Half h holds bytes 8h to 8h+7 of each entry.
+       Written on the port's forwarded rx clock, read on core_clk.
+   * - u_bitmap[f]
+     - fakeram_256x64
+     - 4
+     - feed f's window of 256 words. Number s is bit s[5:0] of word s[13:6].
+
+The writer fills half 0 and half 1 alternately, one 64-bit half at most every two rx cycles, and the
+reader reads both halves of one entry in each core cycle. The kit's models of both macros do not fit
+this use (the register file's ports, and the RAM's OR on write), so the testbench uses the project's
+own models with the macros' exact pin names.
+
+
+Window rules
+============
+
+Each feed keeps H, one more than the highest number it has accepted, and a 256-bit stale vector with
+one bit per slot of its bank. For a number s, word(s) is s[31:6] (26 bits), its slot is s[13:6] and
+its bit is s[5:0]. The window is the 256 words that end with word(H-1). A slot that is not stale
+holds the word of the window that maps to it. A stale slot still holds an older word that has left
+the window, and stands for a word of the window that has never been held. Sequence arithmetic is
+modulo 2\ :sup:`32` and word arithmetic modulo 2\ :sup:`26`, so d = s - H and the word distances
+below are read as signed or unsigned differences, as stated.
+
+A descriptor whose feed ID matches the feed's FEED_ID is tested as follows.
+
+1. Start. The first descriptor after a reset, a feed enable or a fill passes. Its slot is written
+   with bits 0 to s[5:0] set and the rest clear, and H becomes s+1.
+2. Late. If d is negative and word(H-1) - word(s) is 256 or more, the number is older than the
+   window. It is dropped and counted in cnt_late. The bank is not touched.
+3. Behind, inside the window. If d is negative and the slot is stale, the slot is retired (its old
+   word's clear bits are added to cnt_gap), written with only bit s set, and the number passes.
+   If the slot is not stale, a set bit means a duplicate (dropped, counted in cnt_duplicate) and a
+   clear bit means a pass, and the bit is set.
+4. Ahead. If d is zero or positive, the number passes and H becomes s+1. Let k be
+   word(s) - word(H-1) with the old H.
+
+   * k = 0: the bit is set in the head word.
+   * k of 1 or more: the slots of the words between word(H-1) and word(s), exclusive, become stale
+     in this one slot. When k is above 256 that is every slot but the slot of s. The slot of s is
+     retired at once (its clear bits are added to cnt_gap) and written with only bit s set. When k
+     is above 256, the k - 256 words that passed without ever entering the window add
+     64 x (k - 256) to cnt_gap.
+   * A slot that is already stale when a jump marks it again, the slot of s included, adds 64 to
+     cnt_gap for the never-held word that it stood for, because that word has now left the window.
+     It stays stale with its old word, whose clear bits are still counted when it is retired.
+
+5. Idle slot. In a two-cycle slot in which no descriptor uses the bank, one stale slot is retired.
+   Its clear bits are added to cnt_gap, it is written as zero and its stale bit is cleared. Which
+   stale slot is retired first is free, and the final count does not depend on it.
+6. Fill. After a core reset or a 0 to 1 change of the feed's enable, the bank is written with all
+   ones, one word per cycle, for 256 cycles without reads. The stale vector and the start state are
+   cleared, and the feed pops nothing until the fill ends.
+
+A descriptor whose feed ID differs from FEED_ID is dropped without touching the bank and counted in
+cnt_mismatch. Descriptors of a disabled feed, or of a port that is disabled or in reset, are popped
+and dropped and counted in cnt_disabled. The disabled check comes before the feed ID check.
+
+Every number that leaves the window unseen is counted exactly once as a gap, and a number that was
+seen never is. Because of the fill, numbers before the first accepted one read as seen. They are
+never counted as gaps, and if they arrive later they count as duplicates. The arithmetic is modular,
+so the window crosses from 0xFFFFFFFF to 0 like any other step. A number 2\ :sup:`31` or more ahead
+of H reads as behind, and as late.
+
+Worked example
+--------------
+
+Feed 0 has just finished its fill. Number 1,000 is bit 40 of word 15, number 1,100 is bit 12 of
+word 17, and number 20,300 is bit 12 of word 317, which maps to slot 61.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 14 52 14
+
+   * - Step
+     - Copy
+     - Rule
+     - What happens
+     - H after
+   * - 1
+     - A, 1,000
+     - start
+     - passes. Slot 15 gets bits 0 to 40 set.
+     - 1,001
+   * - 2
+     - A, 1,002
+     - ahead, k = 0
+     - passes and sets bit 42. Number 1,001 is missing on A.
+     - 1,003
+   * - 3
+     - B, 1,000
+     - behind
+     - bit 40 is set, so it is a duplicate.
+     - 1,003
+   * - 4
+     - B, 1,001
+     - behind
+     - bit 41 is clear, so it passes. Path B fills in what A lost.
+     - 1,003
+   * - 5
+     - A, 1,100
+     - ahead, k = 2
+     - passes. Slot 16 becomes stale. Slot 17 still holds fill ones, adds no gaps, and is written
+       with only bit 12 set.
+     - 1,101
+   * - 6
+     - (none)
+     - idle slot
+     - retires slot 16. Its fill ones add no gaps, and it is written as zero.
+     - 1,101
+   * - 7
+     - B, 1,050
+     - behind
+     - word 16, bit 26 is clear, so it passes. Had step 6 not happened yet, the stale slot 16 would
+       have been retired by this descriptor with the same result.
+     - 1,101
+   * - 8
+     - A, 20,300
+     - ahead, k = 300
+     - passes. Every slot but 61 becomes stale. Slot 61 holds fill ones, adds no gaps, and gets only
+       bit 12. Words 18 to 61 never entered the window, so cnt_gap grows by 64 x 44 = 2,816.
+     - 20,301
+   * - 9
+     - B, 4,000
+     - behind
+     - word 62 is the oldest word of the window. Slot 62 is stale, is retired with no gaps (fill
+       ones) and gets only bit 32. The number passes.
+     - 20,301
+   * - 10
+     - B, 3,967
+     - late
+     - word 61 is 256 words behind word 317. The number is dropped as late.
+     - 20,301
+
+When slots 15, 16 and 17 are retired after step 8, they add 21, 63 and 63 gaps (numbers 1,003 to
+1,023, the rest of word 16, and the rest of word 17). Once the stale vector is empty the feed has
+counted 2,816 + 147 = 2,963 gaps, and the never-held words 63 to 316 are counted as they leave the
+window later.
+
+A second jump over a stale word works like this. After step 8, slot 20 is stale. It holds word 20
+from the fill and stands for word 276 (numbers 17,664 to 17,727), which is in the window but has
+never been held. If a number in word 600 arrives before slot 20 is retired, word 276 leaves the window
+unseen. The jump adds 64 gaps for it, and slot 20 stays stale with word 20, whose clear bits are
+counted when the slot is finally retired.
+
+
+Ordering and merge
+==================
+
+Timestamps
+----------
+
+Every timestamp is the 48-bit nanosecond count rx_ts, sampled on the SOP word. It is common to all
+ports, runs freely and wraps. Timestamp a is older than b when the 48-bit difference a - b, read as a
+signed number, is negative. The RTL and the reference model use exactly this comparison, so the
+order holds across the wrap as long as every timestamp in flight lies within 2\ :sup:`47` ns (39
+hours) of the others.
+
+Feed order
+----------
+
+Each feed tests the heads of its two ports in timestamp order. The head of port X may be popped only
+if it is not younger than the bound of the feed's other port Y. Y's bound is the timestamp of Y's
+descriptor head if there is one, else the partition's time bound if it is valid. A port that is
+disabled or in reset has no bound and does not constrain X. An active port with neither a head nor a
+valid bound makes X wait. Ties go to port A. If the older head's verdict queue is full, the younger
+head is held as well, so a copy never overtakes the other path's older copy.
+
+For example, suppose feed 1's copy of number 7 is at the head of port 1 with timestamp 1,000 and at
+the head of port 5 with timestamp 980. Port 5's copy is older, so it is popped first and passes, and
+port 1's copy then finds the bit set. If port 5 had no descriptor but were receiving a frame that
+started at 995, port 1 would wait until that frame became a descriptor or was dropped.
+
+The feed order has no timeout of its own. A port whose PCS clock stops while it is active holds
+its bound, so the feed's other port stops too until software disables the port or holds it in reset.
+The merge timeout below keeps the other feeds moving meanwhile.
+
+Port bounds and the merge rule
+------------------------------
+
+Each port has a bound, the oldest timestamp that it can still deliver. It is the first of these
+that exists:
+
+1. The timestamp of the port's verdict-queue head.
+2. Else the timestamp of the oldest descriptor of the port inside the test-and-set pipeline.
+3. Else the timestamp of the port's descriptor FIFO head, seen through the show-ahead read.
+4. Else the partition's time bound.
+
+The partition's time bound is the SOP timestamp of the frame being received, held from its SOP until
+its descriptor is written or the frame is dropped, and rx_ts of the current cycle when no frame is
+open. It crosses to core_clk through a request and acknowledge handshake together with the
+descriptor write pointer captured at the same moment. The top uses the bound only once its
+synchronized write pointer has reached the captured one. Without that, a bound taken just after a
+descriptor was written could arrive before the descriptor, and the merge would believe that the port
+has nothing older. A port that is disabled or in reset has no bound. An active port with none of the
+four blocks the merge.
+
+A passed head leaves when its timestamp is older than the bound of every other port that has one,
+or equal to it with the lower port number. Ties between heads go to the lower port.
+
+For example, port 1 starts a 1,518-byte frame at time T and port 2 receives a 64-byte frame at
+T + 10 ns, which passes and reaches port 2's verdict head about 40 ns later. Port 1's bound stays at T
+while its frame arrives, so port 2's head waits about 450 ns until port 1's frame has been tested.
+Port 1's frame then leaves first and port 2's follows.
+
+MERGE_HOLD is a timeout for a stopped PCS clock, not part of the ordering. A port that blocks the
+merge (its bound is the oldest while another port has a passed head) with an unchanged bound for
+MERGE_HOLD core cycles is left out until its bound changes, and its MERGE_TIMEOUTS counter counts
+the event once. The bound of a running port stands still for at most one frame, 1,518 bytes at 10
+Gb/s (1,214 ns, 1,139 cycles), plus the crossing. The reset value of 2,048 cycles (2.18 us) therefore
+trips only on a stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a port out in the
+middle of a maximum frame and break the order. The value 0 turns the timeout off.
+
+Freeing frames
+--------------
+
+The verdict queue keeps passed and dropped verdicts in pop order. A dropped head is freed at once,
+but only once every frame ahead of it in the FIFO has been read. The read pointer that the partition
+synchronizes, fifo_rptr_gray, is a registered 8-bit Gray count that moves at most one entry per core
+cycle towards its target. A jump of several entries would change several bits in one cycle, and the
+partition could sample a mix and write over entries that are still unread. Freeing a 1,518-byte
+dropped frame therefore takes 95 cycles, which is still about five times faster than the port can fill
+the FIFO.
+
+
+Sizes and margins
+=================
+
+Frame FIFO
+----------
+
+Each port's frame FIFO is two 128x64 macros, so 128 entries of 16 bytes (2,048 bytes). A frame of L
+bytes on the wire stores L - 4 bytes and takes ceil((L - 4) / 16) entries. A 64-byte frame takes 4
+entries, and a 1,518-byte frame takes ceil(1,514 / 16) = 95 entries, which leaves 33 entries free.
+At 128 entries the FIFO holds 32 minimum frames.
+
+Merge wait and descriptor depth
+-------------------------------
+
+A port must store every frame that arrives while its head waits for the merge. The longest wait
+starts when another port begins a maximum frame just before our head's SOP. That port's bound stays
+at its SOP time for the whole frame, and after it has been tested, the other three feeds can each
+have a maximum frame ahead of ours on the egress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - 25 Gb/s (0.32 ns a byte)
+     - 10 Gb/s (0.8 ns a byte)
+   * - other port's maximum frame, 1,518 + 8 preamble + 12 gap = 1,538 byte times
+     - 492 ns
+     - 1,230 ns
+   * - readout of three maximum frames, 3 x 95 = 285 core cycles
+     - 304 ns
+     - 304 ns
+   * - longest wait
+     - 796 ns
+     - 1,534 ns
+   * - minimum frame period, 64 + 20 = 84 byte times
+     - 26.88 ns
+     - 67.2 ns
+   * - minimum frames arriving during the wait
+     - 29.6
+     - 22.8
+
+The crossing and the test-and-set pipeline hold at most one more frame. From the EOP to a registered
+verdict takes about 17 ns (a few rx cycles for the FCS and the descriptor write, three core cycles
+for the pointer synchronizer, one for the show-ahead register, and at most seven to the verdict).
+The freed descriptor entry reaches the writer after about three rx cycles (4 ns). Both are less
+than one minimum frame.
+
+A port must therefore hold 29.6 + 1, about 31, frames between its descriptor FIFO and its verdict
+queue, and we round up to the even 32 because DESC_DEPTH is even. This gives the rule
+
+    DESC_DEPTH + VERDICT_DEPTH >= 32.
+
+The verdict queue is 16 deep at the top, so DESC_DEPTH must be at least 16. DESC_DEPTH is even and
+lies between 12 and 20, so 16, 18 and 20 remain, and the first synthesis chooses among them the one
+nearest 19,000 cells per partition. At 10 Gb/s, 22.8 + 1 frames need only 24 entries. The
+frame FIFO's 32 minimum frames match the same count.
+
+The first synthesis gives the cells per descriptor entry and the chosen DESC_DEPTH.
+
+Fill, jumps and throughput
+--------------------------
+
+One bank read and one write per two-cycle slot give each feed one test-and-set every two core
+cycles, 469 million a second. Both paths at 25 Gb/s line rate with 64-byte frames bring 74 million
+descriptors a second to one feed, so 84% of its slots are idle.
+
+The fill takes 256 cycles (273 ns) during which the feed pops nothing. About 10.2 minimum frames
+arrive on each path meanwhile, which fits the smallest allowed descriptor FIFO of 12. A jump marks
+up to 255 slots stale in one slot, and the idle slots retire them in about 650 ns at line rate while
+descriptors keep being tested.
+
+The egress carries at most 16 bytes per core cycle (120 Gb/s). Four feeds at 25 Gb/s line rate need
+at most 83% of that for any frame size, because a frame of L bytes occupies 0.3 (L + 20) core
+cycles on the wire and needs ceil((L - 4) / 16) words, which is less than (L + 20) / 16. With
+1,518-byte frames the load is 4 x 95 words in 461 cycles, 82%. In SLOW the load is at most 33%.
+
+Limit of the 2 KB FIFO
+----------------------
+
+The frame FIFO is fixed at two 128x64 macros and the egress at one word a cycle. Some traffic
+therefore loses frames even though the egress is not full, and the limit is part of this
+specification. Frames lost this way are counted in drop_fifo_full.
+
+Take FAST mode with the B paths down and all four feeds sending back-to-back 1,518-byte frames that
+start together on ports 0 to 3. Frame n fills 95 entries. Frame n+1 starts 20 byte times after its
+EOP and needs its 34th entry after 528 more bytes, 175 ns or 164 core cycles after frame n's EOP.
+The egress serves the four frames n in port order, 95 cycles each, so ports 0 to 3 start their reads
+0, 95, 190 and 285 cycles after their EOP. Ports 0 and 1 have freed entries in time. Ports 2 and 3
+have not, and they drop frame n+1. Their FIFOs are empty again for frame n+2, so they lose every
+other frame while the egress is only 82% loaded. In SLOW mode the 33 free entries last 411 cycles,
+every port starts reading in time, and nothing is lost.
+
+So in FAST mode one path carries at most two concurrent line-rate streams of maximum frames without
+loss. With both paths up, the copy on the other path has its own FIFO, and in this case nothing is
+lost.
+
+More generally, an empty FIFO absorbs a head wait of at least 658 ns of line-rate traffic at 25 Gb/s
+(the worst size is 1,029 bytes) and 860 ns with 64-byte frames. The longest merge wait above is 796
+ns, so at 25 Gb/s only frames of 64 to 68 bytes are safe from it on one path. At 10 Gb/s the FIFO
+absorbs at least 1,646 ns against a longest wait of 1,534 ns, so every size is safe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 27 27
+
+   * - Frame (bytes)
+     - Entries
+     - Frames held
+     - Line-rate time absorbed at 25 Gb/s
+     - Line-rate time absorbed at 10 Gb/s
+   * - 64
+     - 4
+     - 32
+     - 860 ns
+     - 2,150 ns
+   * - 69
+     - 5
+     - 25
+     - 727 ns
+     - 1,818 ns
+   * - 256
+     - 16
+     - 8
+     - 707 ns
+     - 1,766 ns
+   * - 1,029
+     - 64
+     - 2
+     - 658 ns
+     - 1,646 ns
+   * - 1,518
+     - 95
+     - 1
+     - 661 ns
+     - 1,653 ns
+
+Cell counts and outline
+-----------------------
+
+The requirements estimate 19,000 cells per partition and 17,000 at the top. The locked ceilings are
+twice each. The descriptor FIFO is the largest part of the partition, 114 bits an entry (sequence
+32, feed 16, timestamp 48, first entry 7, length 11), so DESC_DEPTH moves the partition size most.
+
+The top estimate was made before the verdict queues grew to 16 entries. They hold
+8 x 16 x 67 = 8,576 bits (timestamp 48, first entry 7, length 11, pass 1), which with their write
+enables and read multiplexers is roughly 20,000 cells. We expect the top near its ceiling of 34,000
+cells.
+
+The first synthesis gives the cell count of each level.
+
+The outline below is the first estimate and will be replaced after the first synthesis. A partition
+of 75 x 52 um is 3,900 um\ :sup:`2`, which at 58% utilization holds 2,262 um\ :sup:`2` of cells,
+0.119 um\ :sup:`2` for each of 19,000 cells. That is between a NAND2x1 (0.087 um\ :sup:`2`) and an
+XOR2xp5 (0.131 um\ :sup:`2`), a fair average once flops (DFFHQNx1, 0.292 um\ :sup:`2`) are mixed
+in. Four partitions and three 12 um channels make 4 x 75 + 3 x 12 = 336 um, and the die is 350 um
+wide with 7 um at the west and east edges for the pins. The 2:1 outline makes it 175 um high. The two
+partition rows take 2 x 52 = 104 um and leave a 71 um centre band for the macros and the top logic.
+A column is 87 um wide (75 + 12), and its five macros take 4 x 8.36 + 16.72 = 50.2 um of it.
+
+The first placement gives the partition and die outline that replace this estimate.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 14 24
+
+   * - SDC clock
+     - Source port
+     - Period
+     - Frequency
+     - Notes
+   * - core_clk
+     - core_clk
+     - 1.0667 ns
+     - 937.5 MHz
+     - six times 156.25 MHz, scan mux at the root
+   * - rx_fast_0 .. rx_fast_7
+     - rx0_fast_clk .. rx7_fast_clk
+     - 1.2412 ns
+     - 805.664 MHz
+     - 25.78125 Gb/s / 32
+   * - rx_slow_0 .. rx_slow_7
+     - rx0_slow_clk .. rx7_slow_clk
+     - 3.1030 ns
+     - 322.266 MHz
+     - 10.3125 Gb/s / 32
+   * - pclk
+     - pclk
+     - 10 ns
+     - 100 MHz
+     - APB, scan mux at the root
+   * - scan_clk
+     - scan_clk
+     - 10 ns
+     - 100 MHz
+     - through every clock mux in shift mode
+
+The sign-off limits state the rx periods as 1.2413 ns and 3.1031 ns. The true periods are 1.24121 ns
+and 3.10303 ns, so the constraints use 1.2412 ns and 3.1030 ns, which are 0.1 ps tighter than the
+limits. In the partition the clocks are named rx_fast, rx_slow, core_clk and scan_clk. A generated
+clock takes its master's name and a suffix (rx_fast_3_wr for port 3's forwarded write clock at the
+top). All clocks are mutually asynchronous. Uncertainty is 3% of the period for setup and 8 ps for
+hold.
+
+There are three modes, all closed on one layout. In ``fast`` every rate select is at FAST by case
+analysis, and in ``slow`` every select is at SLOW. In ``shift``, scan_mode and scan_en are 1 and only
+scan_clk runs.
+
+Rate mux and scan mux
+---------------------
+
+Each partition muxes rx_fast_clk and rx_slow_clk glitch-free. Each source has an enable flop on its
+falling edge behind a two-stage synchronizer on that same source, and each enable is cross-coupled
+with the other so that one source stops before the other starts. The output's high and low phases
+therefore always come whole from one source, and the shortest pulse is half a FAST period (0.62 ns).
+A switch takes up to three periods of the old clock and three of the new one, 13 ns between FAST and
+SLOW. The scan mux (scan_mode ? scan_clk : muxed clock) follows, and its output drives every rx
+flop of the partition and fifo_wclk.
+
+The select is rate_work, the working copy in the partition's core side. It crosses into each source
+clock through that source's own two-stage synchronizer. The rules that load it are in the section
+Resets. A rate change is made with traffic stopped on that port.
+
+At the top, core_clock_mux gives core_clk_int = scan_mode ? scan_clk : core_clk and pclk_int =
+scan_mode ? scan_clk : pclk. The partitions receive core_clk_int on their core_clk port.
+
+Forwarded write clock
+---------------------
+
+Each partition sends its muxed rx clock out on fifo_wclk to the wclk pins of its two FIFO macros. The
+write outputs fifo_wen, fifo_waddr and fifo_wdata are constrained against a generated clock on
+fifo_wclk (rx_fast_wr and rx_slow_wr in the partition). We take fifo_wclk from the partition's rx
+tree ahead of its last level, so that the macros see the clock no later than the launching flops.
+The macro model's hold of 50 ps is then met without delay cells, and setup has a full period for a
+flop, a wire of about 40 um and the 50 ps setup.
+
+Crossings
+---------
+
+Every crossing is a Gray pointer, a bit through a two-stage bit_sync, or data held stable by a
+handshake or a pointer until the other side has seen it. Each crossing path gets a datapath-only
+maximum delay of one core_clk period (1.0667 ns), the fastest clock. The reason is that the bits of
+a Gray pointer must arrive within one sampling period of each other, and held data must settle
+before the pointer or request that announces it has passed its synchronizer. No crossing gets a
+plain false path. The reset ports drive only the asynchronous input of their reset synchronizers, whose
+release is synchronized.
+
+The descriptor pointers count modulo 2 x DESC_DEPTH in an offset Gray code. Value k is sent as
+gray(k + (2\ :sup:`n` - 2 x DESC_DEPTH) / 2) on n = ceil(log2(2 x DESC_DEPTH)) bits. The code is
+cyclic for any even depth. At DESC_DEPTH 20, for example, k runs from 0 to 39 and is sent as gray(12)
+to gray(51), and gray(51) = 101010 and gray(12) = 001010 differ in one bit. At 16 the offset is 0 and
+the code is plain Gray.
+
+Clock trees, insertion and skew
+-------------------------------
+
+core_clk enters on the west edge, passes core_clock_mux and runs as a trunk along the spine in the
+middle of the centre band. Each column has one tap, which feeds the two partitions' core_clk pins and
+the column's macros and top logic. The taps are balanced to the east end, so the west columns carry
+the extra delay. Every rx clock stays inside its column. It enters the partition on its outer edge,
+passes the rate mux next to the pins, and leaves on fifo_wclk from the inner edge to the macros a
+few micrometres away. pclk has a small tree at the west end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Clock
+     - Segment
+     - Target
+     - Limit
+   * - core_clk insertion
+     - root to partition pin and top sinks
+     - 330 ps
+     - 560 ps to every sink, both levels
+   * - core_clk insertion
+     - partition pin to sinks
+     - 200 ps
+     -
+   * - core_clk skew
+     - between taps at the top
+     - 50 ps
+     - 100 ps between any two sinks
+   * - core_clk skew
+     - inside a partition
+     - 40 ps
+     -
+   * - rx insertion
+     - pin through the mux to flops and FIFO wclk pins
+     - 350 ps
+     - 500 ps
+   * - rx skew
+     - partition flops and FIFO wclk pins
+     - 80 ps, macros early
+     - 100 ps
+
+The top balances its sinks against each partition's pin plus the partition's own measured insertion,
+so the skew that counts is between any two sinks of the die. The egress MAC and the PCS neighbours
+build their trees to the same figures.
+
+The first clock tree gives the measured insertion and skew of each clock.
+
+
+Boundary budgets
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 16 38
+
+   * - Boundary
+     - External delay
+     - Clock
+     - What is left for us, after 3% uncertainty
+   * - rx inputs, FAST
+     - 560 ps
+     - 1.2412 ns
+     - 1,241 - 560 - 37 = 644 ps, pin to first flop
+   * - rx inputs, SLOW
+     - 1.40 ns
+     - 3.1030 ns
+     - 3,103 - 1,400 - 93 = 1.61 ns
+   * - egress outputs
+     - 485 ps
+     - 1.0667 ns
+     - 1,067 - 485 - 32 = 550 ps, flop to pin
+   * - egress_ready input
+     - 535 ps
+     - 1.0667 ns
+     - 1,067 - 535 - 32 = 500 ps, pin to flop
+   * - APB in and out
+     - 4.0 ns
+     - 10 ns
+     - 10 - 4.0 - 0.3 = 5.7 ns
+   * - scan ports
+     - 40%
+     - 10 ns
+     - 5.7 ns
+   * - partition core_clk outputs
+     - 70% (747 ps)
+     - 1.0667 ns
+     - 30%, flop to inner-edge pin, the rest for the top's wire and the pop decision
+   * - partition core_clk inputs
+     - 40% (427 ps)
+     - 1.0667 ns
+     - 60%, for desc_pop into the read pointer and the show-ahead register
+   * - partition FIFO write outputs
+     - 40%
+     - forwarded rx clock
+     - 60%, flop to pin, the rest for the top's wire and the macro's 50 ps setup
+
+Every partition output on core_clk comes straight from a flop near its pin. The top's share covers
+the wire through the band and, for desc_ts, the 48-bit compare of the pop decision. Flat timing across
+the hierarchy checks every such path whole.
+
+Three of these need care beyond the numbers.
+
+* The egress neighbour builds its core_clk tree to the same insertion, so its capture edge is about as
+  late as our launch edge. Our own insertion (up to 560 ps) is larger than the 550 ps that the
+  output budget leaves, so the constraints must take the neighbour's insertion into account. What
+  remains for clock-to-output and the wire to the east edge is 550 ps less up to 100 ps of skew
+  between the two trees. The egress flops and the egress_ready flop sit at the east edge.
+* The minimum input delay on the rx and APB inputs is zero, so each input flop holds against our own
+  insertion of the same clock. We expect delay cells on the 90 rx inputs of each partition.
+* The test-and-set loop (macro read data, the bit update, the write register and the one-entry bypass)
+  has one core cycle. With the macro model's 218 ps clock-to-output and 50 ps setup, derated by 10%
+  because the model is typical only, 1,067 - 240 - 55 - 32 = 740 ps is left for the logic. This is an
+  estimate on an abstract model.
+
+The first placement gives the hold delay cells on the inputs and the worst slack of each boundary.
+
+
+Resets
+======
+
+The resets are core_rst_n, presetn and rx0_rst_n to rx7_rst_n. All are active low and asynchronous
+at the pins. Each goes through a reset_sync on its own clock (asynchronous assertion, release after
+two clock edges) and is also synchronized into each domain that must know about it. A reset of one
+domain alone disturbs no other domain. The other side of each crossing shows "not ready" until both
+sides are out of reset, and no port accepts a transfer while the logic behind it is in reset.
+
+Crossing pointers are never reset by one domain alone. The rx side zeroes its descriptor write
+pointer and its frame write pointer while it sees the core reset, and holds them during an rx reset
+alone. The core side zeroes its descriptor read pointer during the core reset, and while it sees the
+rx reset it sets the read pointer equal to the synchronized write pointer, which flushes the
+descriptors not yet popped.
+
+rx reset alone
+--------------
+
+A reset of rxP_rst_n drops the frame being received and flushes port P's descriptors that have not
+been popped. The port's counters return to zero. Every committed frame of the port is still sent
+with correct framing, and the egress never shows a frame cut short. After the reset the frame writer
+restarts at the first entry after the last popped frame, which the core side supplies (the head
+descriptor's first entry at flush time, or the end of the last popped frame). The rx side then stays
+not ready until the core side reports the flush done and fifo_rptr_gray has reached that entry. Frames
+that arrive meanwhile are ignored and not counted. With egress_ready high, the hold lasts at most the
+time to read the port's own 128 entries behind up to 7 x 128 entries of other ports, about 1.1 us,
+plus any merge hold.
+
+At the top, the port has no merge bound while its reset is seen there, and the feed's other port is
+not held by it. A descriptor that the top pops while it sees the reset is dropped and counted in
+cnt_disabled. Whether a given unpopped descriptor is flushed by the partition or popped and counted
+as disabled by the top depends on the two synchronizers, and either is correct. A counter read from
+the port is answered once its rx domain leaves reset, with the counters at zero.
+
+core reset alone
+----------------
+
+A reset of core_rst_n clears everything on core_clk, at the top and in each partition's core side.
+The working copies return to their reset values (every port and feed enabled, FEED_ID[f] = f,
+MERGE_HOLD 2,048), even if the shadows hold other values, so software applies again after a core
+reset. Every feed refills its bank (256 cycles) and restarts its window. The egress stops at once,
+possibly inside a frame, and every frame still in a FIFO is lost. The feed counters, the merge
+timeouts and the egress frame count return to zero, while the snapshot registers keep the last
+snapshot until the next one.
+
+Each partition's rx side sees the core reset, drops the frame being received and every frame that
+starts while the core side is in reset or not yet aligned (counted in drop_not_ready), and zeroes its
+pointers. The top's fifo_rptr_gray returns to zero with the core reset. Once the core reset has ended
+and the rx side has seen it end, both sides continue from pointer zero. An APPLY_CORE or SNAPSHOT
+issued before or during the core reset completes after it.
+
+presetn alone
+-------------
+
+A reset of presetn resets only the APB interface and the shadow registers. The working copies, the
+rate of every port and all traffic are unchanged. A shadow whose apply is running is reset one pclk
+cycle after that apply's request has fallen, so the core side never samples a shadow that is moving. After presetn the
+shadows hold their reset values, and an apply loads those values unless software writes the
+shadows again first. RATE_SEL returns to 0 (FAST). That moves no running port, but a port whose core
+and rx resets are both asserted at that time follows it.
+
+Resets together
+---------------
+
+When a core reset and an rx reset overlap, the port restarts from pointer zero as for the core reset,
+and the rate working copy follows RATE_SEL while both are seen asserted. presetn together with either
+reset has no interaction beyond the rules above. At power-up all three must overlap, because the
+rate working copy has no reset of its own and takes its first value while the core and rx resets are
+both asserted.
+
+Rate working copy
+-----------------
+
+The rate select that drives a partition's mux is rate_work on the partition's core side. It loads the
+synchronized rate_sel on each rising edge of the synchronized rate_apply, and follows rate_sel
+continuously while both the core reset and that port's rx reset are seen asserted on core_clk. No
+reset of one domain alone changes it, so a reset of one domain never moves a running port to the
+other clock. rate_sel must be stable for three core cycles (3.2 ns) before rate_apply rises. The APB
+side guarantees this, because RATE_SEL and CMD are written in separate transfers at least two pclk
+cycles (20 ns) apart.
+
+Minimum reset lengths
+---------------------
+
+A level seen through a two-stage synchronizer needs up to three periods of the sampling clock (one
+to the first edge and two stages). The slowest rx clock is rx_slow (3.1030 ns), so a crossing into
+an rx domain takes up to 9.3 ns and one into core_clk 3.2 ns. Each reset must last until every
+synchronizer, pipeline and handshake that it must clear has seen it and, where the other side must
+answer, until the answer is back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 16 16
+
+   * - Reset
+     - Longest chain it must cover
+     - Chain
+     - Minimum
+   * - rx_rst_n
+     - Alone, the core side must start the flush and withdraw its "flush done" before the rx side
+       leaves reset, or the rx side could take an earlier report for this one: into core_clk 3.2 ns,
+       core register 1.1 ns, back on rx_slow 9.3 ns, rx register 3.1 ns (16.7 ns). Together with a
+       core reset, the new rate must pass the mux: into core_clk 3.2 ns, rate_work 1.1 ns, old
+       source's synchronizer on rx_slow 9.3 ns, new source's on rx_fast 3.7 ns (17.3 ns).
+     - 17.3 ns
+     - 24 ns
+   * - core_rst_n
+     - Alone, every rx side must see it on rx_slow (9.3 ns), zero its pointers (3.1 ns), and the
+       zeroed pointers must reach core_clk (3.2 ns), 15.6 ns. The partition counter handshake returns
+       to idle in 16.7 ns. Together with an rx reset that changes the rate, the rx clock can pause for
+       the switch (17.3 ns) before the rx side sees the core reset, which gives
+       17.3 + 9.3 + 3.1 + 3.2 = 32.9 ns.
+     - 32.9 ns
+     - 40 ns
+   * - presetn
+     - Every pclk to core_clk handshake that it interrupts must be idle on both sides before the APB
+       side leaves reset: the request clears on the next pclk edge (10 ns), core_clk sees it (3.2
+       ns), drops its acknowledge (1.1 ns), and the pclk synchronizer sees that (30 ns), 44.3 ns.
+     - 44.3 ns
+     - 50 ns
+
+The minimum lengths keep about 7 ns, two rx_slow periods, beyond each chain for the spread of the
+reset across the die and the slew at the synchronizer inputs. They assume that every clock runs. A
+port whose PCS clock is stopped during a core reset has not seen it, so that port must be reset with
+its rx_rst_n once its clock runs again, before it carries traffic.
+
+
+Floorplan
+=========
+
+The die is a 2:1 rectangle, about 350 x 175 um in the first estimate. Partitions 0 to 3 sit along the
+north edge and 4 to 7 along the south edge, each under its own PCS pins. Partitions 4 to 7 are
+mirrored about the x axis (MX), so one GDS serves all eight. Partition p of the north row is placed
+at x = 7 + 87 (p mod 4) um, and partition p+4 directly below it in the south row.
+
+Partition pins are placed by side:
+
+* Outer edge (north for 0 to 3): the PCS inputs, rx_fast_clk, rx_slow_clk and rx_rst_n, 91 pins at
+  about 0.8 um.
+* Inner edge, facing the band: the FIFO write port and fifo_wclk, fifo_rptr_gray, the descriptor
+  port, the bound and core_clk, 248 pins at about 0.3 um, with the FIFO write pins in the middle.
+* East side: stat_sel, stat_req, stat_ack, stat_value, rate_sel, rate_apply, core_rst_n and the scan
+  pins, 48 pins at about 1 um.
+
+Because the partition is one GDS, ports f and f+4 have their inner-edge pins at the same x.
+
+The top's pins follow the same plan. PCS pins are on the north edge for ports 0 to 3 and the south
+edge for 4 to 7, 364 pins on each edge at about 0.96 um. The 199 egress pins are on the east edge at
+0.88 um. Clocks, resets, APB and scan (128 pins) are on the west edge.
+
+The centre band holds, in each column from west to east, port f's two FIFO macros, the column's
+logic channel, bitmap bank f, and port f+4's two FIFO macros. Every macro is upright. All macro pins
+are on the macro's west edge, so in each FIFO pair one macro is mirrored about its vertical axis (MY)
+and the two pin edges face a shared channel where that port's fifo_read logic sits. The bitmap bank
+is not mirrored and its pins face the logic channel, where the tas_engine, the level-1 merge and the
+column's spine stage sit. The read spine runs west to east along the middle of the band, over the
+macros on M5 to M7 where they block M1 to M4. Level 2 of the merge sits between columns 0 and 1 and
+between columns 2 and 3, and level 3 and the egress assembler at the east end. The longest merge hop,
+from level 2 of columns 0 and 1 to level 3, is about 250 um and has a register at each end. apb_regs
+and the clock roots sit at the west end of the band. Channels between partitions are at most 12 um.
+
+Partitions route on M1 to M6, with their supply straps up to M6. The top routes on M1 to M7 and uses
+only M7 over the partitions.
+
+Power grid
+----------
+
+The static IR drop limit of 3% per rail is shared between the levels, because their drops add. The
+partition gets 1.0% (6.3 mV of the 0.63 V slow-corner supply) and the top 2.0% (12.6 mV). Inside a
+partition the cells sit on M1 and M2 follow-pin rails, tied to vertical M5 and horizontal M6 straps,
+and the M6 straps are the partition's supply pins. The top uses the same rails and M5 and M6 straps
+in the band and the channels, and vertical M7 straps over the whole die that land on the partitions'
+M6 straps. The macros' horizontal M4 supply rails are tied to M5 straps, with a 2 um halo around each
+macro. The macros are assumed to draw 5 mW for each bitmap bank and 4 mW for each FIFO macro, 84 mW
+in all, 21 mW in each column of the band. The logic power comes from the activity of the workload
+run.
+
+The first power grid analysis gives the static IR drop of each rail at each level.
+
+
+Scan
+====
+
+Every chain stays within one clock tree, so shift hold paths never cross between trees. A partition
+has two chains, chain 0 on its rx clock and chain 1 on core_clk. The top has 20 scan ports:
+scan_in[2p+c] and scan_out[2p+c] connect to chain c of partition p, [18:16] are the top's three
+core_clk chains and [19] its pclk chain. In shift mode scan_clk reaches every flop through the scan
+muxes. Chains are stitched in layout, and scan_out is tied low in the RTL.
+
+Three kinds of flop stay out of the chains: the macros, the reset synchronizer flops (asynchronous
+reset, and no ASAP7 scan flop has one), and the rate mux's enable and synchronizer flops, which are
+clocked by the source clocks ahead of the scan mux. A scan flop (SDFHx1, 0.365 um\ :sup:`2`) is 25%
+larger than a DFFHQNx1, which the utilization target must absorb.
+
+The first synthesis gives the flop count of each chain.
+
+
+Threshold voltage
+=================
+
+At most 28% of the cells at each level may be SLVT. We map to RVT, let the timing repair use LVT,
+and allow SLVT only on paths that still fail. Those are expected in the test-and-set loop, the merge
+compares, the spine hops and the egress outputs. Hold delay cells stay RVT. The project's own script
+counts the SLVT share of each level after every placement and fails above 28%.
+
+The first placement gives the SLVT share of each level.
+
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The reference model (model/) is
+written in SystemVerilog for the bench side. It takes the same frames as the design and predicts
+every drop and its reason, every counter, the window verdicts and gaps, and the egress stream in
+timestamp order with the same 48-bit modular comparison as the RTL.
+
+The window protocol is model-checked in Murphi at the smallest size at which requests collide, a
+window of a few words of two bits and two ports. The message model covers A and B copies, loss,
+reordering between paths, late and far-ahead numbers and the feed start, and a message that a state
+does not expect is an error. The pipeline model follows the test-and-set pipeline cycle by cycle with
+the bypass, the stale vector and its retirement, including a second jump over a stale word. Both
+check that no number passes twice, that every number is counted once as passed or as a gap, that
+the feed keeps timestamp order, and that nothing deadlocks. ``make model`` runs them outside CI. Every
+counterexample becomes a test in the review_cases run.
+
+The model runs give the state counts, what each model leaves out, and the decisions that their
+writers had to make.
+
+The self-checking top-level testbench is written from this specification by someone other than the
+RTL's author. It compares the egress stream and every counter with the reference model, and asserts
+on every cycle that the descriptor pointers and fifo_rptr_gray change in at most one bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it does
+   * - workload
+     - 64-byte frames on all eight ports with egress_ready high and every FIFO holding a passed frame,
+       measured over 4,096 cycles (egress_words_per_cycle at least 1.0), and one feed with both
+       descriptor FIFOs full (tas_decisions_per_cycle at least 0.5). Gives the activity for power.
+   * - ab_lossless
+     - A and B copies at line rate with random sizes and random skew between the paths, at both rates,
+       then with one path down, with its PCS idle and with its clock stopped. No number is lost or
+       repeated and the order holds.
+   * - sizes_errors
+     - every length around the limits (63, 64, 1,518, 1,519 bytes), every EOP keep, rx_err, bad FCS,
+       each unsequenced field, SOP inside a frame and gaps in rx_valid, with the counters checked by
+       reason and priority. Dropped frames of every size sit behind passed ones.
+   * - window
+     - 20,000 numbers in order on both paths after an enable (no gaps), jumps of 100 and 300 words at
+       line rate, late numbers, duplicates, a second jump over a stale word, the 32-bit wrap, feed ID
+       mismatch, and feed disable and enable.
+   * - fifo_limits
+     - the four-feed maximum-frame case at both rates with the exact fifo_full drops, and
+       descriptor-full drops with egress_ready held low.
+   * - rx_resets
+     - each rxP_rst_n alone at 24 ns in mid-traffic, while a passed frame waits and while one streams,
+       asserted in each cycle of a transfer between clocks, with an access in the first cycle after.
+       Repeated at DESC_DEPTH 12 and 20.
+   * - core_reset
+     - core_rst_n alone at 40 ns in mid-traffic and under line-rate traffic, with no false gaps and no
+       frame lost after the first accepted one, and an APB apply in the first cycle after.
+   * - apb_reset
+     - presetn alone at 50 ns at each rate, with no frame lost and no rate change, an APB access in
+       the first cycle after, and presetn during an apply, a snapshot and a counter read.
+   * - resets_together
+     - every overlap of the three kinds of reset at their minimum lengths from a random start state.
+       The rate working copy follows RATE_SEL only while the core and rx resets are both asserted.
+   * - rate_switch
+     - ten rate switches with both PCS clocks running, on the RTL and on the netlist. No mux output
+       pulse is shorter than 0.62 ns and no frame is lost or repeated.
+   * - merge_order
+     - a maximum frame on one port against back-to-back minimum frames on others at both rates, with
+       three other feeds' maximum frames queued, copies in both path orders, timestamps across the
+       48-bit wrap, and a stopped PCS clock that trips MERGE_HOLD.
+   * - review_cases
+     - one directed case for each review finding and each model counterexample that no other run
+       covers.
+
+The sign-off command adds mutants from the first landing whose testbench passes, and coverage from
+RTL freeze. The project's own scripts add a scan shift simulation through every chain, a short
+four-state simulation in Icarus in which no control output is unknown after reset, flat timing
+across the hierarchy, and the targets that the command does not measure (insertion and skew,
+utilization, channels, the SLVT share).
+
+The first bench runs give the measured throughput figures and the result of each run.
