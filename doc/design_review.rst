@@ -3,11 +3,11 @@ Piddock-SQM design review
 =========================
 
 The plan was given, with the requirements and the locked limits, to reviewers who had no part in it.
-They worked concrete cases through it and reported only faults that they could show. The plan in
-doc/plan.rst carries every fix below. The budgets that they recomputed and found sound are the port
-budgets (644 ps and 1.61 ns left on the rx inputs, 550 ps on the egress outputs), the pin pitch on
-every edge, four 75 um partitions and three 12 um channels in a 350 um row, the column's macros (50
-of 87 um), and the test-and-set loop (about 740 ps left for the logic).
+They worked concrete cases through it and reported only faults that they could show. The plan
+carries every fix below. The budgets that they recomputed and found sound are the port budgets (644
+ps and 1.61 ns left on the rx inputs, 550 ps on the egress outputs), the pin pitch on every edge,
+four 75 um partitions and three 12 um channels in a 350 um row, the column's macros (50 of 87 um),
+and the test-and-set loop (about 740 ps left for the logic).
 
 First review
 ============
@@ -40,8 +40,8 @@ First review
      - window, core_reset, pipeline model
    * - R3
      - Every frame waited MERGE_HOLD. Keeping a 64-byte frame behind an older 1,518-byte one needs a
-       hold of 410 cycles in FAST or 1,100 in SLOW, and at that hold a two-entry verdict queue loses
-       about 75% of the numbers.
+       hold of 410 cycles in FAST or 1,100 in SLOW, and at that hold the short verdict queues of the
+       first plan lost about 75% of the numbers.
      - high
      - A head leaves when no other enabled port can still deliver an older frame, judged by each
        port's bound. MERGE_HOLD is only a timeout for a stopped clock. DESC_DEPTH covers the frames
@@ -125,8 +125,8 @@ A later reading of the fixed plan found six more cases. The plan carries these f
        feeds' maximum frames ahead. With both paths up, a port kept receiving minimum frames for
        796 ns and lost some on both paths.
      - high
-     - A 16-entry verdict queue per port at the top, so that DESC_DEPTH + VERDICT_DEPTH >= 32 and
-       DESC_DEPTH is at least 16.
+     - A verdict queue per port at the top, sized with the descriptor FIFO so that DESC_DEPTH +
+       VERDICT_DEPTH >= 32. The design uses 20 and 12, with the show-ahead head register on top.
      - merge_order, review_cases
    * - L4
      - The merge bound skipped descriptors inside the test-and-set pipeline, so for a few cycles a
@@ -150,3 +150,47 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - The working copy changes only on an apply command, and follows the register only while both
        the core reset and the port's rx reset are asserted.
      - rx_resets, core_reset, apb_reset, resets_together, rate_switch
+
+
+Known limitations
+=================
+
+Building the design showed three weaknesses that remain in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Case
+     - Severity
+     - Handling, or reason for none
+     - Covered by
+   * - K1
+     - Port 0's PCS clock stops while port 0 is enabled and out of reset. Its bound stays at its last
+       value, so feed 0's engine never pops a head of port 4 that is younger, and feed 0 stops. The
+       merge leaves port 0 out after MERGE_HOLD, but the engine has no timeout of its own.
+     - medium
+     - The engine has no timeout. Software disables the port or holds it in reset when its PCS
+       reports a lost clock, and the merge timeout keeps the other feeds moving meanwhile.
+     - merge_order (merge timeout on a stopped clock), ab_lossless (stopped clock, port disabled)
+   * - K2
+     - The time bound's guards only matter when synchronizer bits resolve a cycle apart: a frame
+       committed in the previous cycle bounds the port until its write pointer moves, a bound is
+       published only once the synchronized write pointer has reached the one captured with it, and
+       bound_valid stays on the older bound while a newer one waits. In a zero-delay simulation every
+       synchronizer takes the same number of cycles, so the guards never act and no test can show
+       them.
+     - low
+     - Covered by reasoning in the plan (Partition pipeline, Time bound) and by the datapath-only
+       maximum delay of one core_clk period on every crossing path.
+     - reasoning only
+   * - K3
+     - The top is far above its estimate of 17,000 cells and above its locked ceiling of 34,000. In
+       unit syntheses the four test-and-set engines come to about 39,000 generic cells, mostly the
+       256-bit stale vector and its population counts, and the eight verdict queues to about 25,000.
+     - medium
+     - None. The stale vector and the verdict queues are the fixes of R2 and L3, and we neither add
+       logic nor drop function to meet a size. The ceiling is not relaxed, and the miss stands with
+       its figure.
+     - README targets table at every synthesis

@@ -6,7 +6,7 @@ Piddock-SQM has four interfaces at its edges: eight PCS receive ports, one 128-b
 APB3 register port, and the clock, reset and scan pins. Inside, each ``sqm_port`` partition talks to
 the top through a FIFO write port, a descriptor port, a counter port, a rate select and its merge
 bound. This document gives what is seen at all of them, fully enough to verify from. The design, the
-window rules and the reset rules are in the Piddock-SQM design and plan (doc/plan.rst).
+window rules and the reset rules are in the Piddock-SQM design and plan.
 
 
 sqm_top ports
@@ -193,7 +193,7 @@ In the table p is 0 to 7. The clock "rx p" is the clock that port p's rate selec
      - out
      - 1
      - pclk
-     - low while the APB interface is in reset, high otherwise
+     - high in the access phase, low while the APB interface is in reset, one wait state after it
    * - apb_pslverr
      - out
      - 1
@@ -310,7 +310,8 @@ is the partition's muxed rx clock.
      - in
      - 1
      - core_clk
-     - takes the descriptor shown, may be high in consecutive cycles
+     - takes the descriptor shown if desc_valid is high in the same cycle, may be high in
+       consecutive cycles
    * - desc_seq
      - out
      - 32
@@ -370,7 +371,7 @@ is the partition's muxed rx clock.
      - out
      - 48
      - core_clk
-     - the last time bound that has arrived from the rx side
+     - the last time bound published on the core side
    * - bound_valid
      - out
      - 1
@@ -388,8 +389,8 @@ A word is 32 bits. Byte lane i is rx_data[8i+7:8i] and carries frame byte 4k+i o
 first byte on the wire is lane 0 of the SOP word. rx_valid qualifies a word and may be low between the
 words of a frame. rx_sop marks the first word and rx_eop the last, and both on one word is legal (it
 is a runt). rx_keep is 1111 on every word but the EOP word, where it is 0001, 0011, 0111 or 1111.
-The PCS must not send other keep values, and the outcome for them is not specified. rx_ts is taken
-from the SOP word.
+The PCS must not send other keep values, and the outcome for them is not specified. rx_keep[0] is
+not used, because lane 0 is valid on every word. rx_ts is taken from the SOP word.
 
 Words while no frame is open are ignored. An SOP while a frame is open ends the open frame, which is
 dropped as rx_err, and starts a new one. A frame's length L counts every byte including the 4-byte
@@ -489,8 +490,17 @@ A frame is dropped in the partition for the first of these reasons, and only tha
      - the core side is in reset or not yet aligned after it
      - 9 drop_not_ready
 
+A frame that starts while the core side is not ready writes nothing and is not checked for FIFO
+space, so it counts as not_ready unless one of the first five reasons applies. A frame whose EOP
+comes in the two or three rx cycles before the partition sees a core reset can count as fifo_full or
+desc_full instead, because the read pointers jump to zero then. An SOP that cuts off an open frame
+and is itself a one-word frame with rx_err ends two frames in one cycle, and drop_rx_err steps by
+two.
+
 A good frame counts in frames_ok and adds L - 4 to bytes_ok. Frames that arrive while the rx domain
-is in reset, or held after it, are ignored and not counted.
+is in reset, or held after it, are ignored and not counted. Whether a frame is ignored is decided
+when its SOP word reaches the writer, four rx cycles after the pins, and a frame that starts while
+the writer is held is ignored to its end, even when the hold ends inside it or an SOP cuts it off.
 
 At the top a descriptor is dropped for the first of these reasons and counted in its feed's
 counters: disabled (the feed is disabled, or the port is disabled or in reset), mismatch (desc_feed
@@ -529,7 +539,9 @@ egress_valid may be low for any number of cycles.
 
 egress_ready may change in any cycle and may stay low for any time. There is no timeout. While it is
 low, frames wait in their FIFOs, and once those fill, new frames are dropped as fifo_full or
-desc_full. egress_valid is low during a core reset and in the cycles after it until a frame is ready.
+desc_full. egress_valid, egress_keep, egress_sop, egress_eop and egress_port are 0 during a core
+reset and until the first word is offered, while egress_data and egress_ts have no reset value and
+are meaningful only with egress_valid.
 A core reset ends the stream at once, possibly inside a frame, so the neighbour must treat core_rst_n
 as a reset of the interface. EGRESS_FRAMES counts a frame when its EOP word is transferred.
 
@@ -545,7 +557,8 @@ registered. A pop in a cycle with desc_valid high takes the descriptor shown in 
 commits its frame. A pop in a cycle with desc_valid low does nothing. After a pop the next
 descriptor, if there is one, is shown from the next cycle, so pops may come in consecutive cycles.
 desc_valid falls without a pop only when the rx reset is seen on core_clk (the flush) or in a core
-reset. The descriptor pointers cross in an offset Gray code and change in one bit per step.
+reset. Up to DESC_DEPTH + 1 descriptors wait unpopped, DESC_DEPTH in the FIFO and the one shown. The
+descriptor pointers cross in an offset Gray code and change in one bit per step.
 
 FIFO read pointer
 -----------------
@@ -557,21 +570,24 @@ cycle. It returns to zero with the top's core reset.
 Time bound
 ----------
 
-In the rx domain the bound is the SOP timestamp of the frame being received, held until its
-descriptor is written or the frame is dropped, and rx_ts of the current cycle otherwise. It crosses
-through a request and acknowledge handshake with the descriptor write pointer captured at the same
-moment. bound_ts holds the last bound that has arrived. bound_valid is high once a bound has arrived,
-the synchronized descriptor write pointer has reached the captured one, and the rx domain is not
-seen in reset.
+In the rx domain the bound is the SOP timestamp of a frame committed in the previous cycle, else
+the SOP timestamp of the frame open at the writer, else the timestamp that came with the word now at
+the writer (rx_ts as it was four rx cycles earlier). It crosses through a toggle handshake with the
+descriptor write pointer captured at the same moment, and the core side publishes it once its
+synchronized write pointer has reached the captured one. bound_ts holds the last published bound.
+bound_valid is high once a bound that arrived after the last rx reset has been published, stays high
+while a newer bound waits for its pointer, and is low while the rx reset is seen.
 
 Counter port
 ------------
 
-The core side raises stat_req with stat_sel stable. The rx side copies the selected counter into a
-hold register and raises its acknowledge. The core side drives stat_value from the hold register and
-raises stat_ack, and stat_value stays stable while stat_ack is high. When stat_req falls, stat_ack
-falls. A partition whose rx domain is in reset answers after it leaves reset, with the counters at
-zero. A partition whose rx clock is stopped does not answer.
+The core side raises stat_req with stat_sel stable, and the partition registers stat_sel when the
+request starts. The rx side copies the selected counter into a hold register and raises its
+acknowledge. The core side drives stat_value from the hold register and raises stat_ack, and
+stat_value stays stable while stat_ack is high. When stat_req falls, stat_ack falls. stat_ack stays
+high until then even if an rx reset drops the rx side's acknowledge, and a new request waits until
+the previous stat_ack has fallen. A partition whose rx domain is in reset answers after it leaves
+reset, with the counters at zero. A partition whose rx clock is stopped does not answer.
 
 .. list-table::
    :header-rows: 1
@@ -619,21 +635,25 @@ Every counter is 32 bits, wraps, and returns to zero with the rx reset.
 Rate select
 -----------
 
-The partition loads rate_sel into its working rate select on each rising edge of rate_apply, and
-follows rate_sel while its core and rx resets are both asserted. rate_sel must be stable from three
-core cycles before rate_apply rises until rate_apply falls. A rate change is made only with traffic
-stopped on that port.
+The partition loads rate_sel into its working rate select on each rising edge of rate_apply, also
+while one of its domains alone is in reset, and follows rate_sel while its core and rx resets are
+both asserted. rate_sel must be stable from three core cycles before rate_apply rises until
+rate_apply falls. A rate change is made only with traffic stopped on that port.
 
 
 Registers
 =========
 
-The registers are APB3, 32 bits wide, at byte addresses. Bits 1 and 0 of apb_paddr are ignored.
-apb_pready is low while the APB interface is in reset, which lasts from presetn falling until the
-second rising pclk edge after it rises, and high otherwise. An access started in the first cycle after
-presetn rises therefore waits and then completes normally. apb_pslverr is 1 on a read or write of an
-unmapped address. A write to a read-only register is ignored without an error, and a read of CMD
-returns 0. Unused bits read 0 and ignore writes.
+The registers are APB3, 32 bits wide, at byte addresses. Bits 1 and 0 of apb_paddr are ignored. An
+access has no wait state and completes in its first access cycle, with apb_prdata and apb_pslverr
+registered in the setup phase and driven in the access phase only. The APB interface is in reset
+from presetn falling until the second rising pclk edge after it rises, and apb_pready is low
+throughout. An access whose setup phase falls inside the reset, such as one started in the first
+pclk cycle after presetn rises, waits with apb_pready low until the reset has ended and then gets
+one more wait state, in which its read data are taken, before it completes normally. No write takes
+effect while apb_pready is low. apb_pslverr is 1 on a read or write of an unmapped address. A write
+to a read-only register is ignored without an error, and a read of CMD returns 0. Unused bits read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -805,6 +825,14 @@ Where requests meet
        duplicate.
    * - Two heads of a feed, the older one's verdict queue full
      - Both wait. The younger head never goes first.
+   * - A head that the engine has decided to pop, flushed before the pop
+     - The engine takes a head only if desc_valid is high in the pop cycle. Nothing is tested or
+       counted, and the slot serves as an idle slot.
+   * - One port of an enabled feed disabled or in reset, or the feed disabled
+     - The feed order does not apply. Each head is popped as soon as its verdict queue has room.
+   * - An active port whose PCS clock stops
+     - Its bound stays at its last value, and the feed's other port is held until software disables
+       the port or holds it in reset. The merge leaves the port out after MERGE_HOLD cycles.
    * - A pop and a flush of the descriptor FIFO in one cycle
      - A pop with desc_valid high in that cycle commits the descriptor shown. The flush then discards
        only the descriptors behind it, and the writer restarts after the popped frame.
@@ -818,6 +846,13 @@ Where requests meet
    * - An idle-slot retirement and a descriptor on a stale slot
      - They never share a slot. A descriptor retires its own stale slot, and only a slot without a
        bank access retires another.
+   * - A descriptor on a word that the idle slot before it has just retired
+     - It reads the zero word through the bypass and finds its slot no longer stale.
+   * - A feed enabled again while a fill runs
+     - A second fill follows the first.
+   * - A fill that starts while slots are still stale
+     - The stale slots are cleared without being counted as gaps. This needs an enable within about
+       500 cycles of a jump.
    * - Equal timestamps at the merge
      - The lower port goes first, for heads and for bounds alike.
    * - A shadow written while its apply is busy (STATUS[0], or STATUS[1] for RATE_SEL)
@@ -842,9 +877,17 @@ Where requests meet
    * - An APPLY_CORE or SNAPSHOT before or during a core reset
      - It completes after the core reset ends.
    * - An APB access in the first cycle after presetn rises
-     - apb_pready stays low until the interface is out of reset, then the access completes.
+     - apb_pready stays low until the interface is out of reset, and the access completes after one
+       more wait state.
    * - egress_ready low
-     - The output word and its sideband hold. There is no timeout.
+     - The output word and its sideband hold. There is no timeout, and no port is timed out by
+       MERGE_HOLD while the egress still has granted reads to issue.
+   * - A port disabled or reset while it holds passed verdicts
+     - Its committed frames still bound the merge and are sent in order.
+   * - A frame whose SOP word reaches the writer in the cycle in which the hold after an rx reset
+       ends
+     - The frame is ignored to its end. Counting starts with the first SOP word that reaches the
+       writer after that cycle.
    * - A rate change while traffic runs on the port
      - Not allowed. Frames on that port around the switch can be lost or counted as errors.
    * - The writer and the top on one FIFO entry

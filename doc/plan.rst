@@ -13,8 +13,8 @@ south edge. Both copies of a feed therefore land in the same column of the die, 
 bitmap bank, and only the merge and the read path run the length of the block.
 
 This document is the specification. The ports, the registers and the frame format are specified in
-the Piddock-SQM interface document (doc/interface.rst), and the review of this plan is kept in
-doc/design_review.rst.
+the Piddock-SQM interface, and the review of this plan and the known limitations of the design are
+kept in the Piddock-SQM design review.
 
 
 Data flow
@@ -31,18 +31,20 @@ A frame goes through five steps.
    core_clk.
 3. The feed's test-and-set engine pops the heads of its two ports in timestamp order and tests each
    number against the feed's window in its bitmap bank. The first copy of a number passes and every
-   later copy is dropped as a duplicate. The verdict is registered at most seven core cycles after
-   the pop and joins the port's verdict queue at the top.
+   later copy is dropped as a duplicate. The verdict is registered five core cycles after the pop
+   and joins the port's verdict queue at the top.
 4. The merge tree compares the timestamps of the eight ports. A passed head leaves when no other
    port can still deliver an older frame. The read spine then streams the frame's entries west to
    east, one 128-bit word per core cycle, to the egress assembler.
 5. A dropped frame is freed in FIFO order, and the read pointer that the partition sees steps one
    entry per core cycle.
 
-For example, a 64-byte frame on port 2 in FAST mode arrives as 16 rx words in 19.9 ns. The top sees
-its descriptor a few core cycles after the EOP, the verdict follows within seven more, and if no
-other port holds or is receiving an older frame, its four 128-bit words leave on four consecutive
-core cycles.
+For example, a 64-byte frame on port 2 in FAST mode arrives as 16 rx words in 19.9 ns. Its
+descriptor pointer moves five rx cycles after the EOP word is registered at the pins, and desc_valid
+rises about four core cycles later. The feed pops the descriptor in its next slot and registers the
+verdict five cycles after the pop. If no other port holds or is receiving an older frame, the SOP
+word is on the egress 12 cycles after the verdict, about 30 ns after the EOP in all, and the four
+128-bit words leave on four consecutive core cycles.
 
 A frame is committed when its descriptor is popped. From then on, only a core reset can lose it.
 
@@ -94,6 +96,10 @@ Units
      - rx
      - parallel CRC-32, 32 bits a cycle, 1 to 4 valid bytes in the last word
    * - sqm_port
+     - word_delay
+     - rx
+     - delays the word stream by two cycles, so that the FCS result meets the EOP word
+   * - sqm_port
      - frame_parser
      - rx
      - length, sequenced check, feed ID, sequence number, drop reason
@@ -114,6 +120,10 @@ Units
      - time_bound
      - rx to core_clk
      - the port's merge bound, crossed together with the descriptor write pointer
+   * - sqm_port
+     - rate_control
+     - core_clk
+     - the working rate select that drives the rate mux
    * - both
      - reset_sync
      - each
@@ -147,6 +157,10 @@ Units
      - core_clk, pclk, scan_clk
      - scan muxes at the two roots
 
+The tas_engine is built from tas_pop_select, tas_stale_vector, tas_gap_counter and
+tas_event_counter, and the merge_tree from merge_compare. register_file is a clock-gated flop array
+that holds the verdict queues, the skid buffer and the frame records.
+
 SRAMs, clock gates and synchronizers stand behind the wrappers frame_fifo_half, bitmap_ram,
 clock_gate and bit_sync. Clock gates are ICGx1 cells with their test enable tied to scan_en. Every
 flop outside a reset synchronizer has a synchronous reset or is a data register qualified by a valid
@@ -178,6 +192,99 @@ The writer fills half 0 and half 1 alternately, one 64-bit half at most every tw
 reader reads both halves of one entry in each core cycle. The kit's models of both macros do not fit
 this use (the register file's ports, and the RAM's OR on write), so the testbench uses the project's
 own models with the macros' exact pin names.
+
+
+Partition pipeline
+==================
+
+Cycle numbers here count rx cycles, with cycle 0 the cycle in which a word sits in the pin
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Unit
+     - Stages
+     - Latency
+   * - rx_input
+     - pin registers for data, keep[3:1], SOP, EOP, error, valid and timestamp
+     - pins to cycle 0
+   * - fcs_check
+     - running CRC loop, then the last word's bytes folded and the residue compared
+     - result of an EOP word in cycle 3
+   * - word_delay
+     - two registers of the word stream and its timestamp
+     - cycle 0 to cycle 2
+   * - frame_parser
+     - one stage
+     - cycle 2 to cycle 3
+   * - frame_writer
+     - decision in cycle 3, FIFO write outputs registered at its end
+     - macro write at the end of cycle 4
+   * - desc_fifo, rx side
+     - entry written at the end of cycle 3, write pointer moved at the end of cycle 4
+     -
+   * - desc_fifo, core side
+     - two synchronizer stages, Gray decode register, head register
+     - desc_valid about 4 core cycles after the pointer moves
+   * - time_bound
+     - toggle handshake, staged bound, publish
+     - bound_valid at least 4 core cycles after launch
+   * - port_stats
+     - event register, counter, hold register, answer register
+     - stat_ack about 2 rx and 4 core cycles after stat_req
+   * - rate_control
+     - two synchronizer stages, edge detect
+     - rate_work 3 core cycles after rate_apply rises
+   * - rx_clock_mux
+     - two enable stages per source, on falling edges
+     - switch in up to three cycles of each source
+
+The CRC loop holds only the full-word update (at most 17 inputs per XOR tree, five XOR levels) and
+the initial value at the SOP. The last word's 1 to 4 bytes are folded one cycle after the EOP word,
+from registered copies of the CRC input, which keeps the loop short at 805 MHz. The result is a
+plain register that is valid only in the cycle in which the EOP word reaches the writer, so the word
+stream is delayed by two cycles ahead of the parser to meet it there.
+
+Frame writes
+------------
+
+The write rules are given in the interface document, section Frame FIFO writes. Two points of the
+implementation matter beyond them. No half of word 380 or later is written, so an oversize frame
+never wraps the FIFO. A dropped frame leaves the frame start pointer where it was, and because the
+CRC result arrives with the EOP word, a frame that follows a dropped frame back to back is already
+written from the right entry.
+
+Descriptor crossing
+-------------------
+
+desc_fifo keeps DESC_DEPTH entries of 114 bits in clock-gated flops on the rx side, and a separate
+head register on core_clk shows the oldest one (show-ahead). A port therefore holds DESC_DEPTH + 1
+unpopped descriptors, and a frame is dropped as desc_full only when all of them are in use. Both
+pointers count modulo 2 x DESC_DEPTH and cross in the offset Gray code of the section Crossings.
+
+A pop counts only if desc_valid is high in the cycle of the pop. The head register reloads in the
+next cycle, so pops may come in consecutive cycles. The core side also keeps the restart entry, the
+end of the last popped frame, which the writer needs after an rx reset (section Resets).
+
+Time bound
+----------
+
+In the rx domain the port's bound is, oldest first:
+
+1. The SOP timestamp of a frame committed in the previous cycle, whose write pointer has not moved
+   yet.
+2. Else the SOP timestamp of the frame open at the writer.
+3. Else the timestamp that came with the word now at the writer.
+
+We do not use the current rx_ts in the last case, because a frame whose SOP is still between the
+pins and the writer has an older timestamp. A toggle handshake copies the bound to core_clk together
+with the descriptor write pointer of the same cycle. The core side publishes it on bound_ts once its
+synchronized write pointer has reached the captured one, so the bound never arrives ahead of the
+descriptors written before it. bound_ts holds the last published bound. bound_valid stays high while
+a newer bound waits for its pointer, because the older one is still a valid lower limit, and it
+needs a bound that arrived after the last rx reset.
 
 
 Window rules
@@ -219,14 +326,17 @@ A descriptor whose feed ID matches the feed's FEED_ID is tested as follows.
    stale slot is retired first is free, and the final count does not depend on it.
 6. Fill. After a core reset or a 0 to 1 change of the feed's enable, the bank is written with all
    ones, one word per cycle, for 256 cycles without reads. The stale vector and the start state are
-   cleared, and the feed pops nothing until the fill ends.
+   cleared, and the feed pops nothing until the fill ends. Stale slots that are still unretired
+   when the fill starts are cleared without being counted.
 
 A descriptor whose feed ID differs from FEED_ID is dropped without touching the bank and counted in
 cnt_mismatch. Descriptors of a disabled feed, or of a port that is disabled or in reset, are popped
 and dropped and counted in cnt_disabled. The disabled check comes before the feed ID check.
 
 Every number that leaves the window unseen is counted exactly once as a gap, and a number that was
-seen never is. Because of the fill, numbers before the first accepted one read as seen. They are
+seen never is. The one exception is a fill over stale slots (rule 6), which only happens when a feed
+is enabled again within about 500 cycles of a jump, because idle slots retire stale slots while the
+feed is disabled too. Because of the fill, numbers before the first accepted one read as seen. They are
 never counted as gaps, and if they arrive later they count as duplicates. The arithmetic is modular,
 so the window crosses from 0xFFFFFFFF to 0 like any other step. A number 2\ :sup:`31` or more ahead
 of H reads as behind, and as late.
@@ -313,6 +423,137 @@ unseen. The jump adds 64 gaps for it, and slot 20 stays stale with word 20, whos
 counted when the slot is finally retired.
 
 
+Test-and-set pipeline
+=====================
+
+Each feed's tas_engine works in two-cycle slots. The slot phase toggles every core cycle from reset.
+Pops are decided and the bank is read in phase 1 cycles, and the bank is written in phase 0 cycles.
+Every slot therefore holds exactly one bank read and one bank write, and the engine takes at most
+one descriptor per slot, from port A or port B. A descriptor that is dropped as disabled, mismatched
+or late uses its slot too, and its slot serves idle retirement.
+
+The table counts cycles from the cycle in which desc_pop is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 72
+
+   * - Cycle
+     - Phase
+     - Stage
+     - Work
+   * - -1
+     - 1
+     - decide
+     - feed order compare and eligibility, desc_pop register loaded
+   * - 0
+     - 0
+     - pop
+     - desc_pop high. The head of the popped port is captured, if desc_valid is still high, and its
+       feed ID is compared.
+   * - 1
+     - 1
+     - check
+     - signed compare of s with H - 1, upper-word compares, slot compare, stale lookup of slot s[13:6]
+   * - 2
+     - 0
+     - resolve
+     - class of the descriptor, update of the start flag, H and the stale vector, bank read request,
+       bypass flag, idle retirement decision
+   * - 3
+     - 1
+     - read
+     - bitmap macro read
+   * - 4
+     - 0
+     - test
+     - read data, or the bypass word, through the test and set into the write register. The verdict
+       is formed. The macro writes the previous slot's word.
+   * - 5
+     - 1
+     - verdict
+     - verdict_valid high
+   * - 6
+     - 0
+     - write
+     - the macro writes this slot's word, and the feed counters show the verdict
+
+The verdict is registered five cycles after the pop, two inside the required seven. Every descriptor
+goes through the same stages whatever its class, so each port's verdicts leave in pop order. The
+start descriptor writes its word without a read, and a duplicate writes its unchanged word back.
+
+The state of the window (the start flag, H and the stale vector) is updated at the end of the
+resolve cycle, and the next descriptor is checked one cycle later, so it never sees old state and
+needs neither a stall nor forwarding. The late and long-jump tests keep the upper 18 bits of the
+word index of H - 1 together with that value plus and minus one, so the check stage needs only
+equality compares and one 8-bit slot compare.
+
+Bypass
+------
+
+The loop from the macro's read data through the bit update into the write register ram_wdata is one
+core cycle. The word then waits in ram_wdata for two cycles, because phase 1 cycles belong to reads,
+so the next slot reads its word one cycle before the previous slot's word is written. When both
+slots use the same word, the resolve stage sets a bypass flag by comparing its slot with the previous
+slot's write address, and the test stage takes ram_wdata instead of the macro's read data. This
+one-entry bypass is enough, because a write always lands before the read of the slot after next.
+
+Stale vector and retirement
+---------------------------
+
+A jump from the slot of H - 1 (from) to the slot of s (to) marks the slots strictly between them,
+modulo 256, and a long jump marks every slot but to. In the same resolve cycle the jump retires slot
+to, so that slot is never left marked. A slot is retired in three ways: by a jump into it, by a
+number behind H that lands in it, and by an idle slot. Retiring means that the old word is read, its
+clear bits go to the gap count, the slot is written with the new bit (or with zero in an idle slot)
+and its stale flag is cleared.
+
+Idle retirement follows a scan pointer rather than a search for the lowest stale slot. In phase 0
+cycles the stale lookup is free, and it checks the slot under the scan pointer. A stale slot becomes
+the candidate and is offered to every following slot until one has no bank access of its own. It is
+then retired and the scan moves on, and a slot that is not stale is skipped. A busy slot can delay
+the candidate but never lose it, and without traffic the scan retires every stale slot within 256
+slots (512 cycles). When a descriptor in the next slot touches the word that an idle slot has just
+retired, it reads the word before the zero is written. The bypass gives it the zero word, and the
+descriptor finds its slot no longer stale.
+
+The engine counts the slots that a second jump marks again (rule 4) without a second 256-bit vector.
+It takes the number S of stale slots before and after the jump. The jump's range holds n slots,
+where n is (to - from - 1) mod 256, or 255 for a long jump, so
+
+    slots marked again = S before + n - S after,
+
+and 64 gaps are added for each of them. The jump's own slot is included when it was stale, and the
+jump counts its old word's clear bits as well. For example, with slots 20 and 21 stale (S = 2), a
+jump from slot 18 to slot 23 marks slots 19 to 22 (n = 4) and leaves S = 4, so two slots were
+marked again and 128 gaps are added. S comes from a three-stage pipelined population count of the
+256 flags that runs every cycle. A long jump also adds 64 x (k - 256), which is formed over three
+cycles.
+
+Gap count and counters
+----------------------
+
+cnt_gap collects three kinds of terms: 64 minus the set bits of every retired word, 64 for every
+slot marked again, and 64 x (k - 256) for a long jump. It only ever rises. It shows a slot's terms
+eight cycles after that slot's resolve cycle. The accumulator adds the low 16 bits first and the high
+16 bits one cycle later, with the low half delayed to match, so every value read from it is
+consistent. Once no slot is stale and eight cycles have passed, cnt_gap is exact. The other feed
+counters are built the same way from two 16-bit halves and show a verdict in cycle 6.
+
+Bank fill
+---------
+
+A core reset or a rising feed enable requests a fill. From that cycle on no pop is decided and no
+idle retirement starts. When the pipeline is empty, at most seven cycles later, the stale vector and
+the start flag are cleared and the engine writes all ones to words 0 to 255, one per cycle. fill_busy
+(STATUS[11:8]) is high from the request until the last write has been issued, 257 cycles after a
+reset and up to seven cycles more when the fill waits for the pipeline. An enable that rises again
+during a fill requests a second fill, which follows the first.
+
+While a feed is disabled, its descriptors are popped without waiting for the feed order and dropped
+as disabled, and idle slots keep retiring stale slots.
+
+
 Ordering and merge
 ==================
 
@@ -328,21 +569,29 @@ hours) of the others.
 Feed order
 ----------
 
-Each feed tests the heads of its two ports in timestamp order. The head of port X may be popped only
-if it is not younger than the bound of the feed's other port Y. Y's bound is the timestamp of Y's
-descriptor head if there is one, else the partition's time bound if it is valid. A port that is
-disabled or in reset has no bound and does not constrain X. An active port with neither a head nor a
-valid bound makes X wait. Ties go to port A. If the older head's verdict queue is full, the younger
-head is held as well, so a copy never overtakes the other path's older copy.
+Each feed tests the heads of its two ports in timestamp order while both ports are active (enabled
+and not in reset) and the feed is enabled. The head of port X may be popped only if it is not
+younger than the bound of the feed's other port Y. Y's bound is the timestamp of Y's descriptor head
+if there is one, else the partition's time bound if it is valid, and an active port with neither
+makes X wait. Ties go to port A. A port that is disabled or in reset does not constrain X, and a
+head that will be dropped as disabled neither waits nor holds the other port back. A pop is decided
+only while the port's verdict_ready is high, so when the older head's verdict queue is full, the
+younger head is held as well, and a copy never overtakes the other path's older copy.
+
+The decision is made in a phase 1 cycle from the heads shown in that cycle. A pop is never followed
+by another decision in the next cycle, so the decision always sees heads that have settled. One
+signed 48-bit compare of the two bounds serves both ports, because a port that may pop has a valid
+head, which is then its bound. When both heads may pop, the older one goes first.
 
 For example, suppose feed 1's copy of number 7 is at the head of port 1 with timestamp 1,000 and at
 the head of port 5 with timestamp 980. Port 5's copy is older, so it is popped first and passes, and
 port 1's copy then finds the bit set. If port 5 had no descriptor but were receiving a frame that
 started at 995, port 1 would wait until that frame became a descriptor or was dropped.
 
-The feed order has no timeout of its own. A port whose PCS clock stops while it is active holds
-its bound, so the feed's other port stops too until software disables the port or holds it in reset.
-The merge timeout below keeps the other feeds moving meanwhile.
+The feed order has no timeout of its own. A port whose PCS clock stops while it is active keeps its
+last bound, so the feed's other port stops too until software disables the port or holds it in
+reset. The merge timeout below keeps the other feeds moving meanwhile. This is a known limitation of
+the design.
 
 Port bounds and the merge rule
 ------------------------------
@@ -350,19 +599,15 @@ Port bounds and the merge rule
 Each port has a bound, the oldest timestamp that it can still deliver. It is the first of these
 that exists:
 
-1. The timestamp of the port's verdict-queue head.
+1. The timestamp of the port's verdict-queue head, including a verdict written in the same cycle.
 2. Else the timestamp of the oldest descriptor of the port inside the test-and-set pipeline.
 3. Else the timestamp of the port's descriptor FIFO head, seen through the show-ahead read.
-4. Else the partition's time bound.
+4. Else the partition's time bound (section Time bound).
 
-The partition's time bound is the SOP timestamp of the frame being received, held from its SOP until
-its descriptor is written or the frame is dropped, and rx_ts of the current cycle when no frame is
-open. It crosses to core_clk through a request and acknowledge handshake together with the
-descriptor write pointer captured at the same moment. The top uses the bound only once its
-synchronized write pointer has reached the captured one. Without that, a bound taken just after a
-descriptor was written could arrive before the descriptor, and the merge would believe that the port
-has nothing older. A port that is disabled or in reset has no bound. An active port with none of the
-four blocks the merge.
+The last two count only while the port is active. A port that is disabled or in reset has no bound
+unless it still holds verdicts or descriptors in the pipeline, because those frames are committed
+and will be sent. An active port with none of the four is unbounded and counts as older than any
+timestamp, so it holds back every other port.
 
 A passed head leaves when its timestamp is older than the bound of every other port that has one,
 or equal to it with the lower port number. Ties between heads go to the lower port.
@@ -372,24 +617,128 @@ T + 10 ns, which passes and reaches port 2's verdict head about 40 ns later. Por
 while its frame arrives, so port 2's head waits about 450 ns until port 1's frame has been tested.
 Port 1's frame then leaves first and port 2's follows.
 
-MERGE_HOLD is a timeout for a stopped PCS clock, not part of the ordering. A port that blocks the
-merge (its bound is the oldest while another port has a passed head) with an unchanged bound for
-MERGE_HOLD core cycles is left out until its bound changes, and its MERGE_TIMEOUTS counter counts
-the event once. The bound of a running port stands still for at most one frame, 1,518 bytes at 10
-Gb/s (1,214 ns, 1,139 cycles), plus the crossing. The reset value of 2,048 cycles (2.18 us) therefore
-trips only on a stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a port out in the
-middle of a maximum frame and break the order. The value 0 turns the timeout off.
+Merge tree
+----------
+
+Every port presents one key to the merge tree: its bound, whether the bound is a passed verdict head
+(eligible), an unbounded flag and an epoch bit. The key is registered in the port's column. Level 1
+compares port f with port f+4 in column f, level 2 joins columns 0 and 1 and columns 2 and 3, and
+level 3 at the east end picks the oldest key and registers the grant. Timestamp and port number are
+compared as one 51-bit value in one subtraction, which gives the tie order. The pick is granted when
+it is eligible, its epoch bit matches and the egress has room for one more frame record. A dropped
+verdict at the head is never granted. It leaves the queue in the next cycle and bounds the port
+until then.
+
+Each port flips its epoch bit on every grant, and level 3 keeps the bit that it expects from every
+port. For three cycles after a grant, the granted port's old key is still in the tree. It carries
+the old epoch, so it is never granted twice, but it still takes part in the compare with its old
+timestamp and holds back every younger head until the port's new key arrives. The old timestamp is
+a valid bound, because a port's keys never decrease while it is active.
+
+A grant registered at edge g reaches the ports in the next cycle. The granted port's key register
+holds its next key at g+1, level 1 at g+2 and level 2 at g+3, and the next grant can be registered
+at g+4. The grant loop is therefore four cycles, which is exactly the readout of a 64-byte frame, so
+the merge keeps up with minimum frames. Grants queue as frame records in the egress, so the next
+frame is chosen while the current one streams.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Path
+     - Core cycles
+   * - verdict written into the queue to grant registered
+     - 3
+   * - grant to read command issued (record written, then issue register)
+     - 2
+   * - read command issued to word at the east end of the spine
+     - 6
+   * - word at the east end to egress register
+     - 1
+   * - verdict written to SOP word on the egress, nothing in the way
+     - 12
+
+Merge timeout
+-------------
+
+MERGE_HOLD is a timeout for a stopped PCS clock, not part of the ordering. A port counts as blocking
+when its key is the oldest, it has no passed head, another port has a passed head, and the egress
+has nothing left to read (every granted frame's reads have been issued). The last condition keeps a
+long egress stall from timing out a live port whose next frame waits for FIFO space behind its own
+granted frame. The port counts consecutive blocking cycles in which its key does not change. When
+the count reaches MERGE_HOLD, the port is left out of the merge, its MERGE_TIMEOUTS counter counts
+the event once, and the port returns as soon as its key changes. A port with a passed head is never
+timed out, and the value 0 turns the timeout off. The blocking flag is three cycles old when it
+reaches the port, which does not matter at these lengths.
+
+The bound of a running port stands still for at most one frame, 1,518 bytes at 10 Gb/s (1,214 ns,
+1,139 cycles), plus the crossing. The reset value of 2,048 cycles (2.18 us) therefore trips only on a
+stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a port out in the middle of a
+maximum frame and break the order.
 
 Freeing frames
 --------------
 
-The verdict queue keeps passed and dropped verdicts in pop order. A dropped head is freed at once,
-but only once every frame ahead of it in the FIFO has been read. The read pointer that the partition
-synchronizes, fifo_rptr_gray, is a registered 8-bit Gray count that moves at most one entry per core
-cycle towards its target. A jump of several entries would change several bits in one cycle, and the
-partition could sample a mix and write over entries that are still unread. Freeing a 1,518-byte
-dropped frame therefore takes 95 cycles, which is still about five times faster than the port can fill
-the FIFO.
+The verdict queue of each port keeps passed and dropped verdicts in pop order. Its VERDICT_DEPTH of
+12 entries is a head register, a second-entry register and a clock-gated register file of ten 60-bit
+entries (pass, timestamp, length). verdict_ready is high while at least five entries are free. The
+engine needs four, for the pop being decided and three earlier pops whose verdicts are still on
+their way, and the fifth covers the full seven-cycle verdict allowance.
+
+Frames are contiguous in each FIFO, which the partition's write and restart rules guarantee, so
+fifo_read follows the addresses itself. The head starts where the last frame that left the queue
+ended, and a frame takes ceil(desc_len / 16) entries. The first entry carried in the descriptor is
+not used at the top.
+
+The release target is the entry count up to which entries may be given back to the partition. With
+no granted frame outstanding, it follows the end of the last frame that left the queue, which covers
+every dropped frame. While granted frames are outstanding, it moves only when the last read command
+of a frame reaches the port, to the end of that frame. A dropped frame decided behind a granted one
+is therefore released as soon as the granted frame has been read, and never before.
+
+The read pointer that the partition synchronizes, fifo_rptr_gray, is a registered 8-bit Gray count
+that steps one entry per core cycle towards the target, so exactly one bit changes in a cycle in
+which it moves. A jump of several entries would change several bits in one cycle, and the partition
+could sample a mix and write over entries that are still unread. Freeing a 1,518-byte dropped frame
+therefore takes 95 cycles, which is still about five times faster than the port can fill the FIFO.
+
+Read spine and egress
+---------------------
+
+The egress issues one read command per cycle (port, entry and a last flag). The command is
+registered at the west end in column 0 and moves one column east per cycle. The column whose port it
+names reads both FIFO halves of that port as it passes, and the entry comes back one cycle later into
+the column's data stage, which carries words from the west. Every command therefore returns its word
+exactly six cycles after issue, whatever its column, and in issue order, and no two words meet in
+one stage. The spine holds four 128-bit data stages and four 11-bit command stages.
+
+egress_data and its sideband are registers. The output register loads from the skid buffer first,
+and straight from the spine only when the buffer is empty. Keep, SOP, EOP, timestamp and port come
+from the frame record of the word being loaded, so the spine carries data only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Item
+     - Size
+     - Reason
+   * - read credits
+     - 8
+     - one for each skid slot and one for the output register. The round trip is 8 cycles (issue,
+       six on the spine, one in the output register), so 8 credits sustain one word per cycle, where
+       7 would give 0.875.
+   * - skid buffer
+     - 7 words
+     - every word read but not yet sent has a place while egress_ready is low
+   * - frame records
+     - 4
+     - a grant needs a free record, counting one written in the same cycle. Four cover minimum frames
+       at one word per cycle, where two would give 0.62.
+
+A read is issued only with a credit in hand, and a transfer on the egress returns one. A transfer in
+the same cycle counts at once, because the slot that it frees is free long before a word issued now
+can arrive.
 
 
 Sizes and margins
@@ -435,22 +784,29 @@ have a maximum frame ahead of ours on the egress.
      - 22.8
 
 The crossing and the test-and-set pipeline hold at most one more frame. From the EOP to a registered
-verdict takes about 17 ns (a few rx cycles for the FCS and the descriptor write, three core cycles
-for the pointer synchronizer, one for the show-ahead register, and at most seven to the verdict).
-The freed descriptor entry reaches the writer after about three rx cycles (4 ns). Both are less
-than one minimum frame.
+verdict takes about 18 ns (five rx cycles for the FCS and the descriptor write, about four core
+cycles to desc_valid, up to two to the pop and five to the verdict). The freed descriptor entry
+reaches the writer after about three rx cycles (4 ns). Both are less than one minimum frame.
 
 A port must therefore hold 29.6 + 1, about 31, frames between its descriptor FIFO and its verdict
 queue, and we round up to the even 32 because DESC_DEPTH is even. This gives the rule
 
     DESC_DEPTH + VERDICT_DEPTH >= 32.
 
-The verdict queue is 16 deep at the top, so DESC_DEPTH must be at least 16. DESC_DEPTH is even and
-lies between 12 and 20, so 16, 18 and 20 remain, and the first synthesis chooses among them the one
-nearest 19,000 cells per partition. At 10 Gb/s, 22.8 + 1 frames need only 24 entries. The
-frame FIFO's 32 minimum frames match the same count.
+The partition comes out far below its planned size at every allowed depth and the top far above its
+own (section Cell counts and outline), so the storage goes into the partition. DESC_DEPTH is 20, the
+largest allowed depth and the one nearest 19,000 cells, and VERDICT_DEPTH is 12, which meets the
+rule exactly. With the head register a port holds 20 + 1 + 12 = 33 frames.
 
-The first synthesis gives the cells per descriptor entry and the chosen DESC_DEPTH.
+The verdict queue asks for pops only while five entries are free, so while frames arrive more
+slowly than the engine tests them, as they do during this wait, the engine stops popping with eight
+verdicts queued. The port then holds 8 + 20 + 1 = 29 frames before it drops one as desc_full, two
+fewer than the 31 above. The margin comes from the egress's four frame records. Once the older
+maximum frames have been granted, our head takes the fourth record at once, and each time one of the
+older frames has been read out, one more of our frames is granted and leaves the queue. About four
+of the 29.6 frames leave before the readout ends, so the port needs about 27 places. The merge_order
+run drives exactly this case. At 10 Gb/s, 22.8 + 1 frames need only 24 places, and the frame FIFO's
+32 minimum frames cover either rate.
 
 Fill, jumps and throughput
 --------------------------
@@ -459,10 +815,10 @@ One bank read and one write per two-cycle slot give each feed one test-and-set e
 cycles, 469 million a second. Both paths at 25 Gb/s line rate with 64-byte frames bring 74 million
 descriptors a second to one feed, so 84% of its slots are idle.
 
-The fill takes 256 cycles (273 ns) during which the feed pops nothing. About 10.2 minimum frames
-arrive on each path meanwhile, which fits the smallest allowed descriptor FIFO of 12. A jump marks
-up to 255 slots stale in one slot, and the idle slots retire them in about 650 ns at line rate while
-descriptors keep being tested.
+The fill takes 256 write cycles (273 ns), plus up to eight to start, during which the feed pops
+nothing. About 10.2 minimum frames arrive on each path meanwhile, which fits even the smallest
+allowed descriptor FIFO of 12. A jump marks up to 255 slots stale in one slot, and the idle slots
+retire them in about 650 ns at line rate while descriptors keep being tested.
 
 The egress carries at most 16 bytes per core cycle (120 Gb/s). Four feeds at 25 Gb/s line rate need
 at most 83% of that for any frame size, because a frame of L bytes occupies 0.3 (L + 20) core
@@ -532,18 +888,69 @@ absorbs at least 1,646 ns against a longest wait of 1,534 ns, so every size is s
 Cell counts and outline
 -----------------------
 
-The requirements estimate 19,000 cells per partition and 17,000 at the top. The locked ceilings are
-twice each. The descriptor FIFO is the largest part of the partition, 114 bits an entry (sequence
-32, feed 16, timestamp 48, first entry 7, length 11), so DESC_DEPTH moves the partition size most.
+The requirements estimate 19,000 cells per partition and 17,000 at the top, and the locked ceilings
+are twice each. The figures below are unit syntheses in Yosys, each unit on its own, counted as
+generic cells after a flattening synthesis or as ASAP7 RVT cells after mapping, with the macros
+and the clock gate cells as black boxes. The flow's own figures for each level follow in the README.
 
-The top estimate was made before the verdict queues grew to 16 entries. They hold
-8 x 16 x 67 = 8,576 bits (timestamp 48, first entry 7, length 11, pass 1), which with their write
-enables and read multiplexers is roughly 20,000 cells. We expect the top near its ceiling of 34,000
-cells.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 21 21
 
-The first synthesis gives the cell count of each level.
+   * - Unit
+     - Setting
+     - Generic cells
+     - ASAP7 RVT cells
+   * - sqm_port
+     - DESC_DEPTH 12
+     - 7,839
+     - 7,840
+   * - sqm_port
+     - DESC_DEPTH 16
+     - 9,356
+     - 8,691
+   * - sqm_port
+     - DESC_DEPTH 20
+     - 10,603
+     - 9,588
+   * - tas_engine, each of 4
+     -
+     - 9,746
+     - 9,929
+   * - fifo_read, each of 8
+     - VERDICT_DEPTH 12
+     - 3,142
+     -
+   * - merge_tree
+     -
+     - 2,781
+     -
+   * - read_spine
+     -
+     - 2,643
+     -
+   * - egress_assembler
+     -
+     - 4,003
+     -
 
-The outline below is the first estimate and will be replaced after the first synthesis. A partition
+The partition is about half of its estimate even at the largest depth. A descriptor entry costs
+about 345 generic cells (114 flops with their clock gate and the head register's read
+multiplexer), and the rest of the partition about 3,700. Reaching 19,000 cells would take about 44
+entries, far outside the allowed 12 to 20, and we add no logic to reach a size. DESC_DEPTH is
+therefore 20, and the planned partition size is corrected to about 10,600 cells.
+
+The top is far above its estimate of 17,000 cells. The four test-and-set engines alone come to about
+39,000. Each holds the 256-bit stale vector with its range marking (about 2,300 mapped cells), the
+population counts of those 256 flags and the gap accumulator (about 2,400), and six counters. The
+eight verdict queues add about 25,000, most of it their 12 x 60 bits of storage each. The estimate
+predates both, the stale vector from the fix of the bank clear and sweep and the verdict queues from
+the later review cases on the merge wait, and with them the top is also above its locked ceiling of
+34,000 cells. The ceiling is not relaxed, and the miss is kept as a known limitation in the design
+review.
+
+The outline below is the first estimate, made for 19,000 cells a partition. At the chosen size a
+partition needs a little over half of that cell area. A partition
 of 75 x 52 um is 3,900 um\ :sup:`2`, which at 58% utilization holds 2,262 um\ :sup:`2` of cells,
 0.119 um\ :sup:`2` for each of 19,000 cells. That is between a NAND2x1 (0.087 um\ :sup:`2`) and an
 XOR2xp5 (0.131 um\ :sup:`2`), a fair average once flops (DFFHQNx1, 0.292 um\ :sup:`2`) are mixed
@@ -789,18 +1196,54 @@ rx reset alone
 A reset of rxP_rst_n drops the frame being received and flushes port P's descriptors that have not
 been popped. The port's counters return to zero. Every committed frame of the port is still sent
 with correct framing, and the egress never shows a frame cut short. After the reset the frame writer
-restarts at the first entry after the last popped frame, which the core side supplies (the head
-descriptor's first entry at flush time, or the end of the last popped frame). The rx side then stays
-not ready until the core side reports the flush done and fifo_rptr_gray has reached that entry. Frames
-that arrive meanwhile are ignored and not counted. With egress_ready high, the hold lasts at most the
-time to read the port's own 128 entries behind up to 7 x 128 entries of other ports, about 1.1 us,
-plus any merge hold.
+restarts at the restart entry, the end of the last popped frame, which the core side keeps and only
+the core reset zeroes. Because committed frames are contiguous, it equals the head descriptor's
+first entry whenever there is a head. The rx side stays held until the core side reports the flush
+done and fifo_rptr_gray has reached the restart entry, that is until every committed frame has been
+read. With egress_ready high, the hold lasts at most the time to read the port's own 128 entries
+behind up to 7 x 128 entries of other ports, about 1.1 us, plus any merge hold.
 
-At the top, the port has no merge bound while its reset is seen there, and the feed's other port is
-not held by it. A descriptor that the top pops while it sees the reset is dropped and counted in
-cnt_disabled. Whether a given unpopped descriptor is flushed by the partition or popped and counted
-as disabled by the top depends on the two synchronizers, and either is correct. A counter read from
-the port is answered once its rx domain leaves reset, with the counters at zero.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Step
+     - Domain, time
+     - What happens
+   * - 1
+     - rx, next edge
+     - Every rx flop with a reset clears and the writer's hold flag is set. The frame being received
+       is lost without being counted. The descriptor write pointer, the frame start pointer and the
+       bound request keep their values.
+   * - 2
+     - core_clk, 2 to 3 cycles later
+     - The rx reset is seen. desc_valid falls in the next cycle, and the read pointer follows the
+       synchronized write pointer in every cycle, which flushes every unpopped descriptor, the head
+       included. flush_done falls, and bound_valid and the staged bound clear. A pop in the cycle in
+       which the reset is first seen is still taken and still moves the restart entry.
+   * - 3
+     - rx, two edges after rx_rst_n rises
+     - The rx reset releases. The writer stays held and ignores frames.
+   * - 4
+     - core_clk, 2 cycles later
+     - The rx reset is no longer seen, and flush_done rises one cycle after.
+   * - 5
+     - rx, 2 cycles later
+     - The writer sees flush_done. It leaves the hold in the cycle in which its synchronized
+       fifo_rptr_gray equals the restart entry, and loads its frame start pointer with that entry in
+       the same cycle. Counting starts with the first SOP after that cycle.
+
+The rx side reads the restart entry only while it is held after flush_done, when no pop can change
+it. Which frames are ignored around the hold is given in the interface document, section Drop
+reasons.
+
+At the top, the port counts as in reset from the core reset or its own reset until its release has
+passed a two-stage synchronizer into core_clk. In that time it bounds the merge only with the verdicts
+and pipeline descriptors that it already has, and the feed's other port is not held by it. A
+descriptor that the top pops while it sees the reset is dropped and counted in cnt_disabled. Whether
+a given unpopped descriptor is flushed by the partition or popped and counted as disabled by the top
+depends on the two synchronizers, and either is correct. A counter read from the port is answered
+once its rx domain leaves reset, with the counters at zero.
 
 core reset alone
 ----------------
@@ -808,25 +1251,86 @@ core reset alone
 A reset of core_rst_n clears everything on core_clk, at the top and in each partition's core side.
 The working copies return to their reset values (every port and feed enabled, FEED_ID[f] = f,
 MERGE_HOLD 2,048), even if the shadows hold other values, so software applies again after a core
-reset. Every feed refills its bank (256 cycles) and restarts its window. The egress stops at once,
+reset. Every feed refills its bank (257 cycles) and restarts its window. The egress stops at once,
 possibly inside a frame, and every frame still in a FIFO is lost. The feed counters, the merge
 timeouts and the egress frame count return to zero, while the snapshot registers keep the last
-snapshot until the next one.
+snapshot until the next one. An APPLY_CORE or SNAPSHOT issued before or during the core reset
+completes after it.
 
-Each partition's rx side sees the core reset, drops the frame being received and every frame that
-starts while the core side is in reset or not yet aligned (counted in drop_not_ready), and zeroes its
-pointers. The top's fifo_rptr_gray returns to zero with the core reset. Once the core reset has ended
-and the rx side has seen it end, both sides continue from pointer zero. An APPLY_CORE or SNAPSHOT
-issued before or during the core reset completes after it.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 72
+
+   * - Step
+     - Domain, time
+     - What happens
+   * - 1
+     - core_clk, next edge
+     - The descriptor read pointer, the restart entry, desc_valid, stat_ack, flush_done, the bound
+       handshake and bound_valid clear, and the write pointer synchronizer is held at the code of 0.
+       The top's fifo_rptr_gray returns to zero.
+   * - 2
+     - rx, 2 to 3 cycles later
+     - The core reset is seen. The writer marks the open frame not_ready and writes no more halves.
+       The frame start pointer, the descriptor write pointer and the bound request are zeroed, and
+       every frame that starts is dropped as not_ready.
+   * - 3
+     - core_clk, two edges after core_rst_n rises
+     - The core reset releases, and flush_done rises one cycle later.
+   * - 4
+     - rx, 2 to 3 cycles later
+     - The rx side is ready again once it no longer sees the core reset and sees flush_done. Both
+       sides continue from pointer 0.
+
+A frame whose EOP comes just before the core reset is seen can be counted as desc_full or fifo_full
+instead of not_ready (interface document, section Drop reasons). Its descriptor and entries are lost
+with the core reset either way.
+
+Flops without reset
+-------------------
+
+A few synchronizers must not be reset by their own domain, because they have to show a reset of the
+other side while their own is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Synchronizer
+     - Reset
+     - Reason
+   * - rx reset seen on core_clk (partition)
+     - none
+     - shows the rx reset during a core reset
+   * - core reset seen on rx (partition)
+     - none
+     - shows the core reset during an rx reset
+   * - rate_sel and rate_apply on core_clk
+     - none
+     - rate_work follows rate_sel while both resets are asserted
+   * - time bound acknowledge on rx
+     - none
+     - a reset value would fake a completed transfer
+   * - rx reset seen on core_clk (top)
+     - core reset, to "in reset"
+     - a port counts as in reset during the core reset
+   * - all other pointers, flags and handshakes
+     - own domain
+     -
+
+fcs_check has no reset, because its loop register is loaded with the initial value at every SOP.
+The rate mux's enable flops have none either. The unselected side settles to zero and frees the
+selected side within two cycles of each clock, also from an unknown start state. egress_data and
+egress_ts are data registers without reset, qualified by egress_valid.
 
 presetn alone
 -------------
 
 A reset of presetn resets only the APB interface and the shadow registers. The working copies, the
 rate of every port and all traffic are unchanged. A shadow whose apply is running is reset one pclk
-cycle after that apply's request has fallen, so the core side never samples a shadow that is moving. After presetn the
-shadows hold their reset values, and an apply loads those values unless software writes the
-shadows again first. RATE_SEL returns to 0 (FAST). That moves no running port, but a port whose core
+cycle after that apply's request has fallen, so the core side never samples a shadow that is
+moving. After presetn the shadows hold their reset values, and an apply loads those values unless
+software writes the shadows again first. RATE_SEL returns to 0 (FAST). That moves no running port, but a port whose core
 and rx resets are both asserted at that time follows it.
 
 Resets together
@@ -845,7 +1349,7 @@ The rate select that drives a partition's mux is rate_work on the partition's co
 synchronized rate_sel on each rising edge of the synchronized rate_apply, and follows rate_sel
 continuously while both the core reset and that port's rx reset are seen asserted on core_clk. No
 reset of one domain alone changes it, so a reset of one domain never moves a running port to the
-other clock. rate_sel must be stable for three core cycles (3.2 ns) before rate_apply rises. The APB
+other clock, and an apply is taken during such a reset as at any other time. rate_sel must be stable for three core cycles (3.2 ns) before rate_apply rises. The APB
 side guarantees this, because RATE_SEL and CMD are written in separate transfers at least two pclk
 cycles (20 ns) apart.
 
@@ -987,8 +1491,10 @@ timestamp order with the same 48-bit modular comparison as the RTL.
 The window protocol is model-checked in Murphi at the smallest size at which requests collide, a
 window of a few words of two bits and two ports. The message model covers A and B copies, loss,
 reordering between paths, late and far-ahead numbers and the feed start, and a message that a state
-does not expect is an error. The pipeline model follows the test-and-set pipeline cycle by cycle with
-the bypass, the stale vector and its retirement, including a second jump over a stale word. Both
+does not expect is an error. The pipeline model follows the test-and-set pipeline cycle by cycle:
+the two-cycle slots, the one-entry bypass, the stale vector with its retirement by scan pointer, and
+the slots marked again counted from the stale totals, including a second jump over a stale word.
+Both
 check that no number passes twice, that every number is counted once as passed or as a gap, that
 the feed keeps timestamp order, and that nothing deadlocks. ``make model`` runs them outside CI. Every
 counterexample becomes a test in the review_cases run.
@@ -1012,8 +1518,8 @@ on every cycle that the descriptor pointers and fifo_rptr_gray change in at most
        descriptor FIFOs full (tas_decisions_per_cycle at least 0.5). Gives the activity for power.
    * - ab_lossless
      - A and B copies at line rate with random sizes and random skew between the paths, at both rates,
-       then with one path down, with its PCS idle and with its clock stopped. No number is lost or
-       repeated and the order holds.
+       then with one path down: its PCS idle, its port held in reset, and its clock stopped with the
+       port disabled. No number is lost or repeated and the order holds.
    * - sizes_errors
      - every length around the limits (63, 64, 1,518, 1,519 bytes), every EOP keep, rx_err, bad FCS,
        each unsequenced field, SOP inside a frame and gaps in rx_valid, with the counters checked by

@@ -49,8 +49,8 @@ module fifo_read #(
   localparam int STORE_WIDTH = $clog2(STORE_DEPTH);
 
   // Verdicts the test-and-set pipeline can still deliver after verdict_ready falls: one pop
-  // every two cycles over a seven-cycle latency, plus the pop of the current cycle.
-  localparam int VERDICT_SLACK = 5;
+  // every two cycles over its five-cycle latency, plus the pop decided in the current cycle.
+  localparam int VERDICT_SLACK = 4;
 
   // Verdict queue: head, second entry, then the register file in arrival order
   logic                           head_pass;
