@@ -24,3 +24,4 @@ bench:
 
 -include model/Makefile.model
 -include Makefile.flow
+-include tests/mode_switch.mk

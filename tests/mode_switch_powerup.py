@@ -1,0 +1,60 @@
+# Power-up state for the four-state netlist simulation of the rate-switch bench.
+#
+# Flops without a reset start unknown in Icarus, and the synthesized logic keeps some of them
+# unknown for ever (an XOR that toggles a bit cannot clear an X), although the hardware starts
+# from some value and works. We give every flop a random value instead, as silicon would have:
+# while both resets are asserted, each flop's D and each clock gate's enable are forced for a
+# while and then released, so the resets still act after the release. The rate mux, the rate
+# select and the reset synchronizers are left alone, because forced values there could stop or
+# switch the rx clock or end a reset early.
+import argparse
+import random
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist")
+parser.add_argument("output")
+parser.add_argument("--scope", default="mode_switch_tb.u_port")
+parser.add_argument("--seed", type=int, default=1)
+args = parser.parse_args()
+
+text = open(args.netlist).read()
+instance_pattern = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+pin_pattern = re.compile(r"\.(\w+)\s*\(")
+
+random.seed(args.seed)
+forces = []
+flops = 0
+gates = 0
+for match in instance_pattern.finditer(text):
+    cell, name, body = match.groups()
+    pins = set(pin_pattern.findall(body))
+    if "u_rx_clock_mux." in name or "u_rate_control." in name or cell.startswith("DFFASRH"):
+        continue
+    path = f"{args.scope}.{name} " if name.startswith("\\") else f"{args.scope}.{name}"
+    if cell.startswith("ICG") and "ENA" in pins:
+        forces.append((f"{path}.ENA", "1'b1"))
+        gates += 1
+    elif cell.startswith(("DFF", "SDF", "DHL", "DLL")) and "D" in pins:
+        forces.append((f"{path}.D", f"1'b{random.randint(0, 1)}"))
+        flops += 1
+
+if flops == 0:
+    raise SystemExit(f"mode_switch_powerup: no flops found in {args.netlist}")
+
+with open(args.output, "w") as out:
+    out.write(f"// Generated from {args.netlist} by tests/mode_switch_powerup.py, seed {args.seed}\n")
+    out.write("`timescale 1ps / 1fs\n\n")
+    out.write("module mode_switch_powerup;\n\n")
+    out.write("  initial begin\n")
+    out.write("    wait (mode_switch_tb.core_rst_n === 1'b0 && mode_switch_tb.rx_rst_n === 1'b0);\n")
+    out.write("    #(2000.0);\n")
+    for target, value in forces:
+        out.write(f"    force {target} = {value};\n")
+    out.write("    #(48000.0);\n")
+    for target, _ in forces:
+        out.write(f"    release {target};\n")
+    out.write("  end\n\n")
+    out.write("endmodule\n")
+
+print(f"mode_switch_powerup: {flops} flops and {gates} clock gates set at power-up")
