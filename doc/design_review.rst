@@ -7,7 +7,9 @@ They worked concrete cases through it and reported only faults that they could s
 carries every fix below. The budgets that they recomputed and found sound are the port budgets (644
 ps and 1.61 ns left on the rx inputs, 550 ps on the egress outputs), the pin pitch on every edge,
 four 75 um partitions and three 12 um channels in a 350 um row, the column's macros (50 of 87 um),
-and the test-and-set loop (about 740 ps left for the logic).
+and the test-and-set loop (about 740 ps left for the logic). In the last column, window_messages and
+window_pipeline are the protocol models that ``make model`` runs, and the other names are runs of
+the testbench.
 
 First review
 ============
@@ -28,7 +30,7 @@ First review
      - high
      - The bank is filled with ones after a reset or an enable, and the first descriptor writes its
        word with bits up to s set and the rest clear.
-     - window, core_reset
+     - window, core_reset, window_messages, window_pipeline
    * - R2
      - A 256-slot clear or a jump of 256 words stopped pops for 512 cycles (546 ns). At line rate
        about 20 frames arrive on each path, DESC_DEPTH 16 fills after 430 ns, and the same numbers
@@ -37,7 +39,7 @@ First review
      - The fill is write-only at one word a cycle (273 ns, about 10 frames). A jump only marks the
        leaving words stale, and they are retired when touched or in idle slots (84% at line rate),
        so pops never stop.
-     - window, core_reset, pipeline model
+     - window, core_reset, window_messages, window_pipeline
    * - R3
      - Every frame waited MERGE_HOLD. Keeping a 64-byte frame behind an older 1,518-byte one needs a
        hold of 410 cycles in FAST or 1,100 in SLOW, and at that hold the short verdict queues of the
@@ -119,7 +121,7 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - high
      - Each feed tests its two ports in timestamp order against the other port's bound, ties to A,
        and holds the younger head while the older one waits for verdict-queue space.
-     - merge_order, ab_lossless
+     - merge_order, ab_lossless, window_messages
    * - L3
      - The descriptor depth covered another port's maximum frame but not the readout of the other
        feeds' maximum frames ahead. With both paths up, a port kept receiving minimum frames for
@@ -134,7 +136,7 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - medium
      - The bound includes the port's oldest descriptor in the pipeline, and the partition holds the
        SOP timestamp as its bound from the SOP until the descriptor is written or the frame dropped.
-     - merge_order, review_cases
+     - merge_order, review_cases, window_messages (the partition's bound)
    * - L5
      - Timestamps were compared as plain numbers. When the 48-bit count wraps, a port's new
        timestamps look older than everything else, and another port is blocked for a whole counter

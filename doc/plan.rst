@@ -300,8 +300,9 @@ below are read as signed or unsigned differences, as stated.
 
 A descriptor whose feed ID matches the feed's FEED_ID is tested as follows.
 
-1. Start. The first descriptor after a reset, a feed enable or a fill passes. Its slot is written
-   with bits 0 to s[5:0] set and the rest clear, and H becomes s+1.
+1. Start. The first descriptor tested after a fill passes, whichever of the two ports it comes
+   from in feed order. Its slot is written with bits 0 to s[5:0] set and the rest clear, and H
+   becomes s+1.
 2. Late. If d is negative and word(H-1) - word(s) is 256 or more, the number is older than the
    window. It is dropped and counted in cnt_late. The bank is not touched.
 3. Behind, inside the window. If d is negative and the slot is stale, the slot is retired (its old
@@ -333,13 +334,24 @@ A descriptor whose feed ID differs from FEED_ID is dropped without touching the 
 cnt_mismatch. Descriptors of a disabled feed, or of a port that is disabled or in reset, are popped
 and dropped and counted in cnt_disabled. The disabled check comes before the feed ID check.
 
-Every number that leaves the window unseen is counted exactly once as a gap, and a number that was
-seen never is. The one exception is a fill over stale slots (rule 6), which only happens when a feed
-is enabled again within about 500 cycles of a jump, because idle slots retire stale slots while the
-feed is disabled too. Because of the fill, numbers before the first accepted one read as seen. They are
-never counted as gaps, and if they arrive later they count as duplicates. The arithmetic is modular,
-so the window crosses from 0xFFFFFFFF to 0 like any other step. A number 2\ :sup:`31` or more ahead
-of H reads as behind, and as late.
+A gap is counted per number. A number from the first accepted one on is a gap when its word leaves
+the window before the number has passed. Every such number is counted exactly once, and a number
+that passed never is. The one exception is a fill over stale slots (rule 6), which only happens
+when a feed is enabled again within about 500 cycles of a jump, because idle slots retire stale
+slots while the feed is disabled too. A gap says nothing about the copies still on their way. A copy that arrives after its
+word has left the window is dropped as late, so one number can be counted both in cnt_gap and in
+cnt_late. For example, if path A loses number 1 and then delivers 16,448 (word 257), number 1 is
+counted as a gap, and path B's copy of it, tested afterwards, is counted as late as well.
+
+Because of the fill, numbers below the first accepted one read as seen. They are never counted as
+gaps. A later copy of such a number is dropped as a duplicate, or as late once its word has left
+the window, on either path, even when the path that carried the first accepted number never
+delivered it. For example, if path A loses 1,000 and delivers 1,001 first, path B's 1,000 is dropped
+as a duplicate, and so it is when it starts in the same nanosecond as A's 1,001, because ties go to
+port A.
+
+The arithmetic is modular, so the window crosses from 0xFFFFFFFF to 0 like any other step. A number
+2\ :sup:`31` or more ahead of H reads as behind, and as late.
 
 Worked example
 --------------
@@ -739,6 +751,277 @@ from the frame record of the word being loaded, so the spine carries data only.
 A read is issued only with a credit in hand, and a transfer on the egress returns one. A transfer in
 the same cycle counts at once, because the slot that it frees is free long before a word issued now
 can arrive.
+
+
+Protocol models
+===============
+
+The window rules and the feed order are model-checked in Murphi. Two models in model/ follow one
+feed at the smallest size at which its requests collide, a window of four words of two bits with
+sequence numbers modulo 32. Number s is then bit s mod 2 of word s/2, which sits in slot (s/2)
+mod 4. H, the signed distance d = s - H, the late test on words and every
+gap count scale exactly to the real window of 256 words of 64 bits. A far jump in the models moves
+the head by four or five words, so it covers a jump of exactly the window and one beyond it, which
+stands for any jump of more than 256 words.
+
+window_messages follows the A and B copies of the feed from the two paths into an engine that
+applies the window rules in one step. window_pipeline runs the test-and-set pipeline cycle by cycle
+on a single-port bank and compares it with the same rules taken in one step. ``make model``
+translates each model with Rumur, compiles it with ``cc -O2 -mcx16`` and runs it on two threads. The
+target fails when a model reports an error, when its output lacks the line "No error found", or
+when it runs past 300 s. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 18 20 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time, two threads
+     - Result
+   * - window_messages
+     - 6,990,692
+     - 34,139,236
+     - about 100 s
+     - no error, no deadlock
+   * - window_pipeline
+     - 265,330
+     - 1,190,668
+     - about 8 s
+     - no error, no deadlock
+
+Both models store numbers relative to a moving origin, which keeps the state space small. The
+message model turns all numbers and the window together after each send, so that the next number to
+send is always 0 or 1, and the pipeline model keeps H at 0 or 1 in the same way. Between two steps
+of a trace every number therefore shifts by the same even amount, and the words of the bank turn
+with it. The message model stores timestamps as ranks, with 1 the oldest live timestamp. Fields that
+hold nothing are undefined, so that idle states do not multiply.
+
+Message model
+-------------
+
+The feed sends each number on both paths, then steps by one or jumps nine numbers ahead. Each path
+delivers its copies in the order sent, and a copy may be lost on either path or on both, which makes
+a gap. At most two numbers are in flight, so one path can run a number ahead of the other, and after
+a far jump the slower path's copy arrives when the window has already passed it. Each port holds one
+frame in reception and one descriptor. A frame takes its timestamp at its SOP, and frames on the two
+ports may start in the same nanosecond. The engine tests a port's head only when it is not younger
+than the other port's bound, with ties to port A. That bound is the other port's head, else the SOP
+timestamp of the frame it is receiving, else none, because a frame that has not started will start
+later than every frame already received. The engine then applies the window rules in one step,
+including the stale vector, retirement on touch and the start after the fill. An idle slot may
+retire any stale word at any time between tests.
+
+The model checks the following.
+
+* Messages. An end of frame with no frame in reception, or a descriptor for a number that its path
+  never delivered, is an error.
+* Data. The first tested copy of a number passes unless it is late or below the first number
+  accepted after the fill, and no number passes twice.
+* Order. No descriptor is tested while an older frame is queued or in reception on either port.
+* Gaps. A reference window that moves at once and has no stale words runs beside the engine. Every
+  word that the engine holds equals the reference, every stale word is unseen in the reference, and
+  the gaps that the reference expects but the engine has not yet counted equal the clear bits of the
+  stale words. The engine never counts a gap that the reference does not expect.
+* Deadlock. No reachable state is stuck. With at most two numbers in flight, a descriptor that waits
+  forever soon stops the feed, so it shows as a stuck state.
+
+The model leaves out the following.
+
+* The descriptor crossing. The engine sees the other port's head and the frame that it is
+  receiving at once, which is the youngest bound that the crossing can ever show. A real bound is
+  older or equal and only makes the engine wait. The pairing of the bound with the write pointer is
+  therefore argued in section Time bound, not checked. A bound sampled after a descriptor was
+  written, but used before that descriptor is visible, could be younger than the descriptor.
+* The verdict queues, the merge tree and the egress. A passed number leaves at once, and the order
+  is checked at the test. A full verdict queue of the older port also holds the younger port, which
+  only delays it.
+* Disabled and inactive ports, feed ID mismatch, MERGE_HOLD and a feed enable in mid-traffic. The
+  pipeline model covers the fill.
+* Numbers more than half the sequence space apart. The feed stays within ten numbers of the head and
+  of the oldest number in flight. After a long run lost on both paths it sends the nearest number
+  allowed instead, which the engine cannot tell apart.
+
+Pipeline model
+--------------
+
+Each slot is a read cycle followed by a write cycle. The bank is single-port, a read has one cycle
+of latency, and the read data hold while the bank writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - read
+     - The slot's descriptor is decoded against H and the stale vector, and H is updated. A jump
+       marks the words that leave stale and counts 64 gaps for each word that was already stale and
+       64 for each word never held. The stale bit of a touched word, of the jump's own word or of the
+       word that an idle slot retires is cleared. The slot's word is read.
+   * - write
+     - The previous slot's result is written from the write register. The slot's word comes from
+       the read data, or from the write register when that holds the same word (the one-entry
+       bypass). The bit is tested and set, the clear bits of a retired word are counted, the verdict
+       is registered and the write register takes this slot's result.
+   * - fill
+     - After a reset or a feed enable, the slot in flight and the write register are dropped, the
+       stale vector and the start state are cleared, and all ones are written to one word per cycle
+       without reads. Descriptors are taken again when the fill ends.
+
+In every read cycle the input is any number modulo 32 or none, and a reset can come in any cycle.
+The model compares the pipeline with the window rules taken in one step at the read cycle. It
+compares every verdict, the gap count at the end of every slot and, between slots, H, the start
+state, the stale vector and the bank with the pending write applied. It also checks that the engine
+always takes descriptors again and that no state is stuck.
+
+The model starts at the slot, so it leaves out the pop, the feed order and the verdict queues. It
+also leaves out the widths of the counters, and descriptors of a disabled feed or with a wrong feed
+ID, which use the bank like an idle slot. The bank holds zeros at power-up and whatever the traffic
+left in it at a reset.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail on a copy of its model with one rule broken. None of these copies is
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Rule broken
+     - Check that fails
+     - States to the failure
+   * - no 64 gaps for a word that is already stale when a jump marks it
+     - gaps waiting in stale words (message model)
+     - 3,958
+   * - no bound from the frame in reception, only the other port's head
+     - order (message model)
+     - 114
+   * - late only beyond five words
+     - verdict against the reference (message model)
+     - 1,387
+   * - touch of a stale word without retirement
+     - held words against the reference (message model)
+     - 5,649
+   * - no bypass
+     - bank against the rules (pipeline model)
+     - 67
+   * - write register kept through a reset
+     - bank against the rules (pipeline model)
+     - 6,079
+   * - stale bit of an idle retirement cleared in the write cycle
+     - none, because the next decode comes in the next slot
+     - 265,330, complete
+
+Decisions
+---------
+
+Writing the models fixed the following points of this specification.
+
+1. A gap is counted per number, and a late copy of a number that was counted as a gap is counted as
+   late too (section Window rules).
+2. Numbers below the first number accepted after the fill read as seen on both paths. A copy of one
+   is dropped even when it is the first copy of that number to arrive (section Window rules).
+3. The first descriptor tested after the fill starts the feed, whichever port it comes from, in
+   timestamp order with ties to port A.
+4. A jump that lands on a stale word adds 64 gaps for the in-window word that the slot stood for, and
+   retires the old word in the same slot. Its clear bits are counted, then only bit s is written.
+5. In the feed order, the other port's bound is its head, else the SOP timestamp of the frame that it
+   is receiving, held until the descriptor is written or the frame is dropped, else the timestamp at
+   the writer, as crossed with the write pointer. The feed order has no timeout. With one, a port
+   that came back after it could be tested out of order.
+6. A slot is decided in its first cycle. H, the stale marks, the clear of the stale bit of a touched,
+   jumped-to or retired word, and the 64-gap counts for words marked again or never held all change
+   there. The clear bits of a retired word are counted when the word is tested, from the bypassed
+   data.
+7. The result of a slot waits in a write register and is written in the next slot, and the one-entry
+   bypass compares the address in the write register with the word being tested. One entry is
+   enough, because only one result is ever missing from the bank.
+8. A slot is idle when it has no descriptor or its descriptor does not use the bank (late, disabled
+   feed, wrong feed ID). An idle slot retires one stale word. It reads the word, counts its clear
+   bits and writes zero. Which stale word it takes is free.
+9. A touch and an idle retirement of the same word in consecutive slots need no stall. The idle slot
+   clears the stale bit when it is decided, so the touch tests the word as usual and the bypass
+   supplies the zero word.
+10. A number ahead of H in the head's own word (k = 0) sets its bit without a test, because that bit
+    is always clear. The start writes bits 0 to s[5:0] without using the read data.
+11. No write of a slot from before a fill may land after the fill, because it would put back a word
+    that the fill has replaced. The fill writes every word once and its last write comes before the
+    first read, so no bypass is needed after it.
+12. The verdict is registered at the end of the slot's test, and the pop and feed order stages ahead
+    of the slot must fit in the rest of the seven-cycle allowance.
+
+The models found no fault in the rules as written here. Decisions 1 and 2 are consequences of the
+rules that a user may not expect, so they are stated as rules in section Window rules. The hazards
+that the broken rules showed, and these two rules, are the directed cases T1 to T7 of section
+Verification.
+
+Models and the engine as built
+------------------------------
+
+The models check the rules and the order of the bank accesses, not the RTL. The engine as built
+(section Test-and-set pipeline) makes the choices below, and the last column says whether the models
+cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 28 32
+
+   * - Point
+     - Models
+     - Engine
+     - Covered
+   * - stale word that an idle slot retires
+     - any stale word
+     - the scan pointer's candidate
+     - yes, because the models allow every choice
+   * - idle slot while words are stale
+     - window_pipeline lets an idle or late slot retire one stale word or none
+     - a slot retires nothing while the scan steps over slots that are not stale
+     - yes
+   * - stages of a slot
+     - decode and read request in one cycle, test in the next
+     - check and resolve before the read, a registered macro address, the test two cycles after the
+       resolve and the write two cycles after the test
+     - yes for the order of the bank accesses, which is the same. A slot reads before the previous
+       slot's write lands and after the write of the slot before that. The extra cycles are not
+       modelled.
+   * - stale bits
+     - marked and cleared when the slot is decided
+     - marked and cleared at the end of the resolve cycle
+     - yes
+   * - gap count
+     - counted when the slot is decided and tested, and checked at the end of every slot
+     - words marked again found from the stale totals before and after the jump, 64 x (k - 256)
+       formed over three cycles, cnt_gap complete eight cycles after the resolve cycle
+     - no. The models check the count of every slot, not this arithmetic or its delay. It relies on
+       the stale flags changing only at the end of phase 0 cycles, and only the testbench checks it,
+       in the window run.
+   * - start descriptor
+     - reads its word and ignores the data
+     - does not read
+     - yes, because the data is not used
+   * - feed enable
+     - drops the slot in flight and the write register, then fills
+     - lets the pipeline drain, then fills
+     - yes. The drained slots are ordinary slots, and their writes land before the fill writes every
+       word.
+   * - core reset
+     - drops the slot in flight and the write register
+     - resets the whole pipeline and the bank port
+     - yes (T6)
+   * - bound of the other port
+     - the youngest that a crossed bound can show
+     - the partition's time bound, which is older or equal
+     - yes, apart from the pairing with the write pointer (section Time bound)
+   * - timeout in the feed order
+     - none
+     - none
+     - yes. A stopped PCS clock therefore stops the feed (Piddock-SQM design review, Known
+       limitations).
 
 
 Sizes and margins
@@ -1488,19 +1771,9 @@ written in SystemVerilog for the bench side. It takes the same frames as the des
 every drop and its reason, every counter, the window verdicts and gaps, and the egress stream in
 timestamp order with the same 48-bit modular comparison as the RTL.
 
-The window protocol is model-checked in Murphi at the smallest size at which requests collide, a
-window of a few words of two bits and two ports. The message model covers A and B copies, loss,
-reordering between paths, late and far-ahead numbers and the feed start, and a message that a state
-does not expect is an error. The pipeline model follows the test-and-set pipeline cycle by cycle:
-the two-cycle slots, the one-entry bypass, the stale vector with its retirement by scan pointer, and
-the slots marked again counted from the stale totals, including a second jump over a stale word.
-Both
-check that no number passes twice, that every number is counted once as passed or as a gap, that
-the feed keeps timestamp order, and that nothing deadlocks. ``make model`` runs them outside CI. Every
-counterexample becomes a test in the review_cases run.
-
-The model runs give the state counts, what each model leaves out, and the decisions that their
-writers had to make.
+The window rules and the feed order are model-checked in Murphi (section Protocol models), and
+``make model`` runs both models outside CI. Their findings give the directed cases at the end of
+this section.
 
 The self-checking top-level testbench is written from this specification by someone other than the
 RTL's author. It compares the egress stream and every counter with the reference model, and asserts
@@ -1527,7 +1800,7 @@ on every cycle that the descriptor pointers and fifo_rptr_gray change in at most
    * - window
      - 20,000 numbers in order on both paths after an enable (no gaps), jumps of 100 and 300 words at
        line rate, late numbers, duplicates, a second jump over a stale word, the 32-bit wrap, feed ID
-       mismatch, and feed disable and enable.
+       mismatch, and feed disable and enable. The model cases T2 to T4 belong to this run.
    * - fifo_limits
      - the four-feed maximum-frame case at both rates with the exact fifo_full drops, and
        descriptor-full drops with egress_ready held low.
@@ -1552,8 +1825,8 @@ on every cycle that the descriptor pointers and fifo_rptr_gray change in at most
        three other feeds' maximum frames queued, copies in both path orders, timestamps across the
        48-bit wrap, and a stopped PCS clock that trips MERGE_HOLD.
    * - review_cases
-     - one directed case for each review finding and each model counterexample that no other run
-       covers.
+     - one directed case for each review finding that no other run covers. The model cases T1 and
+       T5 to T7 belong to this run.
 
 The sign-off command adds mutants from the first landing whose testbench passes, and coverage from
 RTL freeze. The project's own scripts add a scan shift simulation through every chain, a short
@@ -1562,3 +1835,78 @@ across the hierarchy, and the targets that the command does not measure (inserti
 utilization, channels, the SLVT share).
 
 The first bench runs give the measured throughput figures and the result of each run.
+
+Directed cases from the models
+------------------------------
+
+The seven cases below come from the protocol models and are written at full size. Each uses feed 0,
+with port 0 as path A and port 4 as path B, and starts after the fill that follows a core reset.
+Counts are the feed's counters since that reset. "After retirement" means after at least 600 idle
+core cycles, when idle slots have retired every stale word and cnt_gap is exact. These cases are not
+yet in the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 38 36
+
+   * - Case
+     - Run
+     - Inputs, in order
+     - Expected
+   * - T1, bound of the frame in reception
+     - review_cases
+     - Port 0 starts a 1,518-byte frame carrying 100 at time T. Port 4 starts a 64-byte frame
+       carrying 100 at T + 20 ns, which ends first. Variant: port 4's frame carries 101.
+     - 100 leaves once, from port 0 with egress_ts T. Passed 1, duplicate 1. Variant: 100 from
+       port 0, then 101 from port 4, passed 2, duplicate 0. Without the bound of the frame in
+       reception, port 4's copy is tested first.
+   * - T2, numbers below the first
+     - window
+     - Port 0 drops 1,000 (bad FCS) and delivers 1,001 at T. Port 4 delivers 1,000 at T + 100 ns
+       and 1,001 at T + 200 ns. Variant: port 4's 1,000 starts in the same nanosecond as port 0's
+       1,001.
+     - Only 1,001 leaves, from port 0. Passed 1, duplicate 2, late 0, gap 0 in both variants.
+   * - T3, late after its gap
+     - window
+     - Both ports deliver 0, port 0 first. Port 0 drops 1 (bad FCS) and delivers 16,448 (word 257)
+       at T. Port 4 delivers 1 at T + 50 ns, then 16,448.
+     - 0 and 16,448 leave, both from port 0. After retirement, passed 2, duplicate 2, late 1,
+       gap 127 (numbers 1 to 63 and the whole of word 1). Number 1 is counted as a gap and as late.
+   * - T4, second jump over stale words
+     - window
+     - Both ports deliver 0, 6,400 (word 100) and 25,600 (word 400) back to back at line rate, then
+       9,280 (word 145) and 9,279 (word 144), port 0's copy first each time. Variant: 700 idle
+       cycles between 6,400 and 25,600.
+     - 0, 6,400, 25,600 and 9,280 leave, all from port 0. After retirement, passed 4, duplicate 4,
+       late 2, gap 9,278 in both variants (64 for each of words 1 to 99 and 101 to 144, and 63 for
+       the rest of each of words 0 and 100).
+   * - T5, bypass
+     - review_cases
+     - Ports 0 and 4 deliver 320 (word 5), port 0's copy at T, with port 4's copy tested in the slot
+       after port 0's. Port 0 then drops 321 (bad FCS) and delivers 322 at T + 100 ns. Port 4
+       delivers 321 at T + 150 ns and 322 at T + 200 ns.
+     - 320 and 322 leave from port 0, then 321 from port 4. Passed 3, duplicate 2, gap 0. Without
+       the bypass, port 4's 320 is tested on the filled word and writes it back, and 321 is dropped
+       as a duplicate.
+   * - T6, reset drops the pending write
+     - review_cases
+     - Both ports deliver 640 to 649 at line rate. core_rst_n is asserted for its minimum length in
+       the cycle after the second copy of 649 is popped. After the fill, both ports deliver 704,
+       then 650, then 651.
+     - After the reset, 704 passes and 650 and 651 are duplicates on both ports. Passed 1,
+       duplicate 5, gap 0 after retirement. If the write of 649 landed after the fill, 650 would
+       pass.
+   * - T7, touch after an idle retirement
+     - review_cases
+     - Both ports deliver 0, then port 0 delivers 6,400 (word 100), which leaves words 1 to 99
+       stale. Ports 0 and 4 then deliver 100 (word 1, the lowest stale word), with the delay after
+       6,400 swept from 0 to 8 core cycles over repetitions.
+     - 0, 6,400 and 100 leave once each. Passed 3, duplicate 2, gap 0 after retirement, for every
+       delay.
+
+In T5 the number that shows a missing bypass must be tested behind H, because a number ahead of H
+in the head's own word passes without a test. T7 relies on the idle slot before the touch retiring
+word 1. The engine's scan retires stale words in slot order from wherever it stands when the jump
+lands, so the case checks the counts for every delay, but it reaches a touch right after the
+retirement of its own word only for some scan positions. The pipeline model covers that hazard for
+every choice of word.

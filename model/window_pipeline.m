@@ -340,15 +340,16 @@ end;
 -- read cycle with a descriptor, where a late one leaves the bank free to retire a stale word
 ruleset s: seq_t do
   ruleset victim: slot_t do
+  ruleset retire: boolean do
     rule "read cycle, descriptor"
       phase = READ
-      & ((late(s) & any_stale()) ? stale[victim] : victim = 0)
+      & ((late(s) & any_stale() & retire) ? stale[victim] : (victim = 0 & !retire))
     ==>
     var expected: verdict_t;
     begin
       atomic_test(s, expected);
       decode(s);
-      if test.verdict = LATE & any_stale() then
+      if test.verdict = LATE & any_stale() & retire then
         atomic_idle(victim);
         stale[victim] := false;
         test.operation := RETIRE_ZERO;
@@ -361,6 +362,7 @@ ruleset s: seq_t do
       test.expected := expected;
       start_read();
     end;
+  end;
   end;
 end;
 
@@ -385,6 +387,19 @@ ruleset victim: slot_t do
     end;
     start_read();
   end;
+end;
+
+-- read cycle without a descriptor that leaves every stale word in place
+rule "read cycle, idle, no retirement"
+  phase = READ
+==>
+begin
+  test.expected := NONE;
+  test.verdict := NONE;
+  undefine test.bit;
+  test.operation := NO_ACCESS;
+  undefine test.address;
+  start_read();
 end;
 
 -- write cycle: the previous slot's word is written while this slot's word is tested
