@@ -9,11 +9,8 @@ module apb_regs (
   input  logic                  apb_psel,
   input  logic                  apb_penable,
   input  logic                  apb_pwrite,
-  // No register uses paddr[1:0] or pwdata[31:16]
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0]           apb_paddr,
   input  logic [31:0]           apb_pwdata,
-  // verilator lint_on UNUSEDSIGNAL
   output logic [31:0]           apb_prdata,
   output logic                  apb_pready,
   output logic                  apb_pslverr,
@@ -63,18 +60,44 @@ module apb_regs (
 
   // pclk side
 
+  // APB inputs registered at the pins
+  // Every transfer therefore takes two wait states: the access is decoded from the registered copy,
+  // and pready rises once its response is registered.
+  logic        select_q;
+  logic        enable_q;
+  logic        write_q;
+  // No register uses paddr[1:0] or pwdata[31:16]
+  // verilator lint_off UNUSEDSIGNAL
+  logic [11:0] address_q;
+  logic [31:0] write_data_q;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      select_q <= 1'b0;
+      enable_q <= 1'b0;
+    end else begin
+      select_q <= apb_psel;
+      enable_q <= apb_penable;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    write_q <= apb_pwrite;
+    address_q <= apb_paddr;
+    write_data_q <= apb_pwdata;
+  end
+
   logic [11:0] register_address;
-  logic        setup_phase;
+  logic        respond;
+  logic        response_ready;
+  logic        served;
   logic        write_access;
 
   // paddr[1:0] is ignored, so every register is decoded on its word address
-  assign register_address = {apb_paddr[11:2], 2'b00};
-  assign setup_phase = apb_psel & ~apb_penable;
-  logic        access_phase;
-  logic        response_ready;
-
-  assign access_phase = apb_psel & apb_penable;
-  assign write_access = access_phase & apb_pwrite & response_ready;
+  assign register_address = {address_q[11:2], 2'b00};
+  assign respond = select_q & enable_q & ~served & ~response_ready;
+  assign write_access = respond & write_q;
   assign apb_pready = response_ready;
 
   // Handshake state
@@ -103,9 +126,9 @@ module apb_regs (
   logic counter_start;
 
   assign command_write = write_access & (register_address == ADDRESS_CMD);
-  assign apply_start = command_write & apb_pwdata[0] & ~apply_busy;
-  assign rate_start = command_write & apb_pwdata[1] & ~rate_busy;
-  assign snapshot_start = command_write & apb_pwdata[2] & ~snapshot_busy;
+  assign apply_start = command_write & write_data_q[0] & ~apply_busy;
+  assign rate_start = command_write & write_data_q[1] & ~rate_busy;
+  assign snapshot_start = command_write & write_data_q[2] & ~snapshot_busy;
   assign counter_start = write_access & (register_address == ADDRESS_STAT_SEL) & ~counter_busy;
 
   // Requests
@@ -165,7 +188,7 @@ module apb_regs (
     if (prst && !rate_busy) begin
       rate_select <= 8'd0;
     end else if (write_access && register_address == ADDRESS_RATE_SEL && !rate_busy) begin
-      rate_select <= apb_pwdata[7:0];
+      rate_select <= write_data_q[7:0];
     end
   end
 
@@ -179,13 +202,13 @@ module apb_regs (
       feed_id_shadow <= FEED_ID_RESET;
     end else if (write_access && !apply_busy) begin
       case (register_address)
-        ADDRESS_PORT_ENABLE: port_enable_shadow <= apb_pwdata[7:0];
-        ADDRESS_FEED_ENABLE: feed_enable_shadow <= apb_pwdata[3:0];
-        ADDRESS_MERGE_HOLD: merge_hold_shadow <= apb_pwdata[15:0];
-        ADDRESS_FEED_ID_0: feed_id_shadow[0] <= apb_pwdata[15:0];
-        ADDRESS_FEED_ID_1: feed_id_shadow[1] <= apb_pwdata[15:0];
-        ADDRESS_FEED_ID_2: feed_id_shadow[2] <= apb_pwdata[15:0];
-        ADDRESS_FEED_ID_3: feed_id_shadow[3] <= apb_pwdata[15:0];
+        ADDRESS_PORT_ENABLE: port_enable_shadow <= write_data_q[7:0];
+        ADDRESS_FEED_ENABLE: feed_enable_shadow <= write_data_q[3:0];
+        ADDRESS_MERGE_HOLD: merge_hold_shadow <= write_data_q[15:0];
+        ADDRESS_FEED_ID_0: feed_id_shadow[0] <= write_data_q[15:0];
+        ADDRESS_FEED_ID_1: feed_id_shadow[1] <= write_data_q[15:0];
+        ADDRESS_FEED_ID_2: feed_id_shadow[2] <= write_data_q[15:0];
+        ADDRESS_FEED_ID_3: feed_id_shadow[3] <= write_data_q[15:0];
         default: ;
       endcase
     end
@@ -195,7 +218,7 @@ module apb_regs (
     if (prst && !counter_busy) begin
       counter_select <= 7'd0;
     end else if (counter_start) begin
-      counter_select <= apb_pwdata[6:0];
+      counter_select <= write_data_q[6:0];
     end
   end
 
@@ -253,9 +276,9 @@ module apb_regs (
   logic [2:0]            counter_index;
   logic [2:0]            port_index;
 
-  assign feed_index = apb_paddr[6:5];
-  assign counter_index = apb_paddr[4:2];
-  assign port_index = apb_paddr[4:2];
+  assign feed_index = address_q[6:5];
+  assign counter_index = address_q[4:2];
+  assign port_index = address_q[4:2];
 
   always_comb begin
     read_value = 32'd0;
@@ -289,16 +312,19 @@ module apb_regs (
   end
 
   // APB response
-  // Read data and the error flag are registered in the setup phase and driven for the access phase only.
-  // pready is low in reset, and an access whose setup phase fell inside the reset gets one wait state
-  // in which its response is registered.
+  // pready is low in reset. served stops the registered copy of a finished access from being
+  // answered again, and clears once the registered penable falls.
   always_ff @(posedge pclk) begin
     if (prst) begin
       response_ready <= 1'b0;
-    end else if (setup_phase) begin
-      response_ready <= 1'b1;
-    end else if (access_phase) begin
-      response_ready <= ~response_ready;
+      served <= 1'b0;
+    end else begin
+      response_ready <= respond;
+      if (response_ready) begin
+        served <= 1'b1;
+      end else if (!enable_q) begin
+        served <= 1'b0;
+      end
     end
   end
 
@@ -306,8 +332,8 @@ module apb_regs (
     if (prst) begin
       apb_prdata <= 32'd0;
       apb_pslverr <= 1'b0;
-    end else if (setup_phase | (access_phase & ~response_ready)) begin
-      apb_prdata <= apb_pwrite ? 32'd0 : read_value;
+    end else if (respond) begin
+      apb_prdata <= write_q ? 32'd0 : read_value;
       apb_pslverr <= ~read_mapped;
     end else begin
       apb_prdata <= 32'd0;

@@ -1,0 +1,117 @@
+{
+  "top": "sqm_port",
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/bit_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/rx_clock_mux.sv",
+    "rtl/rate_control.sv",
+    "rtl/rx_input.sv",
+    "rtl/fcs_check.sv",
+    "rtl/frame_parser.sv",
+    "rtl/word_delay.sv",
+    "rtl/frame_writer.sv",
+    "rtl/port_stats.sv",
+    "rtl/desc_fifo.sv",
+    "rtl/time_bound.sv",
+    "rtl/sqm_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "rx_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rx_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "core_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sqm_tb",
+    "files": [
+      "rtl/core_clock_mux.sv",
+      "rtl/frame_fifo_half.sv",
+      "rtl/bitmap_ram.sv",
+      "rtl/register_file.sv",
+      "rtl/apb_regs.sv",
+      "rtl/tas_pop_select.sv",
+      "rtl/tas_stale_vector.sv",
+      "rtl/tas_event_counter.sv",
+      "rtl/tas_gap_counter.sv",
+      "rtl/tas_engine.sv",
+      "rtl/fifo_read.sv",
+      "rtl/merge_compare.sv",
+      "rtl/merge_tree.sv",
+      "rtl/read_spine.sv",
+      "rtl/egress_assembler.sv",
+      "rtl/sqm_top.sv",
+      "model/sqm_model.sv",
+      "tb/sqm_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port[0].u_partition",
+    "plusargs": [
+      "+test=workload",
+      "+test=ab_lossless",
+      "+test=sizes_errors",
+      "+test=window",
+      "+test=fifo_limits",
+      "+test=rx_resets",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=resets_together",
+      "+test=rate_switch",
+      "+test=merge_order",
+      "+test=review_cases"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/sqm_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sqm_port/config.mk",
+    "sdc": [
+      "constraints/sqm_port/fast.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
