@@ -193,7 +193,8 @@ In the table p is 0 to 7. The clock "rx p" is the clock that port p's rate selec
      - out
      - 1
      - pclk
-     - high in the access phase, low while the APB interface is in reset, one wait state after it
+     - high in the third cycle of the access phase (two wait states), low while the APB interface is
+       in reset
    * - apb_pslverr
      - out
      - 1
@@ -645,12 +646,13 @@ Registers
 =========
 
 The registers are APB3, 32 bits wide, at byte addresses. Bits 1 and 0 of apb_paddr are ignored. An
-access has no wait state and completes in its first access cycle, with apb_prdata and apb_pslverr
-registered in the setup phase and driven in the access phase only. The APB interface is in reset
-from presetn falling until the second rising pclk edge after it rises, and apb_pready is low
-throughout. An access whose setup phase falls inside the reset, such as one started in the first
-pclk cycle after presetn rises, waits with apb_pready low until the reset has ended and then gets
-one more wait state, in which its read data are taken, before it completes normally. No write takes
+access takes two wait states. The interface registers psel, penable, pwrite, paddr and pwdata at
+the pins, decodes the access from that copy in the second access cycle, and raises apb_pready in the
+third, with apb_prdata and apb_pslverr driven in that cycle only. The APB interface is in reset from
+presetn falling until the second rising pclk edge after it rises, and apb_pready is low throughout.
+An access whose setup phase falls inside the reset, such as one started in the first pclk cycle after
+presetn rises, waits with apb_pready low until the reset has ended and is then answered as usual.
+No write takes
 effect while apb_pready is low. apb_pslverr is 1 on a read or write of an unmapped address. A write
 to a read-only register is ignored without an error, and a read of CMD returns 0. Unused bits read 0
 and ignore writes.
@@ -877,8 +879,8 @@ Where requests meet
    * - An APPLY_CORE or SNAPSHOT before or during a core reset
      - It completes after the core reset ends.
    * - An APB access in the first cycle after presetn rises
-     - apb_pready stays low until the interface is out of reset, and the access completes after one
-       more wait state.
+     - apb_pready stays low until the interface is out of reset, and the access then completes after
+       its two wait states.
    * - egress_ready low
      - The output word and its sideband hold. There is no timeout, and no port is timed out by
        MERGE_HOLD while the egress still has granted reads to issue.
