@@ -1,10 +1,12 @@
 // Egress side of the merge: granted frames become entry reads, and returning words become the
 // 128-bit valid/ready output with keep, SOP, EOP, timestamp and port. Reads are issued against
-// credits, one for each skid slot and one for the output register, so every word on the spine
-// has a place while egress_ready is low. A frame record is kept from the grant until the frame's
-// EOP word is loaded into the output register.
+// credits, one for each skid slot and one for each of the two output registers, so every word on
+// the spine has a place while egress_ready is low. egress_ready only moves the output head and clears
+// the slot it leaves; everything else sees the transfer a cycle later, which keeps the pin's short
+// budget off the wide paths. A frame record is kept from the grant until the frame's EOP word is
+// loaded into an output register.
 module egress_assembler #(
-  parameter int CREDITS = 8,
+  parameter int CREDITS = 10,
   parameter int RECORD_DEPTH = 4
 ) (
   input  logic         clk,
@@ -39,7 +41,7 @@ module egress_assembler #(
   output logic [31:0]  egress_frames
 );
 
-  localparam int SKID_DEPTH = CREDITS - 1;
+  localparam int SKID_DEPTH = CREDITS - 2;
   localparam int SKID_WIDTH = $clog2(SKID_DEPTH);
   localparam int RECORD_WIDTH = $clog2(RECORD_DEPTH);
   localparam int CREDIT_WIDTH = $clog2(CREDITS + 1);
@@ -63,6 +65,7 @@ module egress_assembler #(
   logic                          issue;
   logic                          issue_last;
   logic                          transfer;
+  logic                          transfer_q;
 
   // Output
   logic [SKID_WIDTH-1:0]         skid_write;
@@ -70,11 +73,21 @@ module egress_assembler #(
   logic [SKID_WIDTH:0]           skid_count;
   logic [127:0]                  skid_data;
   logic                          skid_empty;
-  logic                          out_free;
   logic                          take_skid;
   logic                          take_word;
   logic                          push_skid;
   logic                          load;
+  logic [1:0]                    slot_valid;
+  logic                          head;
+  logic                          tail;
+  logic                          tail_free;
+  logic [1:0][127:0]             slot_data;
+  logic [1:0][15:0]              slot_keep;
+  logic [1:0]                    slot_sop;
+  logic [1:0]                    slot_eop;
+  logic [1:0][47:0]              slot_ts;
+  logic [1:0][2:0]               slot_port;
+  logic                          frame_out;
   logic [6:0]                    out_index;
   logic                          out_last;
   logic [15:0]                   last_keep;
@@ -112,11 +125,9 @@ module egress_assembler #(
   );
 
   // Read issue
-  // A transfer in this cycle frees its slot before the word issued now can return, so it
-  // counts as a credit at once.
-  assign transfer = egress_valid & egress_ready;
+  // A slot left by a transfer returns its credit in the next cycle.
   assign issue_idle = record_issue == record_write;
-  assign issue = ~issue_idle & ((credit != '0) | transfer);
+  assign issue = ~issue_idle & (credit != '0);
   assign issue_last = issue_index == issue_last_index;
 
   always_ff @(posedge clk) begin
@@ -131,7 +142,7 @@ module egress_assembler #(
       record_write <= '0;
     end else begin
       cmd_valid <= issue;
-      credit <= credit - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(transfer);
+      credit <= credit - CREDIT_WIDTH'(issue) + CREDIT_WIDTH'(transfer_q);
       if (issue) begin
         issue_index <= issue_last ? 7'd0 : issue_index + 7'd1;
         record_issue <= record_issue + (RECORD_WIDTH + 1)'(issue_last);
@@ -141,12 +152,13 @@ module egress_assembler #(
   end
 
   // Skid buffer
-  // The output register loads from the skid buffer first, and straight from the spine only
-  // when the buffer is empty, so words leave in the order they were read.
+  // The next output slot loads from the skid buffer first, and straight from the spine only
+  // when the buffer is empty, so words leave in the order they were read. A slot is loaded only
+  // once it was empty at the start of the cycle.
   assign skid_empty = skid_count == '0;
-  assign out_free = ~egress_valid | egress_ready;
-  assign take_skid = out_free & ~skid_empty;
-  assign take_word = out_free & skid_empty & word_valid;
+  assign tail_free = ~slot_valid[tail];
+  assign take_skid = tail_free & ~skid_empty;
+  assign take_word = tail_free & skid_empty & word_valid;
   assign push_skid = word_valid & ~take_word;
   assign load = take_skid | take_word;
 
@@ -179,39 +191,72 @@ module egress_assembler #(
     end
   end
 
-  // Output register and sideband
+  // Output slots
   assign out_last = out_index == out_len_m1[10:4];
   assign last_keep = 16'hFFFF >> (4'd15 - out_len_m1[3:0]);
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      egress_data <= take_skid ? skid_data : word_data;
-      egress_ts <= out_ts;
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (load && tail == 1'(s)) begin
+        slot_data[s] <= take_skid ? skid_data : word_data;
+        slot_ts[s] <= out_ts;
+        slot_keep[s] <= out_last ? last_keep : 16'hFFFF;
+        slot_sop[s] <= out_index == 7'd0;
+        slot_eop[s] <= out_last;
+        slot_port[s] <= out_port;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      egress_valid <= 1'b0;
-      egress_keep <= '0;
-      egress_sop <= 1'b0;
-      egress_eop <= 1'b0;
-      egress_port <= '0;
       out_index <= '0;
       record_out <= '0;
-      egress_frames <= '0;
+      tail <= 1'b0;
+    end else if (load) begin
+      out_index <= out_last ? 7'd0 : out_index + 7'd1;
+      record_out <= record_out + (RECORD_WIDTH + 1)'(out_last);
+      tail <= ~tail;
+    end
+  end
+
+  // Output head
+  // Only the head, the slot valid bits and two registered copies see egress_ready.
+  assign egress_valid = slot_valid[head];
+  assign egress_data = slot_data[head];
+  assign egress_keep = slot_keep[head];
+  assign egress_sop = slot_sop[head];
+  assign egress_eop = slot_eop[head];
+  assign egress_ts = slot_ts[head];
+  assign egress_port = slot_port[head];
+  assign transfer = egress_valid & egress_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_valid <= '0;
+      head <= 1'b0;
+      transfer_q <= 1'b0;
+      frame_out <= 1'b0;
     end else begin
-      if (out_free) begin
-        egress_valid <= load;
+      for (int s = 0; s < 2; s++) begin
+        if (load && tail == 1'(s)) begin
+          slot_valid[s] <= 1'b1;
+        end else if (transfer && head == 1'(s)) begin
+          slot_valid[s] <= 1'b0;
+        end
       end
-      if (load) begin
-        egress_keep <= out_last ? last_keep : 16'hFFFF;
-        egress_sop <= out_index == 7'd0;
-        egress_eop <= out_last;
-        egress_port <= out_port;
-        out_index <= out_last ? 7'd0 : out_index + 7'd1;
-        record_out <= record_out + (RECORD_WIDTH + 1)'(out_last);
-      end
-      if (transfer && egress_eop) begin
-        egress_frames <= egress_frames + 32'd1;
-      end
+      head <= head ^ transfer;
+      transfer_q <= transfer;
+      frame_out <= transfer & egress_eop;
+    end
+  end
+
+  // Frame count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_frames <= '0;
+    end else if (frame_out) begin
+      egress_frames <= egress_frames + 32'd1;
     end
   end
 
