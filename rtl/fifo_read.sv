@@ -93,6 +93,7 @@ module fifo_read #(
   logic [47:0]                    last_ts;
   logic                           bound_changed;
   logic                           timed_out;
+  logic                           timeout_event;
   logic [15:0]                    hold_count;
 
   // Release
@@ -245,18 +246,30 @@ module fifo_read #(
     if (rst) begin
       timed_out <= 1'b0;
       hold_count <= '0;
-      merge_timeouts <= '0;
-    end else if (bound_changed || raw_eligible) begin
-      timed_out <= 1'b0;
-      hold_count <= '0;
-    end else if (!blocker || timed_out || merge_hold == '0) begin
-      hold_count <= '0;
-    end else if (hold_count == merge_hold - 16'd1) begin
-      timed_out <= 1'b1;
-      hold_count <= '0;
-      merge_timeouts <= merge_timeouts + 32'd1;
+      timeout_event <= 1'b0;
     end else begin
-      hold_count <= hold_count + 16'd1;
+      timeout_event <= 1'b0;
+      if (bound_changed || raw_eligible) begin
+        timed_out <= 1'b0;
+        hold_count <= '0;
+      end else if (!blocker || timed_out || merge_hold == '0) begin
+        hold_count <= '0;
+      end else if (hold_count == merge_hold - 16'd1) begin
+        timed_out <= 1'b1;
+        hold_count <= '0;
+        timeout_event <= 1'b1;
+      end else begin
+        hold_count <= hold_count + 16'd1;
+      end
+    end
+  end
+
+  // The count follows the timeout by a cycle, which keeps the 48-bit compare off its adder.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      merge_timeouts <= '0;
+    end else if (timeout_event) begin
+      merge_timeouts <= merge_timeouts + 32'd1;
     end
   end
 
