@@ -724,9 +724,14 @@ the column's data stage, which carries words from the west. Every command theref
 exactly six cycles after issue, whatever its column, and in issue order, and no two words meet in
 one stage. The spine holds four 128-bit data stages and four 11-bit command stages.
 
-egress_data and its sideband are registers. The output register loads from the skid buffer first,
-and straight from the spine only when the buffer is empty. Keep, SOP, EOP, timestamp and port come
-from the frame record of the word being loaded, so the spine carries data only.
+The egress outputs come from two output registers and a head pointer. egress_ready reaches only the
+head, the two valid bits and two registered copies of the transfer (for the credit and the frame
+count), because the pin's 535 ps input budget leaves too little of the cycle for the wide paths. The
+first placement, with one output register fed straight from egress_ready, missed core_clk by 398 ps
+on 250 endpoints. A register is loaded only once it was empty at the start of the cycle, from the
+skid buffer first and straight from the spine only when the buffer is empty. Keep, SOP, EOP,
+timestamp and port come from the frame record of the word being loaded, so the spine carries data
+only.
 
 .. list-table::
    :header-rows: 1
@@ -736,22 +741,20 @@ from the frame record of the word being loaded, so the spine carries data only.
      - Size
      - Reason
    * - read credits
-     - 8
-     - one for each skid slot and one for the output register. The round trip is 8 cycles (issue,
-       six on the spine, one in the output register), so 8 credits sustain one word per cycle, where
-       7 would give 0.875.
+     - 10
+     - one for each skid slot and one for each output register. The round trip is 10 cycles (issue,
+       six on the spine, the load, the transfer and the registered credit return), so 10 credits
+       sustain one word per cycle.
    * - skid buffer
-     - 7 words
+     - 8 words
      - every word read but not yet sent has a place while egress_ready is low
    * - frame records
      - 4
      - a grant needs a free record, counting one written in the same cycle. Four cover minimum frames
        at one word per cycle, where two would give 0.62.
 
-A read is issued only with a credit in hand, and a transfer on the egress returns one. A transfer in
-the same cycle counts at once, because the slot that it frees is free long before a word issued now
-can arrive.
-
+A read is issued only with a credit in hand, and a transfer on the egress returns one in the next
+cycle.
 
 Protocol models
 ===============
