@@ -74,7 +74,9 @@ First review
      - high
      - The pointers use an offset Gray code, which is cyclic for any even depth, and DESC_DEPTH is
        even.
-     - bench pointer assertion, rx_resets at DESC_DEPTH 12 and 20
+     - assertions in the descriptor FIFO that every pointer step changes one bit, active in every
+       bench run at DESC_DEPTH 20 (seen to fail with a plain binary count). Depths 12 and 16 are
+       not run, because the bench may not override parameters
    * - R7
      - With every port in SLOW, presetn returned the rate register to FAST and moved every running
        mux to rx_fast while the PCS still sent at 10 Gb/s, so every frame failed its FCS. The feed

@@ -1810,7 +1810,7 @@ on every cycle that the descriptor pointers and fifo_rptr_gray change in at most
    * - rx_resets
      - each rxP_rst_n alone at 24 ns in mid-traffic, while a passed frame waits and while one streams,
        asserted in each cycle of a transfer between clocks, with an access in the first cycle after.
-       Repeated at DESC_DEPTH 12 and 20.
+       The bench may not override parameters, so it runs at the chosen DESC_DEPTH of 20 only.
    * - core_reset
      - core_rst_n alone at 40 ns in mid-traffic and under line-rate traffic, with no false gaps and no
        frame lost after the first accepted one, and an APB apply in the first cycle after.
@@ -1837,7 +1837,10 @@ four-state simulation in Icarus in which no control output is unknown after rese
 across the hierarchy, and the targets that the command does not measure (insertion and skew,
 utilization, channels, the SLVT share).
 
-The first bench runs give the measured throughput figures and the result of each run.
+The bench gives egress_words_per_cycle = 1.0 and tas_decisions_per_cycle = 0.5, and the in-order
+runs of R1 use 200 numbers to fit the bench's 40 s budget. The full 20,000-number case runs with
++r1=20000 outside that budget (about 70 s for each of the window and core_reset runs) and passes with
+no gaps counted.
 
 Directed cases from the models
 ------------------------------
@@ -1845,8 +1848,9 @@ Directed cases from the models
 The seven cases below come from the protocol models and are written at full size. Each uses feed 0,
 with port 0 as path A and port 4 as path B, and starts after the fill that follows a core reset.
 Counts are the feed's counters since that reset. "After retirement" means after at least 600 idle
-core cycles, when idle slots have retired every stale word and cnt_gap is exact. These cases are not
-yet in the testbench.
+core cycles, when idle slots have retired every stale word and cnt_gap is exact. The window run
+carries T2 to T4 and the review_cases run T1 and T5 to T7, each checked against the counts below and
+the frames that leave. T7 runs as nine fresh starts, with the touch 0 to 8 core cycles after the jump.
 
 .. list-table::
    :header-rows: 1

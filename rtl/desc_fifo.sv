@@ -108,6 +108,13 @@ module desc_fifo #(
     end
   end
 
+  // Gray steps
+  // Every step of the write pointer changes one bit, and so does every step of the read pointer
+  // outside the resets and the flush, which the other side waits out.
+  a_write_code_step: assert property (@(posedge rx_clk) disable iff (core_rst_seen)
+    $countones(write_code ^ $past(write_code)) <= 1)
+  else $error("descriptor write pointer changed %0d bits", $countones(write_code ^ $past(write_code)));
+
   // Full flag on the rx side
   logic [BITS-1:0] read_code;
   logic [BITS-1:0] read_code_seen;
@@ -172,6 +179,10 @@ module desc_fifo #(
       read_code <= encode((read_count == LAST) ? '0 : read_count + 1'b1);
     end
   end
+
+  a_read_code_step: assert property (@(posedge core_clk) disable iff (core_rst || rx_rst_seen)
+    $past(core_rst || rx_rst_seen) || $countones(read_code ^ $past(read_code)) <= 1)
+  else $error("descriptor read pointer changed %0d bits", $countones(read_code ^ $past(read_code)));
 
   // Head register
   logic head_clk;

@@ -947,6 +947,27 @@ module sqm_tb;
       compare_feed(tag, 0);
     endtask
 
+    // Figures of a directed case: feed 0's counts since its fresh start, and the frames that leave
+    function void expect_case(string tag, int from_id, tx_frame leaving[$], int passed, int duplicate, int late,
+                                        int gap);
+      string names [4] = '{"passed", "duplicate", "late", "gap"};
+      int expected [4];
+      expected = '{passed, duplicate, late, gap};
+      for (int k = 0; k < 4; k++)
+        if (snap_feed[0][k] != 32'(expected[k]))
+          fail($sformatf("%s: feed 0 %s is %0d, the case expects %0d", tag, names[k], snap_feed[0][k], expected[k]));
+      for (int id = from_id; id < sent.size(); id++) begin
+        bit listed;
+        listed = 1'b0;
+        foreach (leaving[i])
+          if (leaving[i].id == id)
+            listed = 1'b1;
+        if (u_model.state.seen_of(id) != int'(listed))
+          fail($sformatf("%s: %s %s", tag, listed ? "expected on egress once:" : "not expected on egress:",
+                         describe(id)));
+      end
+    endfunction
+
     task fresh_start();
       core_reset_pulse(40.0);
       wait_status_clear(32'hF00, "fill after a core reset");
@@ -1137,6 +1158,7 @@ module sqm_tb;
       real end_ns;
       longint words_start;
       int outputs_start [PORTS];
+      real rate;
       init_dut(48'h0000_2345_6789_0000);
       configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
 
@@ -1156,7 +1178,10 @@ module sqm_tb;
       outputs_start = port_output_count;
       repeat (4096)
         @(posedge core_clk);
-      $display("FIGURE egress_words_per_cycle %0.4f", real'(egress_words - words_start) / 4096.0);
+      rate = real'(egress_words - words_start) / 4096.0;
+      $display("FIGURE egress_words_per_cycle %0.4f", rate);
+      if (rate < 1.0)
+        fail($sformatf("egress carried %0.4f words per cycle, at least 1.0 required", rate));
       for (int p = 0; p < PORTS; p++) begin
         if (port_output_count[p] == outputs_start[p])
           fail($sformatf("port %0d delivered nothing while the egress was measured", p));
@@ -1179,6 +1204,7 @@ module sqm_tb;
       longint after;
       longint span;
       real t;
+      real rate;
       configure(8'hFF, 4'hE, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
       quiesce(100);
       take_snapshot(1'b0);
@@ -1211,7 +1237,10 @@ module sqm_tb;
           out_cycle.exists(marker_last.id)) begin
         span = out_cycle[marker_last.id] - out_cycle[marker_first.id];
         note($sformatf("backlog of %0d decisions, markers %0d core cycles apart", after - start_count, span));
-        $display("FIGURE tas_decisions_per_cycle %0.4f", span > 0 ? real'(after - start_count - 1) / real'(span) : 0.0);
+        rate = span > 0 ? real'(after - start_count - 1) / real'(span) : 0.0;
+        $display("FIGURE tas_decisions_per_cycle %0.4f", rate);
+        if (rate < 0.5)
+          fail($sformatf("feed 0 made %0.4f decisions per cycle, at least 0.5 required", rate));
       end else begin
         fail("a marker frame of the backlog did not leave the egress");
         $display("FIGURE tas_decisions_per_cycle 0.0");
@@ -1380,6 +1409,8 @@ module sqm_tb;
       real t;
       real end_ns;
       bit [31:0] value;
+      byte unsigned data[];
+      tx_frame frame;
       init_dut(48'h0000_7777_0000_0000);
 
       // Register reset values and access rules
@@ -1415,7 +1446,18 @@ module sqm_tb;
       apb_expect(REG_CMD, 32'h0, "CMD after a write");
 
       configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
+
+      // rx_err on the first, a middle and the last word of otherwise good frames, on every port
       t = $realtime + 20.0;
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < 3; k++) begin
+          build_frame(data, work_id[p % FEEDS], next_number[p % FEEDS], 128);
+          frame = enqueue(p, data, t + 1.1 * p);
+          frame.error_word = 15 * k + k / 2;
+          next_number[p % FEEDS]++;
+        end
+
+      t = $realtime + 400.0;
       for (int f = 0; f < FEEDS; f++) begin
         real start;
         start = t + 7.3 * f;
@@ -1494,6 +1536,9 @@ module sqm_tb;
     task test_window();
       real t;
       tx_frame frame;
+      tx_frame leaving[$];
+      bit [31:0] last_number [FEEDS];
+      bit [31:0] behind_block [5] = '{32'd9000, 32'd16500, 32'd9001, 32'd9002, 32'd9003};
       real end_ns;
       int first_id;
       bit [31:0] s;
@@ -1550,6 +1595,13 @@ module sqm_tb;
       for (int i = 1; i <= 3; i++)
         step(2, 32'd33813 + 32'(i));
 
+      // Feed 2: word 741 held in slot 229, then jumps from slots 16 and 112 move it out of the window,
+      // and word 997 in the same slot passes with the same bit
+      step(2, 32'd741 * 64 + 7);
+      step(2, 32'd880 * 64 + 1);
+      step(2, 32'd1010 * 64 + 2);
+      step(2, 32'd997 * 64 + 7);
+
       // Feed 3: the signed boundaries of the distance, repeats and a wrong feed ID
       s = 32'h7FFF_FFF0;
       for (int i = 0; i < 10; i++)
@@ -1564,13 +1616,15 @@ module sqm_tb;
       step(3, h + 6);
       step(3, h + 3, 2);
 
-      for (int f = 0; f < FEEDS; f++)
+      for (int f = 0; f < FEEDS; f++) begin
+        last_number[f] = step_seq[f][$];
         run_steps(f, $realtime + 20.0 + 5.3 * f, 40.0);
+      end
       checkpoint("window rules", 1500, 8'hFF, 16'h0003);
 
-      // Feed 0 disabled, then enabled: an in-order run on both paths from a number across the 32-bit
-      // wrap, with no gap
-      configure(8'hFF, 4'hE, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
+      // Every feed disabled, then enabled: feed 0 runs in order on both paths from a number across the
+      // 32-bit wrap, with no gap, and the others start again with the last number that they passed
+      configure(8'hFF, 4'h0, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
       s = 32'hFFFF_FF00;
       step(0, s - 10);
       step(0, s - 9, 1);
@@ -1579,6 +1633,11 @@ module sqm_tb;
       configure(8'hFF, 4'hF, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
       first_id = sent.size();
       feed_stream(0, 2'b11, work_id[0], s, 1, r1_count, 64, 64, $realtime + 20.0, 1.0, 0.6, FATE_CERTAIN, end_ns);
+      for (int f = 1; f < FEEDS; f++) begin
+        step(f, last_number[f]);
+        step(f, last_number[f] + 1);
+        run_steps(f, $realtime + 20.0 + 5.3 * f, 40.0);
+      end
       checkpoint("in-order run after an enable", 600, 8'h11, 16'h0003);
       check_numbers_once("in-order run after an enable", first_id, 0);
       if (snap_feed[0][3] != 0)
@@ -1587,39 +1646,62 @@ module sqm_tb;
       // T2: numbers below the first, port B's 1,000 later and in the same nanosecond as port A's 1,001
       for (int variant = 0; variant < 2; variant++) begin
         fresh_start();
+        first_id = sent.size();
         t = $realtime + 20.0;
         frame = send_bad(0, 32'd1000, t);
-        frame = send_number(0, 32'd1001, 64, t + 30.0);
+        leaving = {send_number(0, 32'd1001, 64, t + 30.0)};
         frame = send_number(4, 32'd1000, 64, variant ? t + 30.0 : t + 130.0);
         frame = send_number(4, 32'd1001, 64, t + 230.0);
         check_feed0($sformatf("T2 variant %0d", variant));
+        expect_case($sformatf("T2 variant %0d", variant), first_id, leaving, 1, 2, 0, 0);
       end
 
       // T3: a number late after it was counted as a gap
       fresh_start();
+      first_id = sent.size();
       t = $realtime + 20.0;
-      frame = send_number(0, 32'd0, 64, t);
+      leaving = {send_number(0, 32'd0, 64, t)};
       frame = send_number(4, 32'd0, 64, t + 1.0);
       frame = send_bad(0, 32'd1, t + 40.0);
-      frame = send_number(0, 32'd16448, 64, t + 70.0);
+      leaving.push_back(send_number(0, 32'd16448, 64, t + 70.0));
       frame = send_number(4, 32'd1, 64, t + 120.0);
       frame = send_number(4, 32'd16448, 64, t + 150.0);
       check_feed0("T3", 700);
+      expect_case("T3", first_id, leaving, 2, 2, 1, 127);
 
       // T4: a second jump over stale words, at line rate and with 700 idle cycles between the jumps
       for (int variant = 0; variant < 2; variant++) begin
         bit [31:0] numbers [5] = '{32'd0, 32'd6400, 32'd25600, 32'd9280, 32'd9279};
         fresh_start();
+        first_id = sent.size();
+        leaving.delete();
         t = $realtime + 20.0;
         for (int i = 0; i < 5; i++) begin
           if (variant && i == 2)
             t += 700.0 * core_period;
           frame = send_number(0, numbers[i], 64, t);
+          if (i < 4)
+            leaving.push_back(frame);
           frame = send_number(4, numbers[i], 64, t + 1.0);
           t += wire_ns(0, 64);
         end
         check_feed0($sformatf("T4 variant %0d", variant), 700);
+        expect_case($sformatf("T4 variant %0d", variant), first_id, leaving, 4, 4, 2, 9278);
       end
+
+      // Numbers behind H in the 16,384-number block below H's: 9,000 (word 140) starts, 16,500 (word
+      // 257) jumps, and 9,001 to 9,003 are still inside the window
+      fresh_start();
+      first_id = sent.size();
+      leaving.delete();
+      t = $realtime + 20.0;
+      foreach (behind_block[i]) begin
+        leaving.push_back(send_number(0, behind_block[i], 64, t));
+        frame = send_number(4, behind_block[i], 64, t + 1.0);
+        t += wire_ns(0, 64);
+      end
+      check_feed0("behind H across a block boundary", 700);
+      expect_case("behind H across a block boundary", first_id, leaving, 5, 5, 0, 0);
     endtask
 
     // Core reset alone: in mid-traffic, in each cycle of a frame's way across, under an in-order run
@@ -1632,7 +1714,33 @@ module sqm_tb;
       int first_id;
       tx_frame frame;
       tx_frame probe;
+      tx_frame longest [PORTS];
+      bit [31:0] value;
       init_dut(48'h0000_00C0_0000_0000);
+
+      // Nine 256-byte frames move every port's frame pointer to entry 144, then a maximum frame is
+      // open across a core reset. The writer marks it not_ready, whatever entries it has reached.
+      t = $realtime + 20.0;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < 9; i++) begin
+          frame = send_number(p, next_number[p % FEEDS], 256, t + 1.3 * p);
+          next_number[p % FEEDS]++;
+        end
+        longest[p] = send_number(p, next_number[p % FEEDS], 1518, t + 1.3 * p);
+        next_number[p % FEEDS]++;
+      end
+      for (int p = 0; p < PORTS; p++)
+        while (longest[p].id < 0)
+          #5.0;
+      #100.0;
+      core_reset_pulse(40.0);
+      wait_tx_done();
+      for (int p = 0; p < PORTS; p++) begin
+        read_stat(p, 9, value);
+        if (value != 1)
+          fail($sformatf("port %0d counted %0d not_ready drops for one frame open across a core reset", p, value));
+      end
+      checkpoint("frame open across a core reset", 300);
 
       // Mid-traffic, with a command and a frame in the first cycle after the reset ends
       t = $realtime + 20.0;
@@ -1731,23 +1839,6 @@ module sqm_tb;
       end
       checkpoint("each rx reset in mid-traffic", 300);
 
-      // A frame in the first cycle after the reset ends, then one that must pass
-      for (int i = 0; i < 2; i++) begin
-        int p;
-        p = i ? 6 : 1;
-        probe = send_number(p, next_number[p % FEEDS], 64);
-        probe.hold_in_reset = 1'b1;
-        next_number[p % FEEDS]++;
-        rx_reset_now(p, 24.0);
-        frame = send_number(p, next_number[p % FEEDS], 64, $realtime + 300.0);
-        next_number[p % FEEDS]++;
-        quiesce(200);
-        expect_seen(frame, $sformatf("frame after the rx reset of port %0d", p));
-        note($sformatf("frame in the first cycle after the reset of port %0d %s", p,
-                       probe.id >= 0 && u_model.state.seen_of(probe.id) > 0 ? "passed" : "was ignored"));
-      end
-      checkpoint("first cycle after an rx reset", 300);
-
       // Passed frames of port 0 waiting for the egress when port 0 resets
       first_id = sent.size();
       ready_mode = READY_OFF;
@@ -1796,21 +1887,43 @@ module sqm_tb;
       check_frames("rx reset while a frame streams");
       check_numbers_once("rx reset while a frame streams", first_id, 0);
 
-      // Reset 0 to 7 rx cycles after an EOP, and a frame in the first cycle after it
-      for (int k = 0; k < 8; k++) begin
-        frame = send_number(2, next_number[2], 64 + 4 * k, $realtime + 5.0);
-        next_number[2]++;
-        rx_reset_length[2] = 24.0;
-        rx_reset_after_eop[2] = k;
-        probe = send_number(2, next_number[2], 64);
-        probe.hold_in_reset = 1'b1;
-        next_number[2]++;
-        while (probe.id < 0)
-          #5.0;
-        frame = send_number(2, next_number[2], 64, $realtime + 150.0);
-        next_number[2]++;
+      // Every port reset 0 to 7 rx cycles after the EOP of its second frame, twelve times over, so
+      // that the flush meets most values of the descriptor pointers. A frame starts 0 to 5 rx cycles
+      // after the reset ends. In the first two the reset is still releasing, so that frame is
+      // ignored, later it may pass, and it never counts as not_ready. A frame 150 ns later passes.
+      for (int k = 0; k < 12; k++) begin
+        int eops [PORTS];
+        tx_frame probes [PORTS];
+        tx_frame following [PORTS];
+        for (int p = 0; p < PORTS; p++) begin
+          eops[p] = eop_count[p];
+          for (int i = 0; i < 2; i++) begin
+            frame = send_number(p, next_number[p % FEEDS], 64 + 4 * ((k + i) % 8), $realtime + 5.0 + 1.3 * p);
+            next_number[p % FEEDS]++;
+          end
+          rx_reset_length[p] = 24.0;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          while (eop_count[p] == eops[p])
+            @(negedge core_clk);
+          rx_reset_after_eop[p] = (k + p) % 8;
+          probes[p] = send_number(p, next_number[p % FEEDS], 64, 0.0, FATE_CERTAIN, (k + p) % 6);
+          probes[p].hold_in_reset = 1'b1;
+          next_number[p % FEEDS]++;
+        end
+        for (int p = 0; p < PORTS; p++) begin
+          while (probes[p].id < 0)
+            #5.0;
+          following[p] = send_number(p, next_number[p % FEEDS], 64, $realtime + 150.0);
+          next_number[p % FEEDS]++;
+        end
         quiesce(80);
-        expect_seen(frame, $sformatf("frame after an rx reset %0d cycles past an EOP", k));
+        for (int p = 0; p < PORTS; p++) begin
+          expect_seen(following[p], $sformatf("frame after an rx reset of port %0d %0d cycles past an EOP", p,
+                                              (k + p) % 8));
+          if (probes[p].gap < 2 && u_model.state.seen_of(probes[p].id) != 0)
+            fail($sformatf("frame %0d rx cycles after an rx reset of port %0d left the egress", probes[p].gap, p));
+        end
       end
       checkpoint("rx reset after an EOP", 300);
 
@@ -1836,6 +1949,13 @@ module sqm_tb;
           fail($sformatf("port 3 frames_ok is %0d after its reset", value));
       end
       checkpoint("rx resets", 300, 8'hFF, 16'h0003);
+
+      // No frame of this run met a core side that was not ready
+      for (int p = 0; p < PORTS; p++) begin
+        read_stat(p, 9, value);
+        if (value != 0)
+          fail($sformatf("port %0d counted %0d not_ready drops without a core reset", p, value));
+      end
     endtask
 
     // presetn alone: no frame lost, no rate or configuration change, an access in its first cycle after
@@ -2104,6 +2224,27 @@ module sqm_tb;
       for (int f = 0; f < FEEDS; f++)
         check_numbers_once("maximum frames on both paths", first_id, f);
 
+      // Two 1,028-byte frames fill a FIFO's 128 entries exactly while port 3's older frame, stalled in
+      // reception, holds the merge. The last word of each holds only FCS bytes.
+      first_id = sent.size();
+      t = $realtime + 20.0;
+      frame = send_number(3, next_number[3], 256, t);
+      frame.stall_word = 8;
+      frame.stall_cycles = 700;
+      next_number[3]++;
+      for (int p = 0; p < PORTS; p++)
+        if (p != 3)
+          for (int r = 0; r < 2; r++) begin
+            frame = send_number(p, next_number[p % FEEDS], 1028, t + 2.0);
+            next_number[p % FEEDS]++;
+          end
+      quiesce(300);
+      check_frames("two frames filling each FIFO");
+      for (int p = 0; p < PORTS; p++)
+        if (p != 3 && port_frames_since(first_id, p, 1'b1) != 2)
+          fail($sformatf("port %0d delivered %0d of the two frames that fill its FIFO", p,
+                         port_frames_since(first_id, p, 1'b1)));
+
       // Egress held while six ports run at line rate: FIFO-full drops
       first_id = sent.size();
       ready_mode = READY_OFF;
@@ -2218,7 +2359,9 @@ module sqm_tb;
       real t;
       real end_ns;
       bit [31:0] base;
+      int first_id;
       tx_frame frame;
+      tx_frame leaving[$];
       tx_frame passed;
       int offsets [4] = '{0, 20, 40, 60};
       int order_b [4] = '{1, 0, 3, 2};
@@ -2287,22 +2430,28 @@ module sqm_tb;
       // T1: the bound of the frame in reception holds port 4's earlier-ending copy
       for (int variant = 0; variant < 2; variant++) begin
         fresh_start();
+        first_id = sent.size();
         t = $realtime + 20.0;
-        frame = send_number(0, 32'd100, 1518, t);
+        leaving = {send_number(0, 32'd100, 1518, t)};
         frame = send_number(4, variant ? 32'd101 : 32'd100, 64, t + 20.0);
+        if (variant)
+          leaving.push_back(frame);
         check_feed0($sformatf("T1 variant %0d", variant));
+        expect_case($sformatf("T1 variant %0d", variant), first_id, leaving, 1 + variant, 1 - variant, 0, 0);
       end
 
       // T5: port 4's copy tested in the slot after port 0's, then a number behind H
       fresh_start();
+      first_id = sent.size();
       t = $realtime + 20.0;
-      frame = send_number(0, 32'd320, 64, t);
+      leaving = {send_number(0, 32'd320, 64, t)};
       frame = send_number(4, 32'd320, 64, t + 1.0);
       frame = send_bad(0, 32'd321, t + 60.0);
-      frame = send_number(0, 32'd322, 64, t + 100.0);
-      frame = send_number(4, 32'd321, 64, t + 150.0);
+      leaving.push_back(send_number(0, 32'd322, 64, t + 100.0));
+      leaving.push_back(send_number(4, 32'd321, 64, t + 150.0));
       frame = send_number(4, 32'd322, 64, t + 200.0);
       check_feed0("T5");
+      expect_case("T5", first_id, leaving, 3, 2, 0, 0);
 
       // T6: a core reset just after the last pop must not let its pending write land after the fill
       for (int delay = 6; delay <= 12; delay += 6) begin
@@ -2315,31 +2464,34 @@ module sqm_tb;
         repeat (delay)
           @(posedge core_clk);
         fresh_start();
+        first_id = sent.size();
+        leaving.delete();
         t = $realtime + 20.0;
         for (int i = 0; i < 3; i++) begin
           bit [31:0] numbers [3] = '{32'd704, 32'd650, 32'd651};
           frame = send_number(0, numbers[i], 64, t);
+          if (i == 0)
+            leaving.push_back(frame);
           frame = send_number(4, numbers[i], 64, t + 1.0);
           t += 40.0;
         end
         check_feed0($sformatf("T6, reset %0d cycles after the last EOP", delay), 700);
+        expect_case($sformatf("T6, reset %0d cycles after the last EOP", delay), first_id, leaving, 1, 5, 0, 0);
       end
 
-      // T7: touches of the lowest stale word 0 to 8 core cycles after the jump that made it stale
-      fresh_start();
-      t = $realtime + 20.0;
-      frame = send_number(0, 32'd0, 64, t);
-      frame = send_number(4, 32'd0, 64, t + 1.0);
-      t += 100.0;
-      for (int r = 0; r < 5; r++) begin
-        bit [31:0] word;
-        word = 32'(100 * r);
-        frame = send_number(0, (word + 100) * 64, 64, t);
-        frame = send_number(4, (word + 1) * 64, 64, t + real'(2 * r) * core_period);
-        frame = send_number(0, (word + 1) * 64, 64, t);
-        t += 400.0;
+      // T7: the lowest stale word touched 0 to 8 core cycles after the jump that left it stale
+      for (int delay = 0; delay <= 8; delay++) begin
+        fresh_start();
+        first_id = sent.size();
+        t = $realtime + 20.0;
+        leaving = {send_number(0, 32'd0, 64, t)};
+        frame = send_number(4, 32'd0, 64, t + 1.0);
+        leaving.push_back(send_number(0, 32'd6400, 64, t + 60.0));
+        leaving.push_back(send_number(4, 32'd100, 64, t + 60.0 + real'(delay) * core_period));
+        frame = send_number(0, 32'd100, 64, t + 60.0);
+        check_feed0($sformatf("T7, touch %0d cycles after the jump", delay), 600);
+        expect_case($sformatf("T7, touch %0d cycles after the jump", delay), first_id, leaving, 3, 2, 0, 0);
       end
-      check_feed0("T7", 700);
     endtask
 
   endclass
