@@ -211,7 +211,8 @@
   "model": "model/sqm_model.sv",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "sqm_port"
   ],
   "platform": "asap7",
   "flow": {
