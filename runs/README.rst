@@ -1,0 +1,59 @@
+====
+Runs
+====
+
+Every figure below was read from the flow's placed database with ``flow/timing.tcl`` at the slow
+corner (SS, 0.63 V, 100 C, 5% derates, the specification's uncertainty) with ideal clocks, or from
+the ``signoff`` command. Nothing has been routed yet, so the overflow and DRC columns are empty.
+Cell counts leave out tap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 12 20 14 10 8 8 10
+
+   * - Run
+     - Level
+     - Stage
+     - Setup WNS (core_clk; rx)
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - P1
+     - sqm_port
+     - detailed placement
+     - +173 ps; rx_fast +501 ps, rx_slow +535 ps
+     - 0
+     - +6 ps
+     - not run
+     - not run
+     - 79.9 x 51.3 um, 57.0% cell area, 12,837 cells
+   * - T1
+     - sqm_top
+     - detailed placement
+     - -398 ps; rx_fast +76 ps
+     - -21.2 ns
+     - +36 ps
+     - not run
+     - not run
+     - 90,029 cells
+   * - T2
+     - sqm_top
+     - detailed placement
+     - +0.8 ps; rx_fast met
+     - 0
+     - +19 ps
+     - not run
+     - not run
+     - 380.2 x 190.1 um, 86,149 cells
+
+P1 and T2 are the figures that the README gives. P1 is the partition at DESC_DEPTH 20 with scan
+flops stitched, and T2 the top from the RTL of the commit that adds the egress output registers and
+the delayed timeout count, on the same floorplan. Runs that decided something have a record:
+
+- ``top_first_placement.rst``: T1 and T2, the egress_ready budget.
+- ``bench_apb_access.rst``: the first top-level bench runs, which never completed an APB access.
+
+Report excerpts are in ``excerpts/``, and the layout pictures of both levels after placement are
+``sqm_port_placed.png`` and ``sqm_top_placed.png``.
