@@ -1245,7 +1245,12 @@ wide with 7 um at the west and east edges for the pins. The 2:1 outline makes it
 partition rows take 2 x 52 = 104 um and leave a 71 um centre band for the macros and the top logic.
 A column is 87 um wide (75 + 12), and its five macros take 4 x 8.36 + 16.72 = 50.2 um of it.
 
-The first placement gives the partition and die outline that replace this estimate.
+The first placement replaces this estimate. The partition synthesizes to 12,973 cells and 1,978
+um\ :sup:`2` at DESC_DEPTH 20, and is placed on a 79.9 x 51.3 um die (a 78.8 x 50.2 um core) at
+57.0% cell area after scan insertion and repair. The top synthesizes to 85,614 cells, about five
+times the estimate, and its die is 380.2 x 190.1 um, still 2:1. The centre band and the channels
+between partitions hold the top's logic, so the die grew by the top logic's area rather than by wider
+partitions.
 
 
 Clocks and modes
@@ -1763,7 +1768,8 @@ and allow SLVT only on paths that still fail. Those are expected in the test-and
 compares, the spine hops and the egress outputs. Hold delay cells stay RVT. The project's own script
 counts the SLVT share of each level after every placement and fails above 28%.
 
-The first placement gives the SLVT share of each level.
+The first placement uses no SLVT cell at either level. The partition is 41% LVT and the top 26% LVT,
+the rest RVT.
 
 
 Verification

@@ -278,6 +278,11 @@ module fifo_read #(
   assign fifo_raddr = read_addr;
   assign frame_done = read_valid & read_last;
 
+  // The published Gray pointer never jumps: one entry a cycle at most, outside the core reset
+  a_rptr_step: assert property (@(posedge clk) disable iff (rst)
+    $past(rst) || $countones(fifo_rptr_gray ^ $past(fifo_rptr_gray)) <= 1)
+  else $error("frame FIFO read pointer changed %0d bits", $countones(fifo_rptr_gray ^ $past(fifo_rptr_gray)));
+
   // Release pointer
   // With no granted frame outstanding, everything decided is released. Otherwise the target
   // moves to the end of each granted frame as its last entry is read. The frame ends between 4

@@ -23,20 +23,21 @@ been made on a layout. Open items stand in `signoff/pending` and `tb/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | signoff bench, FIGURES_COMMIT |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | signoff bench, FIGURES_COMMIT |
-| testbench, twelve runs on the RTL | pass | pass, both levels | signoff bench, FIGURES_COMMIT |
-| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff mutants, MUTANT_COMMIT |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 24 of 30 (open), 18 of 20 | signoff mutants, MUTANT_COMMIT |
-| cells, sqm_port (plan) | 19,000 | PORT_CELLS | PORT_RUN |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | TOP_CELLS | TOP_RUN |
-| placed setup WNS, sqm_port, core_clk / rx_fast (slow corner) | -53 ps / -62 ps or better | PORT_WNS | PORT_RUN |
-| placed setup WNS, sqm_top, core_clk (slow corner) | -53 ps or better | TOP_WNS | TOP_RUN |
-| SLVT share | at most 28% | 0% (LVT and RVT only) | PORT_RUN, TOP_RUN |
-| partition utilization | 58% | PORT_UTIL | PORT_RUN |
-| mode switch on the partition's netlist: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch, MODESW_COMMIT |
-| Murphi models of the window protocol | no error, under 5 min | no error, 100 s and 8 s | make model, MODEL_COMMIT |
-| routing, GDS, IR drop, DRC, LVS, clock trees | | not run | |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | signoff bench, 10a2893 |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | signoff bench, 10a2893 |
+| testbench, twelve runs on the RTL | pass | pass, both levels | signoff bench, 10a2893 |
+| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff mutants, a750db8 |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 24 of 30 (open), 18 of 20 | signoff mutants, a750db8 |
+| cells, sqm_port (plan) | 19,000 | 12,973 synthesized, 12,837 placed (DESC_DEPTH 20) | run P1, 10a2893 |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,614 synthesized, 86,149 placed | run T2, 10a2893 |
+| placed setup WNS, sqm_port, core_clk / rx_fast / rx_slow (slow corner, all modes) | -53 ps / -62 ps or better | +173 ps / +501 ps / +535 ps, TNS 0, hold +6 ps | run P1, 10a2893 |
+| placed setup WNS, sqm_top, core_clk (slow corner, all modes) | -53 ps or better | +0.8 ps, TNS 0, hold +19 ps | run T2, 10a2893 |
+| SLVT share | at most 28% | 0% (sqm_port 41% LVT, sqm_top 26% LVT, rest RVT) | runs P1, T2 |
+| partition utilization (cell area over core) | 58% | 57.0% (79.9 x 51.3 um die) | run P1, 10a2893 |
+| mode switch on the partition's netlist: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch, fda4df9 |
+| Murphi models of the window protocol | no error, under 5 min | no error, 100 s and 8 s | make model, d74b20e |
+| top outline (2:1) | 2:1 | 380.2 x 190.1 um | run T2, 10a2893 |
+| routing, GDS, IR drop, DRC, LVS, clock trees, flat timing | | not run | |
 
 ## What is closed and what is open
 
