@@ -3,7 +3,7 @@ include = "signoff/sqm_port.limits.toml"
 design = "designs/sqm_port.json"
 
 [files]
-synth = "build/sqm_port/results/asap7/sqm_port/base/1_synth.v"
+synth = "build/sqm_port/results/asap7/sqm_port/base/1_2_yosys.v"
 odb = "build/sqm_port/results/asap7/sqm_port/base/6_final.odb"
 gds = "build/sqm_port/results/asap7/sqm_port/base/6_final.gds"
 

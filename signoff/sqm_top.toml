@@ -4,7 +4,7 @@ design = "designs/sqm_top.json"
 patience = 4
 
 [files]
-synth = "build/sqm_top/results/asap7/sqm_top/base/1_synth.v"
+synth = "build/sqm_top/results/asap7/sqm_top/base/1_2_yosys.v"
 odb = "build/sqm_top/results/asap7/sqm_top/base/6_final.odb"
 gds = "build/sqm_top/results/asap7/sqm_top/base/6_final.gds"
 
