@@ -1152,6 +1152,11 @@ module sqm_tb;
       #(ns);
     endtask
 
+    // One line per review case, after its checks
+    function void case_done(string name, int errors_before);
+      $display("CASE %s: %s", name, error_count == errors_before ? "checked" : "FAILED");
+    endfunction
+
     // Sustained load and the two throughput figures
     task test_workload();
       real t0;
@@ -2291,6 +2296,8 @@ module sqm_tb;
       bit [31:0] value;
       int count;
       int big_ports [3] = '{0, 1, 3};
+      int first_id;
+      int errors_before;
       init_dut(48'hFFFF_FFFF_FFFF - 48'd1199);
       configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
 
@@ -2301,6 +2308,8 @@ module sqm_tb;
         // Maximum frames on feeds 0, 1 and 3, minimum frames on port 2 for the whole wait, B copies on
         // port 6 behind in FAST and ahead in SLOW
         t = $realtime + 20.0;
+        first_id = sent.size();
+        errors_before = error_count;
         for (int i = 0; i < 3; i++) begin
           frame = send_number(big_ports[i], next_number[big_ports[i]], 1518, t + 0.5 * i);
           next_number[big_ports[i]]++;
@@ -2312,6 +2321,30 @@ module sqm_tb;
         next_number[2] += count;
         quiesce(300);
         check_frames($sformatf("three maximum frames against minimum frames on port 2, %s", rate ? "SLOW" : "FAST"));
+
+        // The first of these runs must carry frames of several ports on both sides of the timestamp wrap
+        if (rate == 0) begin
+          bit [7:0] before_wrap;
+          bit [7:0] after_wrap;
+          int left_before;
+          int left_after;
+          before_wrap = 8'h00;
+          after_wrap = 8'h00;
+          left_before = 0;
+          left_after = 0;
+          for (int id = first_id; id < sent.size(); id++)
+            if (sent[id].ts[47]) begin
+              before_wrap[sent[id].port] = 1'b1;
+              left_before += u_model.state.seen_of(id);
+            end else begin
+              after_wrap[sent[id].port] = 1'b1;
+              left_after += u_model.state.seen_of(id);
+            end
+          if ($countones(before_wrap) < 2 || $countones(after_wrap) < 2 || left_before == 0 || left_after == 0)
+            fail($sformatf("L5: frames of ports %b before and %b after the timestamp wrap, %0d and %0d on egress",
+                           before_wrap, after_wrap, left_before, left_after));
+          case_done("L5 order across the 48-bit timestamp wrap", errors_before);
+        end
 
         // The same within one feed: port 4 waits on port 0's maximum frame in its descriptor FIFO
         t = $realtime + 20.0;
@@ -2365,6 +2398,7 @@ module sqm_tb;
       tx_frame passed;
       int offsets [4] = '{0, 20, 40, 60};
       int order_b [4] = '{1, 0, 3, 2};
+      int l3_errors;
       init_dut(48'h0000_4E71_0000_0000);
       configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
 
@@ -2412,6 +2446,37 @@ module sqm_tb;
       expect_seen(passed, "passed frame with duplicates behind it");
       check_frames("duplicates behind a waiting passed frame");
 
+      // L1: duplicates freed between passed frames while the egress is held, the FIFO never full
+      begin
+        bit [31:0] full_before;
+        bit [31:0] full_after;
+        int errors_before;
+        int pattern [8] = '{1, 0, 0, 1, 0, 1, 1, 1};
+        tx_frame kept[$];
+        errors_before = error_count;
+        read_stat(2, 7, full_before);
+        ready_mode = READY_OFF;
+        t = $realtime + 10.0;
+        for (int i = 0; i < 8; i++)
+          if (pattern[i]) begin
+            kept.push_back(send_number(2, next_number[2], 256, t));
+            next_number[2]++;
+          end else
+            frame = send_number(2, base + 32'(i), 64, t);
+        wait_tx_done();
+        #150.0;
+        ready_mode = READY_ON;
+        quiesce(100);
+        check_frames("L1 duplicates between waiting passed frames");
+        foreach (kept[i])
+          expect_seen(kept[i], $sformatf("L1 passed frame %0d of port 2", i));
+        read_stat(2, 7, full_after);
+        if (full_after != full_before)
+          fail($sformatf("L1: port 2 counted %0d FIFO-full drops with at most 92 of 128 entries in use",
+                         full_after - full_before));
+        case_done("L1 dropped frames freed behind a waiting passed frame", errors_before);
+      end
+
       // Port 0's frame held in the test-and-set pipeline behind duplicates, port 1's frame close in time
       for (int i = 0; i < 9; i++) begin
         real delta;
@@ -2425,7 +2490,89 @@ module sqm_tb;
         next_number[1]++;
         quiesce(60);
       end
+
+      // L2: port 0 leads port 4 by 100 ns while port 1's maximum frame holds the merge
+      begin
+        tx_frame ahead [6];
+        tx_frame behind [6];
+        int errors_before;
+        errors_before = error_count;
+        first_id = sent.size();
+        t = $realtime + 10.0;
+        frame = send_number(1, next_number[1], 1518, t);
+        next_number[1]++;
+        for (int i = 0; i < 6; i++) begin
+          ahead[i] = send_number(0, next_number[0] + 32'(i), 64, t + 5.0 + real'(i) * wire_ns(0, 64));
+          behind[i] = send_number(4, next_number[0] + 32'(i), 64, t + 105.0 + real'(i) * wire_ns(4, 64));
+        end
+        next_number[0] += 6;
+        quiesce(100);
+        check_frames("L2 later copies behind a maximum frame");
+        check_numbers_once("L2", first_id, 0);
+        for (int i = 0; i < 6; i++) begin
+          expect_seen(ahead[i], $sformatf("L2 number s+%0d from port 0", i));
+          if (behind[i].id >= 0 && u_model.state.seen_of(behind[i].id) != 0)
+            fail($sformatf("L2: number s+%0d left from port 4, not from port 0", i));
+          if (i > 0 && out_cycle.exists(ahead[i].id) && out_cycle.exists(ahead[i - 1].id) &&
+              out_cycle[ahead[i].id] <= out_cycle[ahead[i - 1].id])
+            fail($sformatf("L2: number s+%0d left before s+%0d", i, i - 1));
+        end
+        case_done("L2 first copies in order while a later copy waits", errors_before);
+      end
+
+      // L3: feeds 1 to 3 start maximum frames together, feed 0 sends minimum frames at line rate on both paths
+      begin
+        int count;
+        bit [31:0] gaps_before;
+        l3_errors = error_count;
+        gaps_before = u_model.state.feed_count[0][3];
+        first_id = sent.size();
+        t = $realtime + 10.0;
+        for (int f = 1; f < FEEDS; f++) begin
+          frame = send_number(f, next_number[f], 1518, t + 0.5 * real'(f));
+          next_number[f]++;
+        end
+        count = $rtoi((wire_ns(1, 1518) + 3.0 * 95.0 * core_period) / wire_ns(0, 64)) + 1;
+        feed_stream(0, 2'b11, work_id[0], next_number[0], 1, count, 64, 64, t + 5.0, 1.0, 1.0, FATE_CERTAIN, end_ns);
+        next_number[0] += count;
+        quiesce(100);
+        check_frames("L3 minimum frames during three maximum frames");
+        check_numbers_once("L3", first_id, 0);
+        if (u_model.state.feed_count[0][3] != gaps_before)
+          fail($sformatf("L3: the model counts %0d gaps on feed 0", u_model.state.feed_count[0][3] - gaps_before));
+      end
+
+      // L4: port 0's frame (ts 100) popped into the test-and-set pipeline while port 1's head (ts 110)
+      // waits; a longer port 0 frame moves the pop across the wait
+      begin
+        tx_frame older [12];
+        tx_frame younger [12];
+        int errors_before;
+        real start;
+        errors_before = error_count;
+        start = $realtime + 10.0;
+        for (int k = 0; k < 12; k++) begin
+          older[k] = send_number(0, next_number[0], 96 + 4 * k, start + 100.0 * k);
+          next_number[0]++;
+          younger[k] = send_number(1, next_number[1], 64, start + 100.0 * k + 10.0);
+          next_number[1]++;
+        end
+        quiesce(100);
+        check_frames("L4 bound inside the test-and-set pipeline");
+        for (int k = 0; k < 12; k++) begin
+          expect_seen(older[k], "L4 port 0 frame");
+          expect_seen(younger[k], "L4 port 1 frame");
+          if (out_cycle.exists(older[k].id) && out_cycle.exists(younger[k].id) &&
+              out_cycle[older[k].id] > out_cycle[younger[k].id])
+            fail($sformatf("L4: port 1 ts %h left before port 0 ts %h (port 0 frame of %0d bytes)", younger[k].ts,
+                           older[k].ts, 96 + 4 * k));
+        end
+        case_done("L4 merge bound held through the test-and-set pipeline", errors_before);
+      end
+
+      // The checkpoint holds feed 0's gap counter to the model's count of zero
       checkpoint("second review cases", 300, 8'h07, 16'h8181);
+      case_done("L3 no loss on both paths behind three maximum frames", l3_errors);
 
       // T1: the bound of the frame in reception holds port 4's earlier-ending copy
       for (int variant = 0; variant < 2; variant++) begin
@@ -2491,6 +2638,40 @@ module sqm_tb;
         frame = send_number(0, 32'd100, 64, t + 60.0);
         check_feed0($sformatf("T7, touch %0d cycles after the jump", delay), 600);
         expect_case($sformatf("T7, touch %0d cycles after the jump", delay), first_id, leaving, 3, 2, 0, 0);
+      end
+
+      // L6: every port at SLOW, then one reset of each domain alone at its minimum length
+      begin
+        int errors_before;
+        string name;
+        tx_frame probes [PORTS];
+        errors_before = error_count;
+        set_rates(8'hFF);
+        for (int step = 0; step < 3; step++) begin
+          name = step == 0 ? "rx3_rst_n" : step == 1 ? "core_rst_n" : "presetn";
+          case (step)
+            0: begin
+              rx_reset_now(3, 24.0);
+              #150.0;
+            end
+            1: begin
+              core_reset_pulse(40.0);
+              wait_status_clear(32'hF00, "fill after a core reset");
+            end
+            default: presetn_pulse();
+          endcase
+          apb_expect(REG_RATE_SEL, step == 2 ? 32'h00 : 32'hFF, {"L6 after ", name, ": RATE_SEL"});
+          t = $realtime + 10.0;
+          for (int p = 0; p < PORTS; p++)
+            probes[p] = send_number(p, next_number[p % FEEDS] + 32'(p / FEEDS), 64, t + 1.3 * real'(p));
+          for (int f = 0; f < FEEDS; f++)
+            next_number[f] += 2;
+          quiesce(100);
+          for (int p = 0; p < PORTS; p++)
+            expect_seen(probes[p], $sformatf("L6 SLOW frame of port %0d after %s alone", p, name));
+        end
+        check_frames("L6 SLOW traffic after single-domain resets");
+        case_done("L6 rate held through single-domain resets", errors_before);
       end
     endtask
 
@@ -2633,7 +2814,7 @@ module sqm_tb;
     void'($value$plusargs("r1=%d", bench.r1_count));
     void'($urandom(32'(phase_seed) * 32'd7919 + 32'(test_name.len())));
     limit_ns = 40000.0;
-    if (test_name == "resets_together")
+    if (test_name == "resets_together" || test_name == "review_cases")
       limit_ns = 50000.0;
     if (test_name == "core_reset")
       limit_ns = 40000.0 + 40.0 * bench.r1_count;
