@@ -116,14 +116,16 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - high
      - Dropped frames are freed in FIFO order, and the Gray read pointer steps one entry per core
        cycle.
-     - sizes_errors, fifo_limits, bench pointer assertion
+     - review_cases (case L1: dropped frames behind a waiting passed frame, every byte checked),
+       the assertion in fifo_read that the published pointer changes at most one bit a cycle (seen
+       to fail when the pointer jumps to its target)
    * - L2
      - The two ports of a feed were tested in arrival order at the top. A later copy on one path could
        pass before the first copy on the other, and the feed's numbers left out of order.
      - high
      - Each feed tests its two ports in timestamp order against the other port's bound, ties to A,
        and holds the younger head while the older one waits for verdict-queue space.
-     - merge_order, ab_lossless, window_messages
+     - review_cases (case L2, the worked case), merge_order, ab_lossless, window_messages
    * - L3
      - The descriptor depth covered another port's maximum frame but not the readout of the other
        feeds' maximum frames ahead. With both paths up, a port kept receiving minimum frames for
@@ -131,14 +133,15 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - high
      - A verdict queue per port at the top, sized with the descriptor FIFO so that DESC_DEPTH +
        VERDICT_DEPTH >= 32. The design uses 20 and 12, with the show-ahead head register on top.
-     - merge_order, review_cases
+     - review_cases (case L3, the worked case), merge_order
    * - L4
      - The merge bound skipped descriptors inside the test-and-set pipeline, so for a few cycles a
        port looked as if it had nothing older, and a younger frame could leave first.
      - medium
      - The bound includes the port's oldest descriptor in the pipeline, and the partition holds the
        SOP timestamp as its bound from the SOP until the descriptor is written or the frame dropped.
-     - merge_order, review_cases, window_messages (the partition's bound)
+     - review_cases (case L4, twelve timings of the pop), merge_order, window_messages (the
+       partition's bound)
    * - L5
      - Timestamps were compared as plain numbers. When the 48-bit count wraps, a port's new
        timestamps look older than everything else, and another port is blocked for a whole counter
@@ -146,14 +149,15 @@ A later reading of the fixed plan found six more cases. The plan carries these f
      - high
      - Timestamps are compared as signed 48-bit modular differences in the RTL and in the reference
        model.
-     - merge_order across the wrap
+     - merge_order (case L5: frames from several ports on both sides of the 48-bit wrap)
    * - L6
      - The working rate select was reset with a single domain. A core or rx reset alone could move a
        running port to the other rate clock while its PCS kept sending at the old rate.
      - high
      - The working copy changes only on an apply command, and follows the register only while both
        the core reset and the port's rx reset are asserted.
-     - rx_resets, core_reset, apb_reset, resets_together, rate_switch
+     - review_cases (case L6: every port at SLOW through an rx, a core and an APB reset alone,
+       frames on every port after each), apb_reset, resets_together, rate_switch
 
 
 Known limitations
