@@ -26,8 +26,8 @@ been made on a layout. Open items stand in `signoff/pending` and `tb/pending`.
 | egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | signoff bench, 10a2893 |
 | test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | signoff bench, 10a2893 |
 | testbench, twelve runs on the RTL | pass | pass, both levels | signoff bench, 10a2893 |
-| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | signoff mutants, a750db8 |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 24 of 30 (open), 18 of 20 | signoff mutants, a750db8 |
+| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI run, 10a2893 |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | CI run, 10a2893 |
 | cells, sqm_port (plan) | 19,000 | 12,973 synthesized, 12,837 placed (DESC_DEPTH 20) | run P1, 10a2893 |
 | cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,614 synthesized, 86,149 placed | run T2, 10a2893 |
 | placed setup WNS, sqm_port, core_clk / rx_fast / rx_slow (slow corner, all modes) | -53 ps / -62 ps or better | +173 ps / +501 ps / +535 ps, TNS 0, hold +6 ps | run P1, 10a2893 |
@@ -53,7 +53,7 @@ Open:
   (the 256-bit stale vector and its population counts) and the eight verdict queues about 3,100 each.
   No function was cut to reach the figure.
 - The partition is about half the plan's 19,000 cells even at the largest descriptor depth (20).
-- Top mutants: 24 of 30 caught against a bar of 26; the six survivors are listed in `tb/pending`.
+- Top mutants: 25 of 30 caught against a bar of 26; the five survivors are listed in `tb/pending`.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
 - Scan insertion is done in the flow, but the scan shift simulation, flat timing, clock trees,
