@@ -1220,11 +1220,13 @@ and the clock gate cells as black boxes. The flow's own figures for each level f
      - 4,003
      -
 
-The partition is about half of its estimate even at the largest depth. A descriptor entry costs
+These are unit syntheses with generic cells. The flow's own synthesis, with scan-ready flops and
+the kit's cells, gives 12,973 cells for the partition and 85,614 for the top. The partition is
+about two thirds of its estimate even at the largest depth. A descriptor entry costs
 about 345 generic cells (114 flops with their clock gate and the head register's read
 multiplexer), and the rest of the partition about 3,700. Reaching 19,000 cells would take about 44
 entries, far outside the allowed 12 to 20, and we add no logic to reach a size. DESC_DEPTH is
-therefore 20, and the planned partition size is corrected to about 10,600 cells.
+therefore 20, and the planned partition size is corrected to about 13,000 cells.
 
 The top is far above its estimate of 17,000 cells. The four test-and-set engines alone come to about
 39,000. Each holds the 256-bit stale vector with its range marking (about 2,300 mapped cells), the
@@ -1236,7 +1238,7 @@ the later review cases on the merge wait, and with them the top is also above it
 review.
 
 The outline below is the first estimate, made for 19,000 cells a partition. At the chosen size a
-partition needs a little over half of that cell area. A partition
+partition synthesizes to 87% of that cell area, in two thirds of the cells. A partition
 of 75 x 52 um is 3,900 um\ :sup:`2`, which at 58% utilization holds 2,262 um\ :sup:`2` of cells,
 0.119 um\ :sup:`2` for each of 19,000 cells. That is between a NAND2x1 (0.087 um\ :sup:`2`) and an
 XOR2xp5 (0.131 um\ :sup:`2`), a fair average once flops (DFFHQNx1, 0.292 um\ :sup:`2`) are mixed

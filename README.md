@@ -52,7 +52,7 @@ Open:
   size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each
   (the 256-bit stale vector and its population counts) and the eight verdict queues about 3,100 each.
   No function was cut to reach the figure.
-- The partition is about half the plan's 19,000 cells even at the largest descriptor depth (20).
+- The partition is about two thirds of the plan's 19,000 cells (12,973) even at the largest descriptor depth (20), and its cell area (1,978 um2) is 87% of the estimate's.
 - Top mutants: 25 of 30 caught against a bar of 26; the five survivors are listed in `tb/pending`.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
@@ -75,7 +75,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, then `signoff run --only lock,design,bench,mutants` on both levels, the CI
 flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both
-levels, and the floorplan and scan check, together with its run on a bad input.
+levels, and the floorplan and scan check, together with its run on a bad input. On a clean checkout
+with 8 cores it took 15 minutes 52 seconds (commit 10a2893), most of it in the two mutant runs.
 
 Other targets:
 
