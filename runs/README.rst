@@ -50,7 +50,9 @@ Cell counts leave out tap cells.
 
 P1 and T2 are the figures that the README gives. P1 is the partition at DESC_DEPTH 20 with scan
 flops stitched, and T2 the top from the RTL of the commit that adds the egress output registers and
-the delayed timeout count, on the same floorplan. Runs that decided something have a record:
+the delayed timeout count, on the same floorplan. Both were timed again with the committed
+constraints of every mode (flow/timing.tcl), with the same figures. Runs that decided something have a
+record:
 
 - ``top_first_placement.rst``: T1 and T2, the egress_ready budget.
 - ``bench_apb_access.rst``: the first top-level bench runs, which never completed an APB access.
