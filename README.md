@@ -19,7 +19,7 @@ records are in [runs/](runs/).
 This version carries the trial netlist: the full RTL, its specification, the reference model and
 protocol models, the self-checking testbench, the constraints of all three modes, and both levels
 through placement. Nothing is routed yet, and the design is **not signed off**: no `signoff run` has
-been made on a layout. Open items stand in `signoff/pending` and `tb/pending`.
+been made on a layout. Open items stand in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -53,7 +53,7 @@ Open:
   (the 256-bit stale vector and its population counts) and the eight verdict queues about 3,100 each.
   No function was cut to reach the figure.
 - The partition is about two thirds of the plan's 19,000 cells (12,973) even at the largest descriptor depth (20), and its cell area (1,978 um2) is 87% of the estimate's.
-- Top mutants: 25 of 30 caught against a bar of 26; the five survivors are listed in `tb/pending`.
+- Top mutants: 25 of 30 caught against a bar of 26; the five survivors are listed in `signoff/pending`.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
 - Scan insertion is done in the flow, but the scan shift simulation, flat timing, clock trees,
