@@ -76,7 +76,7 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,mutants` on b
 flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both
 levels, and the floorplan and scan check, together with its run on a bad input. On a clean checkout
-with 8 cores it took 15 minutes 52 seconds (commit 10a2893), most of it in the two mutant runs.
+with 8 cores it took 17 minutes 11 seconds (commit ba80129), most of it in the two mutant runs.
 
 Other targets:
 
