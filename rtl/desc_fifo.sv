@@ -111,7 +111,13 @@ module desc_fifo #(
   // Gray steps
   // Every step of the write pointer changes one bit, and so does every step of the read pointer
   // outside the resets and the flush, which the other side waits out.
-  a_write_code_step: assert property (@(posedge rx_clk) disable iff (core_rst_seen)
+  // The checks start after a first reset of their side, because the state before it is arbitrary
+  logic write_checked = 1'b0;
+  always_ff @(posedge rx_clk) begin
+    if (core_rst_seen) write_checked <= 1'b1;
+  end
+
+  a_write_code_step: assert property (@(posedge rx_clk) disable iff (core_rst_seen || !write_checked)
     $countones(write_code ^ $past(write_code)) <= 1)
   else $error("descriptor write pointer changed %0d bits", $countones(write_code ^ $past(write_code)));
 
@@ -180,7 +186,12 @@ module desc_fifo #(
     end
   end
 
-  a_read_code_step: assert property (@(posedge core_clk) disable iff (core_rst || rx_rst_seen)
+  logic read_checked = 1'b0;
+  always_ff @(posedge core_clk) begin
+    if (core_rst) read_checked <= 1'b1;
+  end
+
+  a_read_code_step: assert property (@(posedge core_clk) disable iff (core_rst || rx_rst_seen || !read_checked)
     $past(core_rst || rx_rst_seen) || $countones(read_code ^ $past(read_code)) <= 1)
   else $error("descriptor read pointer changed %0d bits", $countones(read_code ^ $past(read_code)));
 

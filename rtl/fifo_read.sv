@@ -278,8 +278,14 @@ module fifo_read #(
   assign fifo_raddr = read_addr;
   assign frame_done = read_valid & read_last;
 
-  // The published Gray pointer never jumps: one entry a cycle at most, outside the core reset
-  a_rptr_step: assert property (@(posedge clk) disable iff (rst)
+  // The published Gray pointer never jumps: one entry a cycle at most, outside the core reset.
+  // The check starts after a first reset, because the state before it is arbitrary.
+  logic rptr_checked = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) rptr_checked <= 1'b1;
+  end
+
+  a_rptr_step: assert property (@(posedge clk) disable iff (rst || !rptr_checked)
     $past(rst) || $countones(fifo_rptr_gray ^ $past(fifo_rptr_gray)) <= 1)
   else $error("frame FIFO read pointer changed %0d bits", $countones(fifo_rptr_gray ^ $past(fifo_rptr_gray)));
 
