@@ -200,6 +200,17 @@ module egress_assembler #(
       if (load && tail == 1'(s)) begin
         slot_data[s] <= take_skid ? skid_data : word_data;
         slot_ts[s] <= out_ts;
+      end
+    end
+
+    // The framing outputs read 0 through a core reset and until the first word
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot_keep[s] <= '0;
+        slot_sop[s] <= 1'b0;
+        slot_eop[s] <= 1'b0;
+        slot_port[s] <= '0;
+      end else if (load && tail == 1'(s)) begin
         slot_keep[s] <= out_last ? last_keep : 16'hFFFF;
         slot_sop[s] <= out_index == 7'd0;
         slot_eop[s] <= out_last;
