@@ -62,6 +62,8 @@ module sqm_tb;
   logic core_clk = 1'b0;
   logic pclk = 1'b0;
   logic scan_clk = 1'b0;
+  logic apb_clk;
+  bit clocks_parked = 1'b0;
   logic rx_fast_clk [PORTS];
   logic rx_slow_clk [PORTS];
   bit rx_clock_stop [PORTS];
@@ -104,6 +106,9 @@ module sqm_tb;
   logic scan_en = 1'b0;
   logic [19:0] scan_in = '0;
   logic [19:0] scan_out;
+
+  // The APB master follows the clock that the DUT's APB side runs on
+  assign apb_clk = scan_mode ? scan_clk : pclk;
 
   sqm_top dut (
     .core_clk(core_clk),
@@ -659,21 +664,21 @@ module sqm_tb;
       end_ns = t;
     endtask
 
-    // APB master, driven at the falling edge of pclk
+    // APB master, driven at the falling edge of pclk (scan_clk in scan mode)
     real apb_last_end = -1.0;
 
     task apb_transfer(bit write, bit [11:0] address, bit [31:0] wdata, output bit [31:0] rdata,
                       output bit slverr, input bit immediate = 1'b0);
       int waits;
       if (!immediate && $realtime != apb_last_end)
-        @(negedge pclk);
+        @(negedge apb_clk);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = write;
       apb_paddr = address;
       apb_pwdata = wdata;
-      @(posedge pclk);
-      @(negedge pclk);
+      @(posedge apb_clk);
+      @(negedge apb_clk);
       apb_penable = 1'b1;
       waits = 0;
       forever begin
@@ -685,11 +690,11 @@ module sqm_tb;
           fail($sformatf("APB access to %h never completed", address));
           break;
         end
-        @(negedge pclk);
+        @(negedge apb_clk);
       end
       rdata = apb_prdata;
       slverr = apb_pslverr;
-      @(negedge pclk);
+      @(negedge apb_clk);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
       apb_last_end = $realtime;
@@ -1473,6 +1478,18 @@ module sqm_tb;
           start += 130.0;
         end
       end
+
+      // Good-FCS frames of 2,112 bytes, past the word count's saturation and the FIFO's 128 entries, then a
+      // minimum frame. A count that wrapped at 512 words would see a 64-byte frame and pass it.
+      for (int f = 0; f < FEEDS; f++) begin
+        for (int path = 0; path < 2; path++) begin
+          build_frame(data, work_id[f], next_number[f], 2112);
+          frame = enqueue(f + 4 * path, data, 0.0, 2);
+          build_frame(data, work_id[f], next_number[f] + 1, 64);
+          frame = enqueue(f + 4 * path, data, 0.0, 1);
+        end
+        next_number[f] += 2;
+      end
       checkpoint("sizes and errors", 300);
 
       // Port 7 and feed 2 disabled, then enabled again
@@ -1953,6 +1970,34 @@ module sqm_tb;
         if (value != 0)
           fail($sformatf("port 3 frames_ok is %0d after its reset", value));
       end
+
+      // A 150 ns rx reset of port 3 starting in each rx cycle around the capture of a drop_rx_err read, in
+      // half-cycle steps from 40 ns after a pclk edge. The partition answers zero only after the reset ends,
+      // so a read that completes inside the reset carries the count from before it.
+      for (int k = 0; k < 24; k++) begin
+        real done_ns;
+        real offset;
+        offset = 40.0 + 0.62 * real'(k % 8);
+        frame = send_number(3, next_number[3], 4, $realtime + 2.0);
+        frame.error_word = 0;
+        next_number[3]++;
+        #40.0;
+        @(negedge pclk);
+        fork
+          begin
+            read_stat(3, 6, value);
+            done_ns = $realtime;
+          end
+          begin
+            #(offset);
+            rx_reset_now(3, 150.0);
+          end
+        join
+        if (done_ns < rx_release_time[3] && value != 1)
+          fail($sformatf("port 3 drop_rx_err read %0d while its rx reset ran, expected 1 (reset %0.2f ns into the read)",
+                         value, offset));
+        #100.0;
+      end
       checkpoint("rx resets", 300, 8'hFF, 16'h0003);
 
       // No frame of this run met a core side that was not ready
@@ -2059,6 +2104,51 @@ module sqm_tb;
         endcase
       end
       checkpoint("presetn across commands", 300, 8'hFF, 16'h0001);
+      withdrawn_counter_reads();
+    endtask
+
+    // presetn while a counter read waits on a partition that cannot answer yet: port 6 held in rx reset,
+    // then port 2 with its rx clock stopped at each point of the handshake. The read is withdrawn, and the
+    // next read returns its own counter.
+    task withdrawn_counter_reads();
+      bit [31:0] value;
+      bit [31:0] status;
+      rx_hold(6, 1'b1);
+      apb_write(REG_STAT_SEL, 32'h0000_0060);
+      #200.0;
+      apb_read(REG_STATUS, status);
+      if (!status[3])
+        fail("a counter read of a port in rx reset finished before the reset ended");
+      presetn_pulse();
+      wait_status_clear(32'h8, "counter read withdrawn by presetn");
+      apb_expect(REG_STAT_VALUE, 32'h0, "STAT_VALUE after a withdrawn read");
+      rx_hold(6, 1'b0);
+      #300.0;
+      read_stat(6, 0, value);
+      if (value != 0)
+        fail($sformatf("port 6 frames_ok is %0d after its rx reset", value));
+
+      for (int k = 0; k < 8; k++) begin
+        fork
+          apb_write(REG_STAT_SEL, 32'h0000_0020);
+          begin
+            #(22.0 + 3.0 * k);
+            rx_clock_stop[2] = 1'b1;
+          end
+        join
+        #100.0;
+        presetn_pulse();
+        wait_status_clear(32'h8, $sformatf("counter read withdrawn, clock stopped at %0d ns", 22 + 3 * k));
+        apb_expect(REG_STAT_VALUE, 32'h0, "STAT_VALUE after a withdrawn read");
+        rx_clock_stop[2] = 1'b0;
+        #100.0;
+        u_model.state.port_ranges();
+        read_stat(2, 1, value);
+        if (longint'(value) < u_model.state.port_low[2][1] || longint'(value) > u_model.state.port_high[2][1])
+          fail($sformatf("port 2 bytes_ok read after a withdrawn frames_ok read is %0d, model %0d..%0d", value,
+                         u_model.state.port_low[2][1], u_model.state.port_high[2][1]));
+      end
+      checkpoint("withdrawn counter reads", 300);
     endtask
 
     // Every reset together at its minimum length, from a random state
@@ -2149,6 +2239,84 @@ module sqm_tb;
         for (int f = 0; f < FEEDS; f++)
           check_numbers_once("after every reset", first_id, f);
       end
+      scan_clock_check();
+    endtask
+
+    // Scan mode with scan_en low and every functional clock parked low, so that the APB side, the core and
+    // each partition's rx side can only run on scan_clk. Every reset follows, as after a scan test.
+    task scan_clock_check();
+      bit [31:0] feed_before [FEEDS][6];
+      bit [31:0] egress_before;
+      bit [31:0] frames_before [PORTS];
+      bit [31:0] value;
+      real t;
+      real end_ns;
+      int first_id;
+      take_snapshot();
+      feed_before = snap_feed;
+      egress_before = snap_egress;
+      for (int p = 0; p < PORTS; p++)
+        read_stat(p, 0, frames_before[p]);
+
+      // Park, then switch while every clock is low
+      @(negedge scan_clk);
+      clocks_parked = 1'b1;
+      #(SCAN_PERIOD);
+      @(negedge scan_clk);
+      scan_mode = 1'b1;
+      #1.0;
+
+      apb_expect(REG_ID, ID_VALUE, "ID in scan mode");
+      take_snapshot();
+      for (int f = 0; f < FEEDS; f++)
+        for (int k = 0; k < 6; k++)
+          if (snap_feed[f][k] != feed_before[f][k])
+            fail($sformatf("feed %0d counter %0d snapshot in scan mode is %0d, before it %0d", f, k, snap_feed[f][k],
+                           feed_before[f][k]));
+      if (snap_egress != egress_before)
+        fail($sformatf("EGRESS_FRAMES snapshot in scan mode is %0d, before it %0d", snap_egress, egress_before));
+      for (int p = 0; p < PORTS; p++) begin
+        read_stat(p, 0, value);
+        if (value != frames_before[p])
+          fail($sformatf("port %0d frames_ok read in scan mode is %0d, before it %0d", p, value, frames_before[p]));
+      end
+
+      @(negedge scan_clk);
+      scan_mode = 1'b0;
+      #1.0;
+      clocks_parked = 1'b0;
+
+      // Every reset at its minimum length, then traffic
+      u_model.state.core_reset();
+      for (int p = 0; p < PORTS; p++)
+        u_model.state.rx_reset(p);
+      shadows_to_defaults();
+      work_to_defaults();
+      counter_bases_to_zero();
+      for (int p = 0; p < PORTS; p++) begin
+        expected_timeouts[p] = 0;
+        rx_rst_n[p] = 1'b0;
+        rx_rate[p] = 1'b0;
+      end
+      core_rst_n = 1'b0;
+      presetn = 1'b0;
+      #50.0;
+      for (int p = 0; p < PORTS; p++)
+        rx_rst_n[p] = 1'b1;
+      core_rst_n = 1'b1;
+      presetn = 1'b1;
+      #20.0;
+      wait_status_clear(32'hFFFF_FFFF, "fill after a scan visit");
+      checked_upto = sent.size();
+      first_id = sent.size();
+      t = $realtime + 20.0;
+      for (int f = 0; f < FEEDS; f++) begin
+        feed_stream(f, 2'b11, work_id[f], next_number[f], 1, 6, 64, 300, t + 2.3 * f, 0.6, 1.1, FATE_CERTAIN, end_ns);
+        next_number[f] += 6;
+      end
+      checkpoint("after a scan visit", 300, 8'hFF, 16'h0001);
+      for (int f = 0; f < FEEDS; f++)
+        check_numbers_once("after a scan visit", first_id, f);
     endtask
 
     // Ten rate switches with traffic stopped, frames after each
@@ -2685,7 +2853,7 @@ module sqm_tb;
     #(bench.clock_phase(20, core_period));
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_clk = clocks_parked ? 1'b0 : ~core_clk;
     end
   end
 
@@ -2693,7 +2861,7 @@ module sqm_tb;
     #(bench.clock_phase(21, PCLK_PERIOD));
     forever begin
       #(PCLK_PERIOD / 2.0);
-      pclk = ~pclk;
+      pclk = clocks_parked ? 1'b0 : ~pclk;
     end
   end
 
@@ -2711,7 +2879,9 @@ module sqm_tb;
       #(bench.clock_phase(0, FAST_PERIOD));
       forever begin
         #(FAST_PERIOD / 2.0);
-        if (!rx_clock_stop[p])
+        if (clocks_parked)
+          rx_fast_clk[p] = 1'b0;
+        else if (!rx_clock_stop[p])
           rx_fast_clk[p] = ~rx_fast_clk[p];
       end
     end
@@ -2721,7 +2891,9 @@ module sqm_tb;
       #(bench.clock_phase(8, SLOW_PERIOD));
       forever begin
         #(SLOW_PERIOD / 2.0);
-        if (!rx_clock_stop[p])
+        if (clocks_parked)
+          rx_slow_clk[p] = 1'b0;
+        else if (!rx_clock_stop[p])
           rx_slow_clk[p] = ~rx_slow_clk[p];
       end
     end
@@ -2814,7 +2986,7 @@ module sqm_tb;
     void'($value$plusargs("r1=%d", bench.r1_count));
     void'($urandom(32'(phase_seed) * 32'd7919 + 32'(test_name.len())));
     limit_ns = 40000.0;
-    if (test_name == "resets_together" || test_name == "review_cases")
+    if (test_name == "resets_together" || test_name == "review_cases" || test_name == "rx_resets")
       limit_ns = 50000.0;
     if (test_name == "core_reset")
       limit_ns = 40000.0 + 40.0 * bench.r1_count;
