@@ -132,8 +132,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
+
+# A placed partition still lacks its clock trees and hold repair, so it is held to the plan
+# with the growth that routing brings
+if {$level eq "sqm_port" && ![info exists ::env(CHECK_ROUTED)]} {
+  set utilization [expr {$utilization * $plan(route_growth)}]
+}
 figure "core area" [format "%.1f um2" $core_area]
-figure "utilization" [format "%.1f%% of %.1f um2 free" [expr {100 * $utilization}] [expr {$core_area - $macro_area}]]
+figure "utilization" [format "%.1f%% of %.1f um2 free, routed" [expr {100 * $utilization}] [expr {$core_area - $macro_area}]]
 if {$level eq "sqm_port" && abs($utilization - $plan(port_utilization)) > $plan(port_utilization_tolerance) + 1e-9} {
   fail [format "utilization %.1f%%, plan %.0f%% +- %.0f points" [expr {100 * $utilization}] \
     [expr {100 * $plan(port_utilization)}] [expr {100 * $plan(port_utilization_tolerance)}]]
@@ -269,6 +275,23 @@ if {$level eq "sqm_port"} {
 }
 set seen [dict create]
 set enable_net [[$block findBTerm scan_en] getNet]
+
+# The net that a chain of buffers starts from, since repair buffers the scan enable's fanout
+proc unbuffered {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
 foreach k $chains {
   set bterm [$block findBTerm "scan_in\[$k\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
@@ -299,7 +322,7 @@ foreach k $chains {
       break
     }
     dict set seen [$next getName] $k
-    if {[[$next findITerm SE] getNet] ne $enable_net} {
+    if {[unbuffered [[$next findITerm SE] getNet]] ne $enable_net} {
       fail "scan chain $k: SE of [$next getName] is not on scan_en"
     }
     incr length

@@ -8,6 +8,10 @@ set plan(port_utilization_tolerance) 0.02
 # Placed standard-cell area over the scan netlist's area (taps, port buffers, repair)
 set plan(place_growth) 1.01
 
+# Routed standard-cell area over the placed area: the clock trees and hold repair, most of it
+# the hold delay of the scan hops at FF
+set plan(route_growth) 1.175
+
 # Partition core inset inside its outline, for pin access from the top
 set plan(port_core_inset) 0.54
 

@@ -9,8 +9,8 @@ set swapped [scan_swap [concat [dict get $scan_flops rx] [dict get $scan_flops c
 utl::info FLW 710 "Scan flops: $swapped swapped, [llength [dict get $scan_flops rx]] rx, [llength [dict get $scan_flops core]] core, [llength [dict get $scan_flops none]] left plain"
 
 # Outline
-# Area at the target utilization, width minus height fixed by the top's 2:1 die.
-set area [expr {[std_cell_area] * $plan(place_growth) / $plan(port_utilization)}]
+# Area at the target utilization once routed, width minus height fixed by the top's 2:1 die.
+set area [expr {[std_cell_area] * $plan(place_growth) * $plan(route_growth) / $plan(port_utilization)}]
 set excess $plan(port_width_excess)
 set core_height [expr {(-$excess + sqrt($excess * $excess + 4.0 * $area)) / 2.0}]
 set core_width [expr {$area / $core_height}]

@@ -14,6 +14,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
   $(PORT_VIEWS)/sqm_port_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/sqm_port/results/asap7/sqm_port/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
@@ -21,6 +22,8 @@ export GDS_ALLOW_EMPTY = fake.*
 # from the RTL would carry parameters that the view lacks.
 export VERILOG_FILES = $(filter-out %/sqm_port.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
+# Placement reads the FAST mode with scan_en held low. Free, its 18,000 loads stop the
+# timing-driven placer's buffering (RSZ-2008 on the scan_en input buffer).
 export SDC_FILE = $(PROJECT_ROOT)/constraints/sqm_top/fast.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNER = WC
@@ -48,3 +51,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SKIP_REPORT_METRICS = 1
+
+# Both corners from placement on, with the RAMs' and the partition's views in each
+export RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/sqm_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/sqm_port_fast.lib
+
+# Clock tree
+# The constraints are read again once the tree is built, because port budgets count from
+# the mean clock arrival. The flow's own SDC leaves scan_en free so that the shift paths get
+# hold repair.
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/sqm_top/flow.sdc
+export PRE_CTS_TCL = $(FLOW_DIR)/sqm_top/clock_roots.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 6
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export ROUTING_LAYER_ADJUSTMENT = 0.25

@@ -21,3 +21,11 @@ for {set chain 0} {$chain < 3} {incr chain} {
 set order [scan_order [dict get $scan_flops pclk] 5.4]
 scan_stitch {scan_in[19]} {scan_out[19]} $order
 utl::info FLW 751 "Scan chain scan_in\[19\] -> scan_out\[19\]: [llength $order] flops"
+
+# Scan-out gates
+# In the functional modes every scan_out port is held low by scan_mode, so that no chain end
+# is timed to a port at the functional clocks.
+foreach port [ports_matching scan_out*] {
+  scan_out_gate $port scan_mode
+}
+utl::info FLW 752 "Scan-out gates: [llength [ports_matching scan_out*]]"
