@@ -5,13 +5,15 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: help test function bench early early-port early-top synth-top-early lock
+.PHONY: help test function bench early early-port early-top synth-top-early lock signoff signoff-port \
+  signoff-top mode-switch-final
 
 help:
-	@echo "make test       what CI runs: lock, design, bench (and mutants) on both levels, the CI flow and the floorplan check"
+	@echo "make test       what CI runs: lock, design, bench, coverage and mutants on both levels, the CI flow and the floorplan check"
 	@echo "make bench      the top-level testbench through signoff on both levels"
 	@echo "make model      the Murphi models of the window protocol (outside CI)"
 	@echo "make early      signoff --early on both levels"
+	@echo "make signoff    both levels to GDS, signoff run on each, then the project's own checks (hours)"
 
 test: lock function ci-flow early check-floorplan check-floorplan-bad
 
@@ -22,10 +24,10 @@ bench:
 	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_port.bench
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_top.bench
 
-# What CI runs of the function group: the bench, then the mutants
+# What CI runs of the function group: the bench, coverage and the mutants
 function:
-	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/sqm_port.function
-	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/sqm_top.function
+	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_port.function
+	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_top.function
 
 # Constraints and taps before routing: the partition on its CI placement, the top on its netlist
 early: early-port early-top
@@ -41,6 +43,37 @@ early-top: synth-top-early
 -include model/Makefile.model
 -include Makefile.flow
 -include tests/mode_switch.mk
+-include tests/scan_shift.mk
+-include tests/four_state.mk
+-include flow/checks.mk
+
+# Sign-off
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+# Both levels are built to GDS, the partition's run comes first so that the top's levels check
+# sees it, and the project's own checks follow. Every step runs even when an earlier one fails,
+# and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+SIGNOFF_STEPS = signoff-port signoff-top flat-timing clock-tree floorplan-targets scan-shift \
+  four-state mode-switch-final
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-port: eco-port
+	$(SIGNOFF) run signoff/sqm_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top: eco-top
+	$(SIGNOFF) run signoff/sqm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+mode-switch-final:
+	$(MAKE) --no-print-directory mode-switch \
+	  MODE_SWITCH_NETLIST=$(CURDIR)/build/sqm_port/results/asap7/sqm_port/eco/6_final.v
 
 synth-top-early:
 	mkdir -p build/flow/top_early

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/sqm_top/results/asap7/sqm_top/base/1_2_yosys.v"
-odb = "build/sqm_top/results/asap7/sqm_top/base/6_final.odb"
-gds = "build/sqm_top/results/asap7/sqm_top/base/6_final.gds"
+odb = "build/sqm_top/results/asap7/sqm_top/eco/6_final.odb"
+gds = "build/sqm_top/results/asap7/sqm_top/eco/6_final.gds"
 
 [[mode]]
 name = "fast"
@@ -24,7 +24,7 @@ sdc = ["constraints/sqm_top/shift.sdc"]
 [[macro]]
 name = "sqm_port"
 lef = "build/sqm_port/views/sqm_port.lef"
-gds = "build/sqm_port/results/asap7/sqm_port/base/6_final.gds"
+gds = "build/sqm_port/results/asap7/sqm_port/eco/6_final.gds"
 lib = { slow = "build/sqm_port/views/sqm_port_slow.lib", typical = "build/sqm_port/views/sqm_port_typical.lib", fast = "build/sqm_port/views/sqm_port_fast.lib" }
 
 [[macro]]
