@@ -31,6 +31,13 @@ for file in "$netlist" "${models[@]}"; do
   fi
 done
 
+# Icarus 12 leaves the kit models' delayed timing-check signals undriven
+icarus=$(iverilog -V 2>&1 | head -1 || true)
+if ! grep -Eq 'version (1[3-9]|[2-9][0-9])\.' <<< "$icarus"; then
+  echo "mode-switch: Icarus Verilog 13 or later is needed, found: $icarus"
+  exit 1
+fi
+
 rm -rf "$work"
 mkdir -p "$work"
 

@@ -233,7 +233,9 @@ def loads_through_buffers(loads, net):
         seen.add(current)
         for instance, pin in loads.get(current, []):
             if (is_buffer(instance.cell) or is_inverter(instance.cell)) and pin == "A":
-                queue.append(instance.pins["Y"][0])
+                # A repair buffer can be left with its output unconnected
+                if "Y" in instance.pins:
+                    queue.append(instance.pins["Y"][0])
             else:
                 found.append((instance, pin))
     return found
