@@ -72,3 +72,4 @@ export SETUP_SLACK_MARGIN = 5
 
 # Routing
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sqm_top/scan_enable.tcl
