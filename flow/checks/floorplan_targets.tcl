@@ -1,7 +1,12 @@
 # Floorplan targets on the final databases of both levels: partition utilization, the top's
 # channels and the SLVT share (openroad)
 # Environment: PORT_ODB, TOP_ODB
-set port_utilization_target 58.0
+source [file join [file dirname [info script]] .. plan.tcl]
+
+# The plan sizes the partition for 58% once routed and allows its tolerance either way, as the
+# floorplan check does at placement
+set port_utilization_target [expr {100.0 * $plan(port_utilization)}]
+set port_utilization_tolerance [expr {100.0 * $plan(port_utilization_tolerance)}]
 set channel_limit 12.0
 set slvt_limit 28.0
 
@@ -67,8 +72,9 @@ if {$core_area <= 0} {
 set utilization [expr {100.0 * $cell_area / $core_area}]
 puts [format "partition utilization %.2f%% (%.1f um2 of cells, %.1f um2 of them taps, over a %.1f um2 core), target %.0f%%" \
   $utilization [um2 $port $cell_area] [um2 $port $tap_area] [um2 $port $core_area] $port_utilization_target]
-if {$utilization > $port_utilization_target} {
-  fail [format "partition utilization %.2f%% is above %.1f%%" $utilization $port_utilization_target]
+if {abs($utilization - $port_utilization_target) > $port_utilization_tolerance} {
+  fail [format "partition utilization %.2f%% is outside %.1f%% +- %.1f points" $utilization \
+    $port_utilization_target $port_utilization_tolerance]
 }
 
 # Channels at the top
