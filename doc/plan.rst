@@ -1247,12 +1247,15 @@ wide with 7 um at the west and east edges for the pins. The 2:1 outline makes it
 partition rows take 2 x 52 = 104 um and leave a 71 um centre band for the macros and the top logic.
 A column is 87 um wide (75 + 12), and its five macros take 4 x 8.36 + 16.72 = 50.2 um of it.
 
-The first placement replaces this estimate. The partition synthesizes to 12,973 cells and 1,978
-um\ :sup:`2` at DESC_DEPTH 20, and is placed on a 79.9 x 51.3 um die (a 78.8 x 50.2 um core) at
-57.0% cell area after scan insertion and repair. The top synthesizes to 85,614 cells, about five
-times the estimate, and its die is 380.2 x 190.1 um, still 2:1. The centre band and the channels
-between partitions hold the top's logic, so the die grew by the top logic's area rather than by wider
-partitions.
+The first placement replaced this estimate, and the first route replaced it again. The partition
+synthesizes to 12,952 cells at DESC_DEPTH 20 and placed at 57.7% on its first outline of 79.9 x 51.3
+um, but routed at 67.8% (run P2). The clock trees and hold repair add 17.5% of cell area, most of it
+delay cells on the scan hops at FF (section Scan). The outline is therefore sized for the routed area
+(``route_growth`` in ``flow/plan.tcl``): the partition is 85.1 x 56.2 um with an 84.0 x 55.1 um core,
+and it routes at 58.4% (run P3). The top synthesizes to about 85,300 cells, about five times the
+estimate, and its die follows from the partition: 401.8 x 200.9 um, still 2:1. The centre band and
+the channels between partitions hold the top's logic, so the die grew by the top logic's area rather
+than by wider partitions.
 
 
 Clocks and modes
@@ -1759,7 +1762,17 @@ reset, and no ASAP7 scan flop has one), and the rate mux's enable and synchroniz
 clocked by the source clocks ahead of the scan mux. A scan flop (SDFHx1, 0.365 um\ :sup:`2`) is 25%
 larger than a DFFHQNx1, which the utilization target must absorb.
 
-The first synthesis gives the flop count of each chain.
+The partition's chains hold 3,552 rx flops and 326 core_clk flops. The top's three core_clk chains
+hold 5,972, 5,972 and 5,970 flops and its pclk chain 226. A scan hop joins two neighbouring flops on
+one clock leaf, so at FF its clock-to-output barely covers the hold time, the 8 ps hold uncertainty
+and the flow's 6 ps margin. The flow leaves scan_en free in its own constraints so that these hops
+get hold repair, and it uses the kit's HB delay cells for them. That takes about 2,200 delay cells in
+the partition and 6,900 at the top, and it is most of the partition's growth from placement to route.
+
+At the top every scan_out port is driven through an AND gate with scan_mode, placed at the port. In
+the functional modes the ports then stay low, as the RTL ties them, and no chain end is timed to a
+port at a functional clock. Without the gates, the end of a partition's rx chain missed 40% of the
+rx_fast period by 139 ps at the top's west edge (run T3).
 
 
 Threshold voltage
@@ -1849,6 +1862,17 @@ The bench gives egress_words_per_cycle = 1.0 and tas_decisions_per_cycle = 0.5, 
 runs of R1 use 200 numbers to fit the bench's 40 s budget. The full 20,000-number case runs with
 +r1=20000 outside that budget (about 70 s for each of the window and core_reset runs) and passes with
 no gaps counted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ac5438c. The last two changes before it came from the first runs on
+layouts: the pointer-step assertions of fifo_read and desc_fifo now start after a first reset, because
+the gate-level runs start from random flop states (run P2), and the egress framing outputs now reset
+with the core, as the interface specification requires, which the four-state simulation found. At
+the freeze the bench covers 100% of the lines and branches at both levels, and coverage runs in CI.
+From here on an RTL change needs a reason from a report, a review or a failing test, named in its
+commit.
 
 Directed cases from the models
 ------------------------------

@@ -2,10 +2,11 @@
 Runs
 ====
 
-Every figure below was read from the flow's placed database with ``flow/timing.tcl`` at the slow
-corner (SS, 0.63 V, 100 C, 5% derates, the specification's uncertainty) with ideal clocks, or from
-the ``signoff`` command. Nothing has been routed yet, so the overflow and DRC columns are empty.
-Cell counts leave out tap cells.
+P1 to T2 were read from the flow's placed databases with ``flow/timing.tcl`` at the slow corner
+(SS, 0.63 V, 100 C, 5% derates, the specification's uncertainty) with ideal clocks. Later runs give
+the figures of the ``signoff`` command on the routed layout, each corner and mode timed in a session
+of its own, or, for a stopped run, those of the flow's own log. Cell counts leave out tap cells
+unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,33 @@ Cell counts leave out tap cells.
      - not run
      - not run
      - 380.2 x 190.1 um, 86,149 cells
+   * - P2
+     - sqm_port
+     - signoff run on the ECO-free route
+     - +143 ps (SS, every mode)
+     - 0
+     - -2.3 ps (FF, fifo_waddr[2])
+     - 0
+     - 0
+     - 79.9 x 51.3 um, 67.8% utilization
+   * - T3
+     - sqm_top
+     - clock tree (stopped)
+     - -139 ps (scan_out[6]); core_clk -9 ps
+     - -0.5 ns
+     - 8,851 hold cells, mixed corners
+     - not run
+     - not run
+     - 380.2 x 190.1 um
+   * - P3
+     - sqm_port
+     - signoff run, SIGNOFF PASS
+     - +74.6 ps (SS, every mode)
+     - 0
+     - +3.5 ps (FF)
+     - 0
+     - 0
+     - 85.1 x 56.2 um, 58.4% utilization, 16,208 cells
 
 P1 and T2 are the figures that the README gives. P1 is the partition at DESC_DEPTH 20 with scan
 flops stitched, and T2 the top from the RTL of the commit that adds the egress output registers and
