@@ -7,7 +7,7 @@ in ASAP7 as eight copies of one hardened port partition (`sqm_port`: FCS check, 
 counters, descriptor FIFO) and a top (`sqm_top`: 16 frame FIFO macros, 4 bitmap banks, the
 test-and-set engines, the timestamp merge, the read spine, the egress and the APB registers).
 
-![sqm_port after placement](runs/sqm_port_placed.png)
+![sqm_port routed](runs/sqm_port_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
@@ -16,55 +16,62 @@ records are in [runs/](runs/).
 
 ## Status
 
-This version carries the trial netlist: the full RTL, its specification, the reference model and
-protocol models, the self-checking testbench, the constraints of all three modes, and both levels
-through placement. Nothing is routed yet, and the design is **not signed off**: no `signoff run` has
-been made on a layout. Open items stand in `signoff/pending`.
+The RTL is frozen at commit ac5438c. The partition is routed and signed off: `signoff run` gives
+**SIGNOFF PASS** on `signoff/sqm_port.toml` (run P3). The top is **not signed off**: its first full
+pass is described in runs/README.rst, and what is open stands below and in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | signoff bench, 10a2893 |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | signoff bench, 10a2893 |
-| testbench, twelve runs on the RTL | pass | pass, both levels | signoff bench, 10a2893 |
-| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | CI run, 10a2893 |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 25 of 30 (open), 18 of 20 | CI run, 10a2893 |
-| cells, sqm_port (plan) | 19,000 | 12,973 synthesized, 12,837 placed (DESC_DEPTH 20) | run P1, 10a2893 |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,614 synthesized, 86,149 placed | run T2, 10a2893 |
-| placed setup WNS, sqm_port, core_clk / rx_fast / rx_slow (slow corner, all modes) | -53 ps / -62 ps or better | +173 ps / +501 ps / +535 ps, TNS 0, hold +6 ps | run P1, 10a2893 |
-| placed setup WNS, sqm_top, core_clk (slow corner, all modes) | -53 ps or better | +0.8 ps, TNS 0, hold +19 ps | run T2, 10a2893 |
-| SLVT share | at most 28% | 0% (sqm_port 41% LVT, sqm_top 26% LVT, rest RVT) | runs P1, T2 |
-| partition utilization (cell area over core) | 58% | 57.0% (79.9 x 51.3 um die) | run P1, 10a2893 |
-| mode switch on the partition's netlist: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch, fda4df9 |
-| Murphi models of the window protocol | no error, under 5 min | no error, 100 s and 8 s | make model, d74b20e |
-| top outline (2:1) | 2:1 | 380.2 x 190.1 um | run T2, 10a2893 |
-| routing, GDS, IR drop, DRC, LVS, clock trees, flat timing | | not run | |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run P3, 2f4957c |
+| setup slack, sqm_port (SS, fast/slow/shift) | 0 or more | +74.6 ps in every mode | run P3, 2f4957c |
+| hold slack, sqm_port (FF, SS) | 0 or more | +3.5 ps (FF), +17.9 ps (SS) | run P3, 2f4957c |
+| IR drop, sqm_port | at most 1.0% | 0.18% (1.28 mV) | run P3, 2f4957c |
+| partition utilization | 58% | 58.4% (85.1 x 56.2 um die) | run P3, 2f4957c |
+| SLVT share, sqm_port | at most 28% | 0% | run P3, 2f4957c |
+| DRC and router violations, sqm_port | none | none | run P3, 2f4957c |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run P3, 2f4957c |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run P3, 2f4957c |
+| line and branch coverage, both levels | 90% | 100% and 100% | signoff coverage, 5313d0d |
+| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P3, 2f4957c |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 5313d0d |
+| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on run P3, 2f4957c |
+| cells, sqm_port (plan) | 19,000 | 12,952 synthesized, 16,208 placed with taps | run P3, 2f4957c |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | about 85,300 synthesized | run T4 (open) |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um | run T4 |
+| sqm_top routed, signed off, flat timing, insertion and skew | see below | open | |
 
 ## What is closed and what is open
 
-Closed in this version: the specification, the reference model and the two protocol models, the RTL
-of every unit at full size, the testbench (twelve runs, both levels through `signoff`), the
-mutation bars of the partition and the control bar of the top, the mode-switch simulation on the
-partition's synthesized netlist, the constraints by level and mode, and placement of both levels.
+Closed: the specification, the reference and protocol models, the RTL (frozen), the testbench with
+100% line and branch coverage at both levels, the mutation bars of both levels, the partition from
+RTL to GDS with SIGNOFF PASS, its hand-off views (LEF, and Liberty at SS, TT and FF, each written in a
+session of its own from constraints without a driving cell), and the mode-switch simulation on the
+routed partition's netlist.
 
 Open:
 
+- The top's first full pass (run T4) is in progress: clock tree, global route with small overflows
+  left to the detailed router, then the ECO stage and `signoff run`. Its results, flat timing,
+  insertion and skew, the scan shift and four-state simulations of the full design and the summed IR
+  drop are not in this version.
+- The top's clock tree is the tool's own. On the first attempt (run T3) core_clk insertion reached
+  777 ps and skew 303 ps at SS against 560 ps and 100 ps. The trunk with one tap per column that the
+  plan describes is not built yet.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
-  size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each
-  (the 256-bit stale vector and its population counts) and the eight verdict queues about 3,100 each.
-  No function was cut to reach the figure.
-- The partition is about two thirds of the plan's 19,000 cells (12,973) even at the largest descriptor depth (20), and its cell area (1,978 um2) is 87% of the estimate's.
-- Top mutants: 25 of 30 caught against a bar of 26; the five survivors are listed in `signoff/pending`.
+  size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
+  the eight verdict queues about 3,100 each. No function was cut to reach the figure.
+- The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
-- Scan insertion is done in the flow, but the scan shift simulation, flat timing, clock trees,
-  routing, GDS, IR drop and the full `signoff run` belong to the next stage and have not been run.
+- The mode-switch simulation uses the kit's zero-delay models, so it shows logical glitch-freedom
+  only.
 
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6 or later), which is the design's
 sign-off: only SIGNOFF PASS from it counts as signed off. The flow uses OpenROAD-flow-scripts
-(`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
-and KLayout, as installed. `make model` also needs the Debian package `rumur`.
+(`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus
+Verilog 13 and KLayout, as installed. `make model` also needs the Debian package `rumur`.
 
 ## Commands
 
@@ -72,11 +79,19 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff lock`, then `signoff run --only lock,design,bench,mutants` on both levels, the CI
-flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a constraint
-that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on both
-levels, and the floorplan and scan check, together with its run on a bad input. On a clean checkout
-with 8 cores it took 17 minutes 11 seconds (commit ba80129), most of it in the two mutant runs.
+It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
+on both levels, and the floorplan and scan check, together with its run on a bad input.
+
+Sign-off, outside CI (hours):
+
+    make signoff
+
+It builds both levels from a clean checkout to GDS through the ECO stage, runs `signoff run` on the
+partition and then the top, and then the project's own checks: `flat-timing`, `clock-tree`,
+`floorplan-targets`, `scan-shift`, `four-state` and `mode-switch-final`. Each own check has a `-bad`
+target that must fail on a planted fault.
 
 Other targets:
 
@@ -84,8 +99,11 @@ Other targets:
 |---|---|
 | `make bench` | the testbench through `signoff` on both levels |
 | `make model` | both Murphi models (outside CI, about two minutes) |
-| `make place-port`, `make place-top` | the flow through detailed placement |
-| `make timing-port`, `make timing-top` | placed timing of every mode at the slow corner |
+| `make final-port`, `make final-top` | the flow to GDS |
+| `make eco-port`, `make eco-top` | the ECO stage on the routed database, and its GDS |
+| `make views-port` | the partition's LEF and Liberty, one session a corner |
+| `make handoff` | the hand-off views of both levels in build/handoff |
+| `make pictures` | the layout pictures of both routed levels in runs/ |
 | `make mode-switch` | the rate-switch netlist simulation on the partition |
 
 `build/` holds every generated file and is never committed.
