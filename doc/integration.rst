@@ -25,8 +25,10 @@ Hand-off views
      - sqm_port, sqm_top
      - abstract with pins, obstructions up to M6 (partition) and M7 (top)
    * - Liberty
-     - sqm_top
-     - timing model at SS, TT and FF, for each mode
+     - sqm_port
+     - timing model at SS, TT and FF, each written in a session of its own from constraints without a
+       driving cell. Every clock is at its pin, and the top picks the mode by cutting the arcs of the
+       clocks that it stops.
    * - Netlist
      - sqm_port, sqm_top
      - final Verilog netlist with scan chains stitched
@@ -36,23 +38,23 @@ Hand-off views
    * - SDC
      - sqm_port, sqm_top
      - one constraint set per mode: fast, slow and shift
-   * - Insertion reports
-     - sqm_top
+   * - Clock reports
+     - sqm_port, sqm_top
      - measured insertion and skew of each clock (core_clk, every rx_fast and rx_slow, pclk,
-       scan_clk) at each corner and mode
+       scan_clk) at each corner and mode, from the project's clock-tree check
 
-The views come from the flow, which builds them from a clean checkout with make. They are not in this
-version yet.
+``make handoff`` collects them in build/handoff from the ECO databases. The top is handed over as
+its netlist, parasitics and constraints rather than as a timing model, so chip integration times it
+flat with its eight partitions.
 
 
 Placement of the partitions
 ===========================
 
-The first estimate of the die is 350 x 175 um, a 2:1 rectangle. Partitions 0 to 3 are placed upright
-(R0) along the north edge and partitions 4 to 7 mirrored about the x axis (MX) along the south edge,
-so that every partition faces its own PCS pins and the centre band. Partition p of the north row
-sits at x = 7 + 87 (p mod 4) um, and partition p+4 directly below it. The final outline follows the
-first synthesis and is given with the views.
+The die is 401.8 x 200.9 um, a 2:1 rectangle, and each partition is 85.1 x 56.2 um. Partitions 0 to 3
+are placed upright (R0) along the north edge and partitions 4 to 7 mirrored about the x axis (MX)
+along the south edge, so that every partition faces its own PCS pins and the centre band. Channels
+between partitions are 12 um.
 
 Pins are placed by edge. PCS ports 0 to 3 are on the north edge and 4 to 7 on the south edge, each
 above or below its partition. The egress port is on the east edge. Clocks, resets, APB and scan are
@@ -113,7 +115,6 @@ it carries traffic.
 Not yet delivered
 =================
 
-This version holds the specification, the RTL and its testbench. The hand-off views, the insertion
-reports and the measured figures come from the flow and are not in this version yet. The outline,
-pin positions and budgets above are the first estimate and are replaced by the figures of the first
-synthesis and placement.
+The partition is signed off and its views are final. The top's first full pass is not finished in
+this version, so its GDS, netlist, parasitics and clock reports are not yet handed over, and the
+block is not signed off.

@@ -1,0 +1,21 @@
+# Scan enable
+# Placement reads scan_en as held low, so it reaches its 18,000 loads unbuffered, which stops
+# the global router (GRT-0229). The flow's constraints leave it free from the clock tree on,
+# and it is buffered here, ahead of the first global route.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+source $::env(FLOW_DIR)/global_connect.tcl
+
+# Clock nets without their non-default rule
+# The tree gives its root nets double spacing. In the congested edge channels the global router
+# then dropped that rule one net for every ten rounds, about seven minutes each, so every clock
+# net routes at the default spacing from the start.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+utl::info FLW 770 "Non-default rule taken off $ndr_nets clock nets"
