@@ -66,6 +66,15 @@ unless a row says otherwise.
      - not run
      - not run
      - 380.2 x 190.1 um
+   * - T4
+     - sqm_top
+     - global route (detailed route not finished)
+     - +6.1 ps after clock-tree repair (flow, both corners)
+     - not read
+     - 6,866 hold cells, met in the flow
+     - 100
+     - not run
+     - 401.8 x 200.9 um
    * - P3
      - sqm_port
      - signoff run, SIGNOFF PASS
@@ -76,14 +85,15 @@ unless a row says otherwise.
      - 0
      - 85.1 x 56.2 um, 58.4% utilization, 16,208 cells
 
-P1 and T2 are the figures that the README gives. P1 is the partition at DESC_DEPTH 20 with scan
-flops stitched, and T2 the top from the RTL of the commit that adds the egress output registers and
-the delayed timeout count, on the same floorplan. Both were timed again with the committed
-constraints of every mode (flow/timing.tcl), with the same figures. Runs that decided something have a
-record:
+P3 gives the partition's figures in the README. P1 is the partition at DESC_DEPTH 20 with scan flops
+stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
+delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
+Runs that decided something have a record:
 
 - ``top_first_placement.rst``: T1 and T2, the egress_ready budget.
+- ``first_route.rst``: P2 and T3, the first route and the changes it called for.
+- ``first_full_pass.rst``: P3, signed off, and T4, the top's global routes.
 - ``bench_apb_access.rst``: the first top-level bench runs, which never completed an APB access.
 
-Report excerpts are in ``excerpts/``, and the layout pictures of both levels after placement are
-``sqm_port_placed.png`` and ``sqm_top_placed.png``.
+Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
+``sqm_top_placed.png`` (P1, T2) and ``sqm_port_routed.png`` (P3).

@@ -98,4 +98,52 @@ edges:
    M6     691472   164329   23.77%   2 / 0 / 49
    Total 5441755  1600579   29.41%   6 / 2 / 158
 
-The third global route stops after ten rounds and hands what is left to the detailed router.
+The third global route, limited to ten rounds with the overflow allowed, did not finish either. Once
+its rounds were spent it began to drop the tree's non-default rule from one clock net at a time,
+ten more rounds (about seven minutes) for each:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fifo_read\[4\].u_reader.u_store.g_entry\[1\].gclk
+   [INFO GRT-0102] Start extra iteration 1/10
+
+230 clock nets carry that rule, so the run was stopped, and the rule now comes off every clock net
+before global routing. The fourth global route then ended with 100 overflows of the same size:
+
+.. code-block:: text
+
+   Total          5441755       1518151           27.90%             7 /  0 / 100
+
+The repair that follows a global route (41 slew fixes on long nets) ends with an incremental global
+route, which does not take ``-allow_congestion`` and stopped on the same overflows:
+
+.. code-block:: text
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The fifth run leaves out that repair (SKIP_INCREMENTAL_REPAIR), so the clock-tree step's repair
+stands, and goes on to detailed routing. It had not finished when this record was written, so the
+top has no routed database, sign-off run, flat timing or clock measurement in this pass.
+
+Causes and next steps
+=====================
+
+Every overflow that the fourth global route left (49 places, one or two tracks each, on M2, M4 and
+M6) lies between y = 196 and 199 um, in the 4.3 um strip between the north die edge and the north
+row of partitions. There the PCS pins of the top must reach the partitions' outer-edge pins with
+horizontal jogs, and the strip has room for few of them. The south row, whose partitions are
+mirrored, shows none. The congestion report names the nets (rx0_data[14] to [16], rx0_keep[0] and
+their repeaters, for example):
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+           srcs: net:_000013_ net:_015655_ net:rx0_keep[0] net:rx0_data[16] net:rx0_data[15] net:rx0_data[14] ...
+           comment: capacity:23 usage:24 overflow:1
+           bbox = (39.9000, 198.9300) - (40.4700, 199.5000) on Layer -
+
+The fix for the next pass is to place each top PCS pin at the x of the partition pin that it feeds,
+or to widen the strip by a row or two. Two more changes are the candidates for that pass: chain
+ordering that keeps each scan hop inside one clock leaf (the top carries about 6,900 hold cells on
+its scan hops), and the trunk with one tap per column that the plan describes (insertion and skew).
