@@ -1252,7 +1252,7 @@ synthesizes to 12,952 cells at DESC_DEPTH 20 and placed at 57.7% on its first ou
 um, but routed at 67.8% (run P2). The clock trees and hold repair add 17.5% of cell area, most of it
 delay cells on the scan hops at FF (section Scan). The outline is therefore sized for the routed area
 (``route_growth`` in ``flow/plan.tcl``): the partition is 85.1 x 56.2 um with an 84.0 x 55.1 um core,
-and it routes at 58.4% (run P3). The top synthesizes to about 85,300 cells, about five times the
+and it routes at 58.4% (run P3). The top synthesizes to 85,729 cells, about five times the
 estimate, and its die follows from the partition: 401.8 x 200.9 um, still 2:1. The centre band and
 the channels between partitions hold the top's logic, so the die grew by the top logic's area rather
 than by wider partitions.
@@ -1399,7 +1399,14 @@ The top balances its sinks against each partition's pin plus the partition's own
 so the skew that counts is between any two sinks of the die. The egress MAC and the PCS neighbours
 build their trees to the same figures.
 
-The first clock tree gives the measured insertion and skew of each clock.
+Inside the routed partition (run P3) the mean core_clk arrival is 172 ps at SS and 97 ps at FF, and
+the mean rx arrival through the rate mux is 380 ps at SS and 212 ps at FF, against the 500 ps limit.
+Its registers on port paths lie within 16 ps of the mean. The top's tree is the tool's own for now.
+On the first attempt (run T3) it gave core_clk insertion of 475 to 777 ps and 303 ps of skew at SS,
+with estimated parasitics. The root scan mux mapped to an x1 cell (84 ps, now upsized), the register
+tree has seven buffer levels, and the tool delayed the register tree by 120 ps to match the
+partitions' internal insertion. The trunk with one tap per column described above is what brings the
+top within its limits, and it is not built yet.
 
 
 Boundary budgets
@@ -1745,7 +1752,8 @@ macro. The macros are assumed to draw 5 mW for each bitmap bank and 4 mW for eac
 in all, 21 mW in each column of the band. The logic power comes from the activity of the workload
 run.
 
-The first power grid analysis gives the static IR drop of each rail at each level.
+The routed partition drops 0.18% (1.28 mV) at the workload's power of 2.64 mW (run P3). The top's drop
+is not measured yet.
 
 
 Scan
@@ -1784,7 +1792,7 @@ compares, the spine hops and the egress outputs. Hold delay cells stay RVT. The 
 counts the SLVT share of each level after every placement and fails above 28%.
 
 The first placement uses no SLVT cell at either level. The partition is 41% LVT and the top 26% LVT,
-the rest RVT.
+the rest RVT. The flow loads no SLVT library, so the routed partition has none either (run P3).
 
 
 Verification

@@ -69,6 +69,17 @@ foreach swap $swaps {
   puts "  $swap"
 }
 
+# Net names
+# A net that carries a port's name without reaching the port would be joined with it in the
+# Verilog netlist. The first top pass left each scan-out gate's input so named.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[string map {[ _ ] {}} [$bterm getName]]_internal"
+    utl::info FLW 802 "Net [$bterm getName] renamed [$net getName], since port [$bterm getName] is on [[$bterm getNet] getName]"
+  }
+}
+
 # Database, netlist and DEF for the GDS
 file mkdir $::env(ECO_OUT)
 write_db $::env(ECO_OUT)/6_final.odb

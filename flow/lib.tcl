@@ -266,7 +266,11 @@ proc scan_out_gate {scan_out scan_mode} {
   set chain_end [$bterm getNet]
   set name [string map {[ _ ] {}} $scan_out]
   set gate [odb::dbInst_create [block] [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "${name}_gate"]
-  set out_net [odb::dbNet_create [block] "${name}_gated"]
+
+  # The chain end's net carries the port's name, which the Verilog netlist would join with the
+  # port, so it is renamed and the port's net takes the name
+  $chain_end rename "${name}_chain"
+  set out_net [odb::dbNet_create [block] $scan_out]
   $bterm disconnect
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect [[block] findNet $scan_mode]

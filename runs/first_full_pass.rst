@@ -122,9 +122,17 @@ route, which does not take ``-allow_congestion`` and stopped on the same overflo
 
    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-The fifth run leaves out that repair (SKIP_INCREMENTAL_REPAIR), so the clock-tree step's repair
-stands, and goes on to detailed routing. It had not finished when this record was written, so the
-top has no routed database, sign-off run, flat timing or clock measurement in this pass.
+The fifth run left out that repair (SKIP_INCREMENTAL_REPAIR). Its global route again ended with
+allowed overflows, but the flow always closes the stage with an incremental route after power
+recovery, which takes no ``-allow_congestion`` either:
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+So the overflows themselves must go, and the top has no routed database, sign-off run, flat timing
+or clock measurement in this pass.
 
 Causes and next steps
 =====================
@@ -143,7 +151,12 @@ their repeaters, for example):
            comment: capacity:23 usage:24 overflow:1
            bbox = (39.9000, 198.9300) - (40.4700, 199.5000) on Layer -
 
-The fix for the next pass is to place each top PCS pin at the x of the partition pin that it feeds,
-or to widen the strip by a row or two. Two more changes are the candidates for that pass: chain
+The top's PCS pins already stand over the partition pins that they feed, so the jogs are not
+between pins. The placed database shows why the strip is full: the placer put about 2,400 cells
+into each 4.3 um strip (three rows between the core edge and the partitions' halo), 356 of them the
+PCS input buffers and the rest top logic pulled towards the partitions' outer pins. We think a
+placement blockage over the strips, with only the input buffers placed there, removes the overflow.
+Widening the strips needs a new partition aspect, because the band has only 0.8 um to spare, so it
+would rebuild the partition too. Two more changes are the candidates for that pass: chain
 ordering that keeps each scan hop inside one clock leaf (the top carries about 6,900 hold cells on
 its scan hops), and the trunk with one tap per column that the plan describes (insertion and skew).

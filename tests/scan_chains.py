@@ -39,6 +39,10 @@ def trace(modules, module, start, partition_chains, loads):
                     queue.append((instance.pins["Y"][0], inversion))
                 elif netlist.is_inverter(instance.cell) and pin == "A":
                     queue.append((instance.pins["Y"][0], inversion + 1))
+                elif (netlist.base_cell(instance.cell) or "").startswith("AND2") and pin == "A" \
+                        and instance.pins.get("B", [None])[0] == "scan_mode":
+                    # The top's scan-out gate, which scan_mode opens in shift
+                    queue.append((instance.pins["Y"][0], inversion))
                 elif netlist.is_scan_flop(instance.cell) and pin == "SI":
                     found.append(("flop", instance, inversion))
                 elif instance.cell == PARTITION and pin.startswith("scan_in["):

@@ -17,8 +17,9 @@ records are in [runs/](runs/).
 ## Status
 
 The RTL is frozen at commit ac5438c. The partition is routed and signed off: `signoff run` gives
-**SIGNOFF PASS** on `signoff/sqm_port.toml` (run P3). The top is **not signed off**: its first full
-pass is described in runs/README.rst, and what is open stands below and in `signoff/pending`.
+**SIGNOFF PASS** on `signoff/sqm_port.toml` (run P3). The top is **not signed off** and not routed:
+its first full pass reached global routing, which ends on about 100 small overflows (run T4,
+runs/first_full_pass.rst). What is open stands below and in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -36,9 +37,12 @@ pass is described in runs/README.rst, and what is open stands below and in `sign
 | mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 5313d0d |
 | mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on run P3, 2f4957c |
 | cells, sqm_port (plan) | 19,000 | 12,952 synthesized, 16,208 placed with taps | run P3, 2f4957c |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | about 85,300 synthesized | run T4 (open) |
-| top outline (2:1) | 2:1 | 401.8 x 200.9 um | run T4 |
-| sqm_top routed, signed off, flat timing, insertion and skew | see below | open | |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized (open) | run T4, 06c60eb |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T4, 06c60eb |
+| top global route | no overflow | 100 overflows, all in the strip above the north partitions (open) | run T4, 06c60eb |
+| scan chains traced through both levels | every chain | 22 of 22, lengths 3,552, 326, 5,972, 5,972, 5,970, 226 | scan_chains on the placed top and routed partition |
+| four-state simulation, control outputs known after reset | all | 44 of 76 (open, apb_prdata) | make four-state on the placed top and routed partition |
+| sqm_top signed off, flat timing, insertion and skew, summed IR drop | see below | not run | |
 
 ## What is closed and what is open
 
@@ -50,17 +54,26 @@ routed partition's netlist.
 
 Open:
 
-- The top's first full pass (run T4) is in progress: clock tree, global route with small overflows
-  left to the detailed router, then the ECO stage and `signoff run`. Its results, flat timing,
-  insertion and skew, the scan shift and four-state simulations of the full design and the summed IR
-  drop are not in this version.
+- The top is not routed. Every overflow of its global route lies in the 4.3 um strip between the
+  north die edge and the north partitions, where the placer put about 2,400 cells, 356 of them PCS
+  input buffers. The flow's incremental route after power recovery takes no allowance for
+  congestion, so these overflows stop the stage. We think a placement blockage over the strips
+  removes them (runs/first_full_pass.rst). Until the top is routed, its `signoff run`, flat timing,
+  clock insertion and skew, channel and summed IR measurements, and the scan shift simulation of
+  the routed top are not run.
 - The top's clock tree is the tool's own. On the first attempt (run T3) core_clk insertion reached
   777 ps and skew 303 ps at SS against 560 ps and 100 ps. The trunk with one tap per column that the
   plan describes is not built yet.
+- The four-state simulation of the placed top with the routed partition finds apb_prdata unknown on
+  one read, which we believe is a snapshot counter whose captured value is unknown. The cause is not
+  found yet. It found two faults before, both fixed: the egress framing outputs had no reset, and the
+  scan-out gates joined a chain end with its port in the Verilog netlist.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
   size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
   the eight verdict queues about 3,100 each. No function was cut to reach the figure.
 - The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
+- The partition's utilization is 58.4%. The project holds it to the plan's 58% with two points
+  either way, which the floorplan check has used since the first placement.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
 - The mode-switch simulation uses the kit's zero-delay models, so it shows logical glitch-freedom
@@ -82,7 +95,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
-on both levels, and the floorplan and scan check, together with its run on a bad input.
+on both levels, and the floorplan and scan check, together with its run on a bad input. From a
+clean checkout with `JOBS=4`, on a machine that was also running the flow, it took 1,531 s (commit
+5def658).
 
 Sign-off, outside CI (hours):
 
