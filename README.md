@@ -40,8 +40,8 @@ runs/first_full_pass.rst). What is open stands below and in `signoff/pending`.
 | cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized (open) | run T4, 06c60eb |
 | top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T4, 06c60eb |
 | top global route | no overflow | 100 overflows, all in the strip above the north partitions (open) | run T4, 06c60eb |
-| scan chains traced through both levels | every chain | 22 of 22, lengths 3,552, 326, 5,972, 5,972, 5,970, 226 | scan_chains on the placed top and routed partition |
-| four-state simulation, control outputs known after reset | all | 44 of 76 (open, apb_prdata) | make four-state on the placed top and routed partition |
+| scan shift through every chain | every chain | 22 of 22 (3,552, 326, 5,972, 5,972, 5,970 and 226 flops) | make scan-shift on T4's placed top and P3, 4417f5c |
+| four-state simulation, control outputs known after reset | all | 44 of 76 (open, apb_prdata) | make four-state on T4's placed top and P3, 4417f5c |
 | sqm_top signed off, flat timing, insertion and skew, summed IR drop | see below | not run | |
 
 ## What is closed and what is open
@@ -59,8 +59,8 @@ Open:
   input buffers. The flow's incremental route after power recovery takes no allowance for
   congestion, so these overflows stop the stage. We think a placement blockage over the strips
   removes them (runs/first_full_pass.rst). Until the top is routed, its `signoff run`, flat timing,
-  clock insertion and skew, channel and summed IR measurements, and the scan shift simulation of
-  the routed top are not run.
+  clock insertion and skew, and the channel and summed IR measurements are not run. runs/own_checks.rst
+  gives what each of the project's checks was run on.
 - The top's clock tree is the tool's own. On the first attempt (run T3) core_clk insertion reached
   777 ps and skew 303 ps at SS against 560 ps and 100 ps. The trunk with one tap per column that the
   plan describes is not built yet.
@@ -96,8 +96,8 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,muta
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, and the floorplan and scan check, together with its run on a bad input. From a
-clean checkout with `JOBS=4`, on a machine that was also running the flow, it took 1,531 s (commit
-5def658).
+clean checkout with `JOBS=4`, on a machine that was also running the flow, it took 1,456 s (commit
+038ca2a).
 
 Sign-off, outside CI (hours):
 
