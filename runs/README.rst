@@ -75,6 +75,15 @@ unless a row says otherwise.
      - 100
      - not run
      - 401.8 x 200.9 um
+   * - T5, T6
+     - sqm_top
+     - detailed placement failed (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - edge-strip blockage at 25% and 50%, not kept
    * - P3
      - sqm_port
      - signoff run, SIGNOFF PASS

@@ -160,3 +160,22 @@ Widening the strips needs a new partition aspect, because the band has only 0.8 
 would rebuild the partition too. Two more changes are the candidates for that pass: chain
 ordering that keeps each scan hop inside one clock leaf (the top carries about 6,900 hold cells on
 its scan hops), and the trunk with one tap per column that the plan describes (insertion and skew).
+
+Edge-strip blockage
+===================
+
+Run T5 placed the top again with a partial placement blockage over both edge strips at 25% of
+cells. Global placement respected it, but detailed placement could not legalize the PCS input
+buffers in the little room that was left:
+
+.. code-block:: text
+
+   [INFO DPL-0035]  input1423
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run T6 repeated it at 50%, and detailed placement failed the same way, on 875 cells. The detailed
+placer gives the input buffers no room under a partial blockage, although global placement spreads
+them there. The blockage is therefore not in the flow. The next candidates are fixed placement of
+the input buffers in the strips ahead of global placement, with a full blockage over the rest of
+each strip, or more rows in the strips, which needs a new partition aspect because the band has only
+0.8 um to spare.

@@ -57,8 +57,9 @@ Open:
 - The top is not routed. Every overflow of its global route lies in the 4.3 um strip between the
   north die edge and the north partitions, where the placer put about 2,400 cells, 356 of them PCS
   input buffers. The flow's incremental route after power recovery takes no allowance for
-  congestion, so these overflows stop the stage. We think a placement blockage over the strips
-  removes them (runs/first_full_pass.rst). Until the top is routed, its `signoff run`, flat timing,
+  congestion, so these overflows stop the stage. A partial placement blockage over the strips
+  (runs T5 and T6) left the detailed placer no room for the input buffers, so it is not in the flow;
+  runs/first_full_pass.rst gives the next candidates. Until the top is routed, its `signoff run`, flat timing,
   clock insertion and skew, and the channel and summed IR measurements are not run. runs/own_checks.rst
   gives what each of the project's checks was run on.
 - The top's clock tree is the tool's own. On the first attempt (run T3) core_clk insertion reached
