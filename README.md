@@ -97,8 +97,7 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,muta
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, and the floorplan and scan check, together with its run on a bad input. From a
-clean checkout with `JOBS=4`, on a machine that was also running the flow, it took 1,456 s (commit
-038ca2a).
+clean checkout with 8 jobs it took 987 s (commit f956f6e).
 
 Sign-off, outside CI (hours):
 
