@@ -54,8 +54,12 @@ module frame_parser (
   end
 
   // Word number, saturating far above the longest frame
+  // Every frame starts at word 0, so the reset is for four-state simulation only. Synthesis folds
+  // the start into the increment, each bit feeds back on itself, and a power-up X never clears.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst) begin
+      next_index <= 9'd0;
+    end else if (take) begin
       next_index <= (index == 9'd511) ? index : index + 9'd1;
       err_seen <= err_now;
     end
