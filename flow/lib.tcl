@@ -45,6 +45,23 @@ proc std_cell_area {} {
 }
 
 # One group of ports in the given order, spread along part of an edge
+# Pins spread evenly along the north edge between two x positions (um), on the M5 tracks
+# (offset 0.012, pitch 0.048), in the order given. The top's input buffer of each pin then
+# stands straight between the die pin and this one, with room to its neighbours.
+proc pin_spread_north {from to ports} {
+  set count [llength $ports]
+  set height [expr {[[[block] getDieArea] yMax] / double([[block] getDbUnitsPerMicron])}]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set i 0
+  foreach port $ports {
+    set x [expr {0.012 + 0.048 * round(($from + $i * $step - 0.012) / 0.048)}]
+    place_pin -pin_name $port -layer M5 -location [list $x $height] -pin_size {0.024 0.084} \
+      -force_to_die_boundary
+    incr i
+  }
+  return $step
+}
+
 proc pin_group {edge from to ports} {
   set names [join $ports " "]
   set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names $names -group -order

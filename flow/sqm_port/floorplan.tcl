@@ -26,11 +26,15 @@ source $::env(MAKE_TRACKS)
 
 # Pins
 # PCS inputs on the north edge, which faces the die edge (the south edge for mirrored copies).
-# Clocks and reset sit mid-edge, where the rate mux and the tree root go.
+# Clocks and reset sit mid-edge, where the rate mux and the tree root go. The pins are spread
+# along the edge, about 0.8 um apart: packed at the two-track minimum (0.096 um), the top's
+# input buffers in the 3 um strip beyond them could not stand under their pins, and the jogs
+# back to the pins overflowed the strip's horizontal tracks (run T4).
 set rx_data [concat [ports_matching rx_data*] [ports_matching rx_keep*] rx_sop rx_eop rx_err rx_valid]
-pin_group top [expr {0.04 * $width}] [expr {0.46 * $width}] $rx_data
-pin_group top [expr {0.47 * $width}] [expr {0.53 * $width}] {rx_fast_clk rx_rst_n rx_slow_clk}
-pin_group top [expr {0.54 * $width}] [expr {0.96 * $width}] [ports_matching rx_ts*]
+set step_data [pin_spread_north [expr {0.03 * $width}] [expr {0.46 * $width}] $rx_data]
+pin_spread_north [expr {0.48 * $width}] [expr {0.52 * $width}] {rx_fast_clk rx_rst_n rx_slow_clk}
+set step_ts [pin_spread_north [expr {0.54 * $width}] [expr {0.97 * $width}] [ports_matching rx_ts*]]
+utl::info FLW 712 [format "PCS pins %.3f um apart (data), %.3f um (timestamps)" $step_data $step_ts]
 
 # The south edge faces the top's macro band: FIFO writes over the column's FIFO macros,
 # then the core clock and test pins, then the descriptor, bound and statistics interface
