@@ -58,6 +58,49 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# Forwarded clocks
+# An output timed against a clock forwarded from an output port can miss hold with no slower
+# cell left on its data path (the partition's fifo_wen[0] by 0.5 ps at FF, run P5). The
+# forwarded clock's port driver then takes its faster flavour, which moves that clock's edge
+# earlier at every output it times.
+proc faster_twin {instance} {
+  set master [[$instance getMaster] getName]
+  if {![regsub {_R$} $master {_L} twin]} {
+    return ""
+  }
+  if {[llength [get_lib_cells -quiet */$twin]] == 0} {
+    return ""
+  }
+  return $twin
+}
+foreach path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui $margin] -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  set clock [get_property $path endpoint_clock]
+  if {![get_property $endpoint is_port] || $clock eq ""} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    if {![get_property $source is_port]} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set instance [$driver getInst]
+    set twin [faster_twin $instance]
+    if {$twin ne ""} {
+      $instance swapMaster [[ord::get_db] findMaster $twin]
+      lappend swaps "[$instance getName] $twin"
+      utl::info FLW 803 "Forwarded clock [get_full_name $source]: driver [$instance getName] is $twin"
+    }
+  }
+}
+
 # Result
 # Misses that no swap mends are left to sign-off, which reports them with the rest.
 set left [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/lib.tcl
+
 # Clock roots
 # The root scan muxes map to x1 logic cells, which took 84 ps at the slow corner on the first
 # clock-tree run. They are swapped for the x2 cell of the same function ahead of the tree.
@@ -14,3 +16,22 @@ foreach net {core_clk_int pclk_int} {
 }
 
 source $::env(FLOW_DIR)/clock_wires.tcl
+
+# RAM clock pins off the tree builder's macro tree
+# The tree builder puts RAMs and partitions on one macro tree, balanced to the partitions'
+# internal insertion, which clocks a RAM well before the flops around it. The RAMs' core_clk
+# pins are taken off the tree here and hung on the nearest leaf of the register tree once it
+# is built (sqm_top/cts_post.tcl).
+global sram_clock_pins
+set sram_clock_pins {}
+foreach inst [concat [insts_of_master fakeregfile_128x64] [insts_of_master fakeram_256x64]] {
+  set pin [expr {[string match fakeram* [[$inst getMaster] getName]] ? "clk" : "rclk"}]
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 762 "[$inst getName]/$pin has no net"
+  }
+  lappend sram_clock_pins [list [$inst getName] $pin [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 763 "RAM clock pins taken off the tree: [llength $sram_clock_pins]"

@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/sqm_top/scan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sqm_top/strip_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/global_connect.tcl
 export SKIP_REPORT_METRICS = 1
@@ -64,9 +64,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/sqm_port_
 # hold repair.
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/sqm_top/flow.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/sqm_top/clock_roots.tcl
+# -balance_levels gives the branches behind the FIFO readers' clock gates as many levels as the
+# free ones: the first tree (run T3) spread core_clk over 303 ps, about what the tree builder's
+# coarse balancing of gated branches is known to leave. CTS_ARGS replaces the flow's own flags,
+# so they are repeated.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sqm_top/cts_post.tcl
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 5
 

@@ -43,3 +43,17 @@ foreach inst [insts_of_master fakeram_256x64] {
 foreach inst [concat [insts_of_master sqm_port] [insts_of_master fake*]] {
   $inst setPlacementStatus FIRM
 }
+
+# Edge strips
+# The strips between the partition rows and the north and south die edges hold only the PCS
+# input buffers, each straight between its die pin and its partition pin (strip_buffers.tcl).
+# Without this blockage the placer put about 2,400 cells of top logic into each 3 um strip,
+# whose horizontal tracks then overflowed at global route (run T4).
+set core [[block] getCoreArea]
+set unit [[block] getDbUnitsPerMicron]
+set north_top [expr {[dict get $layout north_row] + [dict get $layout port_height]}]
+foreach {y0 y1} [list [expr {[$core yMin] / double($unit)}] [dict get $layout south_row] \
+    $north_top [expr {[$core yMax] / double($unit)}]] {
+  set blockage [odb::dbBlockage_create [block] [$core xMin] [um $y0] [$core xMax] [um $y1]]
+  utl::info FLW 742 [format "Edge-strip placement blockage %.2f to %.2f um" $y0 $y1]
+}

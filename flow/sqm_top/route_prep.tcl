@@ -19,3 +19,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 770 "Non-default rule taken off $ndr_nets clock nets"
+
+# Layer adjustments
+# The RAMs block M1 to M4, so the band's east-west traffic crosses the RAM columns on M6 and
+# squeezes through the gaps between them on M4. With the stock 25% held back on every layer,
+# global routing left about 170 overflows there (scratch run after the edge-strip fix).
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.05
