@@ -35,3 +35,21 @@ foreach inst [concat [insts_of_master fakeregfile_128x64] [insts_of_master faker
   $iterm disconnect
 }
 utl::info FLW 763 "RAM clock pins taken off the tree: [llength $sram_clock_pins]"
+
+# Partition clock pins off the tree as well
+# On the macro tree the tree builder balanced each partition's internal insertion with delay
+# buffers, and then delayed the whole register tree to match: core_clk reached 600 ps at SS
+# (scratch run). Each partition's core_clk pin is taken off here and tapped from the register
+# tree after it is built, at the depth that its internal insertion calls for (cts_post.tcl).
+global partition_clock_pins
+set partition_clock_pins {}
+foreach inst [insts_of_master sqm_port] {
+  set iterm [$inst findITerm core_clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 767 "[$inst getName]/core_clk has no net"
+  }
+  lappend partition_clock_pins [list [$inst getName] core_clk [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 768 "Partition clock pins taken off the tree: [llength $partition_clock_pins]"

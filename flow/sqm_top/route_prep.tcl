@@ -4,6 +4,14 @@
 # and it is buffered here, ahead of the first global route.
 estimate_parasitics -placement
 repair_design_helper
+
+# Hold repair, second round
+# The tree step's repair left the PCS inputs up to 54 ps short of hold at FF (run T7), each
+# with setup to spare at SS, and its last passes were still gaining. The delay cells are
+# freed again, since the stage reads the platform's list afresh.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -max_buffer_percent 40 -verbose
 detailed_placement
 source $::env(FLOW_DIR)/global_connect.tcl
 
