@@ -1401,12 +1401,18 @@ build their trees to the same figures.
 
 Inside the routed partition (run P3) the mean core_clk arrival is 172 ps at SS and 97 ps at FF, and
 the mean rx arrival through the rate mux is 380 ps at SS and 212 ps at FF, against the 500 ps limit.
-Its registers on port paths lie within 16 ps of the mean. The top's tree is the tool's own for now.
-On the first attempt (run T3) it gave core_clk insertion of 475 to 777 ps and 303 ps of skew at SS,
-with estimated parasitics. The root scan mux mapped to an x1 cell (84 ps, now upsized), the register
-tree has seven buffer levels, and the tool delayed the register tree by 120 ps to match the
-partitions' internal insertion. The trunk with one tap per column described above is what brings the
-top within its limits, and it is not built yet.
+Its registers on port paths lie within 16 ps of the mean.
+
+The top's tree is still the tool's own, with three changes around it. The root scan muxes are
+upsized to x2 cells before the tree. The RAMs' core_clk pins are taken off the tool's macro tree and
+hung on the nearest ungated leaf of the register tree, because the macro tree clocked them well
+before the flops around them. The partitions' core_clk pins are taken off as well and tapped from
+the register tree at the depth that the partition's own insertion (148 to 164 ps at SS in its slow
+view) calls for, so that the tool no longer delays the whole register tree to match them. With
+these the register tree still settles near 575 ps at SS, since the tool balances it against the
+branches behind the FIFO readers' 96 clock gates, and those spread over about 200 ps
+(runs/second_full_pass.rst). The trunk with one tap per column, and gated branches balanced with
+the free ones, are what bring the top within its limits, and they are not built yet.
 
 
 Boundary budgets

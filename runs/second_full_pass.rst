@@ -1,0 +1,137 @@
+================
+Second full pass
+================
+
+The second pass takes the top through detailed routing. It starts from the causes that the first
+pass left (runs/first_full_pass.rst): the congested edge strips above and below the partition rows,
+the four-state miss on apb_prdata, and the top's clock tree.
+
+Partition P5
+============
+
+Two changes reached the partition. Its PCS pins were packed at the two-track minimum of 0.096 um,
+so the top's input buffers in the 3 um strip beyond them could not stand under their pins and the
+jogs back to the pins filled the strip's horizontal tracks. They are now spread along the north
+edge, 0.94 um apart for the data group and 0.78 um for the timestamps, as the floorplan section of
+the plan asks. The four-state run's unknown apb_prdata came from the frame parser's word counter,
+which never left its power-up state in the netlist (see "RTL freeze" in doc/plan.rst), and the
+counter now resets. Run P4 was stopped in detailed routing when that change came in.
+
+The ECO stage of P5 left fifo_wen[0] 0.5 ps short of hold at FF, with no slower flavour left on its
+data path. The stage now gives the forwarded clock's port driver (output288, the buffer on
+fifo_wclk) its faster flavour, which moves the write clock's edge earlier at every FIFO output, and
+the path then read +4.0 ps. ``signoff run signoff/sqm_port.toml --record`` on the result:
+
+.. code-block:: text
+
+   SIGNOFF PASS sqm_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff run)
+     - P3
+     - P5
+   * - setup slack, SS / TT / FF, every mode
+     - +74.6 / +214.3 / +266.0 ps
+     - +57.7 / +247.9 / +303.4 ps
+   * - hold slack, FF / TT / SS, every mode
+     - +3.5 / +8.5 / +17.9 ps
+     - +3.1 / +7.3 / +12.7 ps
+   * - utilization
+     - 58.4%
+     - 58.6%
+   * - IR drop
+     - 0.18%
+     - 0.22% (1.55 mV)
+   * - hold cells from the tree step
+     - 2,180
+     - 2,260
+   * - mutants, all and control
+     - 28 of 30, 15 of 20
+     - 28 of 30, 15 of 20
+
+The slow view gives the partition's core_clk pin an internal insertion of 148 to 164 ps at SS, and
+every PCS input a hold requirement of about 158 ps at FF against its rx clock pin (115 to 153 ps on
+P3), which the top must cover with delay cells in the edge strips.
+
+The mode-switch bench on P5's netlist (``make mode-switch-final``) fails. After the check starts at
+31 ns, fifo_wclk is unknown or pulses short until 50.6 ns, all of it while both resets are still
+asserted. The rate mux's enable flops have no reset, as the plan says, and on this netlist their
+power-up state lasts about 51 ns against the bench's assumption of 30 ns. After that the run is as
+before: ten switches, shortest pulse 620.6 ps, 275 of 275 frames. The miss is listed in
+signoff/pending.
+
+Top: edge strips
+================
+
+Scratch runs on a copy of the partition's new pins, each judged at placement or global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Run
+     - Change
+     - Result
+   * - S1
+     - placement blockage over both edge strips during global placement; the 712 PCS input buffers
+       then fixed under their pins
+     - every buffer on its pin; detailed placement failed on two repair buffers (DPL-0036), which
+       repair had put on the rx resets next to their input buffers, inside the blockage
+   * - S2
+     - the blockage lifted once the buffers are fixed
+     - placement legal; hold repair stopped on the port net ahead of a fixed buffer (RSZ-3009)
+   * - S3
+     - the port nets left alone as well
+     - tree step done, hold met in the flow with 7,999 delay cells (3,152 of them in the strips);
+       global route left 173 overflows, now in the band between columns 1 and 2 (M4)
+   * - S4
+     - M4 and M6 hold back 10% and 5% of their tracks instead of 25%
+     - global route with no overflow
+
+The rx resets also feed top logic in the band, so their nets leave the strip, which is why S1 met
+repair buffers there. The band's overflows of S3 sit where the RAMs block M1 to M4: east-west traffic
+crosses the RAM columns on M6 and passes between them on M4, which the stock adjustment had held
+back by a quarter.
+
+Top: core_clk tree
+==================
+
+Clock-tree experiments on S3's placement, timed with the project's clock-tree script on estimated
+parasitics (fast mode), worst of all core_clk sinks (partition flops, top flops, RAM clock pins):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 21 21
+
+   * - Run
+     - Tree
+     - SS insertion, skew
+     - FF insertion, skew
+   * - X0
+     - stock flags with -balance_levels, RAM clock pins on register leaves
+     - 514 to 708 ps, 194 ps
+     - 309 to 411 ps, 102 ps
+   * - X1
+     - X0 with macro clusters of two within 60 um
+     - 549 to 740 ps, 191 ps
+     - 321 to 439 ps, 118 ps
+   * - X2
+     - X0 with the partitions' core_clk pins tapped from the register tree
+     - 470 to 671 ps, 201 ps
+     - 284 to 413 ps, 129 ps
+   * - X3
+     - X2 with register clusters of 60 within 100 um (197 clusters)
+     - 470 to 676 ps, 206 ps
+     - 284 to 427 ps, 144 ps
+
+In X0 the path to a partition flop at SS reads: 51 ps at the core_clk pin, 47 ps of input buffer,
+54 ps in the root mux, 317 ps on the macro tree (three delay buffers among seven stages), and about
+180 ps inside the partition, 75 ps of it the partition's own delay buffers. The tree builder then
+delays the register tree by five buffers (131 ps) to match. Taking the partitions off the macro tree
+(X2) removed that, but the register tree itself settles at a median of about 575 ps, above the 560 ps
+limit, because it is balanced against the branches behind the FIFO readers' 96 clock gates, which
+also spread from 470 to 647 ps. Fewer register clusters (X3) changed nothing. The trunk with a tap
+per column, and clock gates that the tree balances with the free branches, remain to be built.
