@@ -112,6 +112,27 @@ foreach swap $swaps {
   puts "  $swap"
 }
 
+# Supply pins
+# global_connect skips cells marked dont_touch, which the top's PCS input buffers are, so their
+# supply pins are joined here, with the mark lifted for the moment. Their rails already abut the
+# rows' rails.
+set supply_joined 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND} || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set net [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    incr supply_joined
+  }
+}
+utl::info FLW 804 "Supply pins joined: $supply_joined"
+
 # Net names
 # A net that carries a port's name without reaching the port would be joined with it in the
 # Verilog netlist. The first top pass left each scan-out gate's input so named.

@@ -115,3 +115,8 @@ scheme = "other"
 from = ["u_port[*].u_partition.fifo_wen", "u_port[*].u_partition.fifo_waddr", "u_port[*].u_partition.fifo_wdata"]
 to = ["u_frame_fifo[*].u_half[*].u_ram.u_macro.wen_in", "u_frame_fifo[*].u_half[*].u_ram.u_macro.waddr_in", "u_frame_fifo[*].u_half[*].u_ram.u_macro.wdata_in"]
 reason = "the write port and its data share one clock. fifo_wclk is the partition's muxed rx clock, which also launches the write outputs, and the SDC times them against the generated write clock of each mode. Only the rate mux inside the macro makes the outputs look like a domain of their own"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are decoded on word addresses and none is wider than 16 bits, so paddr[1:0] and pwdata[31:16] carry nothing"

@@ -6,6 +6,9 @@
 # net ahead of the fixed buffer and stopped (RSZ-3009). Hold delay goes on the net after it.
 source $::env(FLOW_DIR)/lib.tcl
 
+# Supply pins first, since global_connect skips cells marked dont_touch
+source $::env(FLOW_DIR)/global_connect.tcl
+
 proc strip_rows {y0 y1} {
   set rows {}
   foreach row [[block] getRows] {
