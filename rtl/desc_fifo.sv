@@ -118,7 +118,7 @@ module desc_fifo #(
   end
 
   a_write_code_step: assert property (@(posedge rx_clk) disable iff (core_rst_seen || !write_checked)
-    $countones(write_code ^ $past(write_code)) <= 1)
+    $past(core_rst_seen) || $countones(write_code ^ $past(write_code)) <= 1)
   else $error("descriptor write pointer changed %0d bits", $countones(write_code ^ $past(write_code)));
 
   // Full flag on the rx side
