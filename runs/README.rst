@@ -93,8 +93,53 @@ unless a row says otherwise.
      - 0
      - 0
      - 85.1 x 56.2 um, 58.4% utilization, 16,208 cells
+   * - P4
+     - sqm_port
+     - detailed routing (stopped)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - PCS pins spread; stopped for the word-counter reset
+   * - P5
+     - sqm_port
+     - signoff run, SIGNOFF PASS
+     - +57.7 ps (SS, every mode)
+     - 0
+     - +3.1 ps (FF)
+     - 0
+     - 0
+     - 85.1 x 56.2 um, 58.6% utilization, 16,251 cells
+   * - S1 to S4
+     - sqm_top (scratch)
+     - detailed placement to global route
+     - +5.0 ps after clock-tree repair (flow)
+     - not read
+     - met in the flow (S3)
+     - 173 (S3), 0 (S4)
+     - not run
+     - edge strips and band layer adjustments
+   * - X0 to X3
+     - sqm_top (scratch)
+     - clock tree
+     - core_clk insertion 470 to 740 ps at SS
+     - not read
+     - not read
+     - not run
+     - not run
+     - clock-tree variants on S3's placement
+   * - T7
+     - sqm_top
+     - detailed route, ECO and signoff run
+     - see second_full_pass.rst
+     - see second_full_pass.rst
+     - see second_full_pass.rst
+     - 0
+     - 0 (router)
+     - 401.8 x 200.9 um
 
-P3 gives the partition's figures in the README. P1 is the partition at DESC_DEPTH 20 with scan flops
+P5 gives the partition's figures in the README, and T7 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
 delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
 Runs that decided something have a record:
@@ -103,6 +148,8 @@ Runs that decided something have a record:
 - ``first_route.rst``: P2 and T3, the first route and the changes it called for.
 - ``first_full_pass.rst``: P3, signed off, and T4, the top's global routes.
 - ``bench_apb_access.rst``: the first top-level bench runs, which never completed an APB access.
+- ``second_full_pass.rst``: P4 and P5, the edge-strip runs S1 to S4, the clock-tree runs X0 to X3,
+  and T7, the first routed top and its sign-off run.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
-``sqm_top_placed.png`` (P1, T2) and ``sqm_port_routed.png`` (P3).
+``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5) and ``sqm_top_routed.png`` (T7).

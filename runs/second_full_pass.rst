@@ -135,3 +135,27 @@ delays the register tree by five buffers (131 ps) to match. Taking the partition
 limit, because it is balanced against the branches behind the FIFO readers' 96 clock gates, which
 also spread from 470 to 647 ps. Fewer register clusters (X3) changed nothing. The trunk with a tap
 per column, and clock gates that the tree balances with the free branches, remain to be built.
+
+Top T7
+======
+
+T7 ran the flow from synthesis on P5's views with every change above (commits 06f9c9b and
+97a6b97). The tree step's hold repair stopped with the PCS inputs 54 ps short at FF, still gaining
+in its last passes, so a second round now runs before global routing. It left one scan hop at
+-19.7 ps in the flow's own estimate. Global routing then finished with no overflow, and detailed
+routing with no violation after 63 minutes on 8 threads:
+
+.. code-block:: text
+
+   5_1_grt   Total  5764762  1349589  23.41%  0 / 0 / 0
+   5_2_route [INFO DRT-0199]   Number of violations = 0.
+   5_2_route Took 3801 seconds: detailed_route
+
+The first ECO pass timed the FIFO writes with a hold miss of -250 ps on every write pin. The
+partition's view led from the falling edge of rx_fast_clk through a rate-mux enable flop to a rising
+fifo_wclk (417 ps at FF), and the top took that as the write clock's latency. The view is now
+written with the enable flops' arcs cut (commit ad71d52), and the ECO session then read three hold
+misses of 3 to 14 ps, against 1,158 before. The grid check of the first sign-off attempt found the
+712 PCS input buffers' supply pins on no net, since global_connect skips cells marked dont_touch.
+The ECO stage now joins them, and the placement hook connects them before marking the buffers.
+
