@@ -115,6 +115,8 @@ it carries traffic.
 Not yet delivered
 =================
 
-The partition is signed off and its views are final. The top's first full pass is not finished in
-this version, so its GDS, netlist, parasitics and clock reports are not yet handed over, and the
-block is not signed off.
+The partition is signed off and its views are final. The top is routed and its GDS is merged with
+the partitions' (run T7), but it is not signed off: setup, hold, clock slew and the scan-out ports
+still fail, and flat timing and the core_clk tree miss their limits (README, "What is closed and what
+is open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
+change.

@@ -159,3 +159,101 @@ misses of 3 to 14 ps, against 1,158 before. The grid check of the first sign-off
 712 PCS input buffers' supply pins on no net, since global_connect skips cells marked dont_touch.
 The ECO stage now joins them, and the placement hook connects them before marking the buffers.
 
+Sign-off
+--------
+
+The first sign-off attempt on T7 also stopped every gate-level run at 2,000 ns on the descriptor
+FIFO's write-pointer step assertion. The top simulates the partitions as RTL from random flop
+states, and the core reset's synchronizer can power up holding a one-edge pulse that arms the check
+and loads the zero code, so the next edge compared it with the random power-up code. The assertion
+now excuses the edge after a reset, as the read side's does (commit a0e10d0). The partition's run
+was repeated on its unchanged layout with that RTL (SIGNOFF PASS, same figures), and then the top's,
+with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sqm_top (not signed off): 24 passed; failed: gatesim, clocks; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff run, T7)
+     - Measured
+     - Limit
+   * - setup slack at SS: fast, slow, shift
+     - -151.7, -85.0, -310.6 ps
+     - 0
+   * - hold slack: fast at SS and FF, shift at SS
+     - -22.7, -14.4, -312.5 ps
+     - 0
+   * - clock slew at TT
+     - 298 ps (293 of 18,144 clock pins)
+     - 60 ps
+   * - IR drop
+     - 1.39% (9.76 mV)
+     - 2.0%
+   * - utilization
+     - 76.7%
+     -
+   * - DRC, LVS
+     - none (deck on 173 of 861 windows), clean
+     - none
+   * - power, workload
+     - 225 mW, 193 mW of it in the RAMs
+     -
+   * - cells (size check), synthesized
+     - 80,022, 85,729
+     - 51,000 (34,000 planned)
+
+The verdict is FAIL rather than OPEN for two reasons that the pending list now covers. The clock
+slew miss was not on it, and the row for the gate-level runs was still there although they all
+passed (24 of 24), which the tool counts as a failure of its own. Both rows are now right, so the
+same layout would read OPEN. The first attempt (commit ad71d52) gave the same figures.
+
+The worst setup paths at SS run from the partitions' FIFO write outputs into the FIFO RAMs, whose
+views are typical only, and in SLOW mode through the merge tree in the band. The hold misses in the
+functional modes are the scan-in ports into the partitions' scan_in pins, where the top has no
+delay. Shift mode misses setup from core_rst_n, hold from the APB shadow registers to the core
+copies, scan_out output hold and the core reset synchronizer's recovery. The clock-slew miss is on
+the flops behind a few of the FIFO readers' clock gates. scan_mode is held constant in the flow's
+constraints, so repair never buffered it, and it reaches the 20 scan-out gates with 2.57 ns of slew.
+Those gates also drive their ports with no buffer between.
+
+The project's checks on the final layouts of T7 and P5 (runs/own_checks.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Check
+     - Figures
+     - Result
+   * - flat-timing
+     - setup -221.5 ps at SS in FAST (775 endpoints, the PCS inputs), -149.3 ps in SLOW, -250.8 ps in
+       shift; hold -4.7 ps (SS) and -5.2 ps (FF) on egress scan hops, -570.7 ps at SS in shift
+     - FAIL
+   * - clock-tree
+     - core_clk 545 to 738 ps and 192.8 ps of skew at SS, 147.0 ps of skew at FF; rx at most 440 ps,
+       39.3 ps of skew; the partition alone passes
+     - FAIL
+   * - floorplan-targets
+     - 58.60% partition utilization, channels 12.00 um, SLVT 0%, IR drop 0.221% + 1.394% = 1.615%
+     - PASS
+   * - scan-shift
+     - 22 of 22 chains
+     - PASS
+   * - four-state
+     - 0 of 76 control outputs unknown
+     - PASS
+   * - mode-switch-final
+     - fifo_wclk unknown until 50.6 ns in reset; then 620.6 ps, 275 of 275 frames
+     - FAIL
+
+Flat timing's setup miss on the PCS inputs and the top's 8,000 delay cells have one cause. The
+partition's view asks for about 160 ps of hold delay at FF on every PCS input, because the
+partition's rx tree (212 ps at FF through the rate mux) is not balanced at its inputs, and the top
+timed against that view gives it. Flat timing counts the same inputs from the registers' mean clock
+arrival, as the budgets are written, and the added delay then eats the setup window. The
+partition should delay its PCS inputs against its own tree, so that its view asks for no hold at
+the pins. That, the clock tree, and the shift-mode constraints are the next pass.

@@ -7,6 +7,8 @@ in ASAP7 as eight copies of one hardened port partition (`sqm_port`: FCS check, 
 counters, descriptor FIFO) and a top (`sqm_top`: 16 frame FIFO macros, 4 bitmap banks, the
 test-and-set engines, the timestamp merge, the read spine, the egress and the APB registers).
 
+![sqm_top routed](runs/sqm_top_routed.png)
+
 ![sqm_port routed](runs/sqm_port_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
@@ -16,69 +18,88 @@ records are in [runs/](runs/).
 
 ## Status
 
-The RTL is frozen at commit ac5438c. The partition is routed and signed off: `signoff run` gives
-**SIGNOFF PASS** on `signoff/sqm_port.toml` (run P3). The top is **not signed off** and not routed:
-its first full pass reached global routing, which ends on about 100 small overflows (run T4,
-runs/first_full_pass.rst). What is open stands below and in `signoff/pending`.
+The RTL is frozen at commit ac5438c, with one later change that a failing test called for (the
+frame parser's word counter now resets, commit 0fc5149). The partition is routed and signed off:
+`signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5). The top is routed for the
+first time (run T7, runs/second_full_pass.rst) and is **not signed off**: its figures and verdict
+stand below, and what is open stands in the next section and in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run P3, 2f4957c |
-| setup slack, sqm_port (SS, fast/slow/shift) | 0 or more | +74.6 ps in every mode | run P3, 2f4957c |
-| hold slack, sqm_port (FF, SS) | 0 or more | +3.5 ps (FF), +17.9 ps (SS) | run P3, 2f4957c |
-| IR drop, sqm_port | at most 1.0% | 0.18% (1.28 mV) | run P3, 2f4957c |
-| partition utilization | 58% | 58.4% (85.1 x 56.2 um die) | run P3, 2f4957c |
-| SLVT share, sqm_port | at most 28% | 0% | run P3, 2f4957c |
-| DRC and router violations, sqm_port | none | none | run P3, 2f4957c |
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run P3, 2f4957c |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run P3, 2f4957c |
-| line and branch coverage, both levels | 90% | 100% and 100% | signoff coverage, 5313d0d |
-| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P3, 2f4957c |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants, 5313d0d |
-| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on run P3, 2f4957c |
-| cells, sqm_port (plan) | 19,000 | 12,952 synthesized, 16,208 placed with taps | run P3, 2f4957c |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized (open) | run T4, 06c60eb |
-| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T4, 06c60eb |
-| top global route | no overflow | 100 overflows, all in the strip above the north partitions (open) | run T4, 06c60eb |
-| scan shift through every chain | every chain | 22 of 22 (3,552, 326, 5,972, 5,972, 5,970 and 226 flops) | make scan-shift on T4's placed top and P3, 4417f5c |
-| four-state simulation, control outputs known after reset | all | 44 of 76 (open, apb_prdata) | make four-state on T4's placed top and P3, 4417f5c |
-| sqm_top signed off, flat timing, insertion and skew, summed IR drop | see below | not run | |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 26 checks | run P5, a0e10d0 |
+| setup slack, sqm_port (SS, fast/slow/shift) | 0 or more | +57.7 ps in every mode | run P5, a0e10d0 |
+| hold slack, sqm_port (FF, SS) | 0 or more | +3.1 ps (FF), +12.7 ps (SS) | run P5, a0e10d0 |
+| IR drop, sqm_port | at most 1.0% | 0.22% (1.55 mV) | run P5, a0e10d0 |
+| partition utilization | 58% | 58.6% (85.1 x 56.2 um die) | run P5, a0e10d0 |
+| SLVT share, sqm_port | at most 28% | 0% | run P5, a0e10d0 |
+| DRC and router violations, sqm_port | none | none | run P5, a0e10d0 |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run P5, a0e10d0 |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run P5, a0e10d0 |
+| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T7, a0e10d0 |
+| mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P5, a0e10d0 |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T7, a0e10d0 |
+| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF FAIL: clocks (slew), and a pending row for the gate-level runs that now pass 24 of 24; open: size, slack, electrical | run T7, a0e10d0 |
+| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | -151.7, -85.0, -310.6 ps (open) | run T7, a0e10d0 |
+| hold slack, sqm_top (fast: SS, FF; shift: SS) | 0 or more | -22.7, -14.4, -312.5 ps (open) | run T7, a0e10d0 |
+| clock slew at TT, sqm_top | at most 60 ps | 298 ps on 293 clock pins behind FIFO-reader gates (open) | run T7, a0e10d0 |
+| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T7, a0e10d0 |
+| DRC and LVS, sqm_top | none | none (deck on 173 of 861 windows), LVS clean | run T7, a0e10d0 |
+| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations | run T7, a0e10d0 |
+| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup -221.5 ps (FAST, SS), hold -5.2 ps (FF); shift hold -570.7 ps (open) | make flat-timing on T7 and P5, ad71d52 |
+| core_clk insertion and skew, every sink | 560 ps, 100 ps | 545 to 738 ps and 193 ps at SS, 147 ps skew at FF (open) | make clock-tree on T7 and P5, ad71d52 |
+| rx insertion and skew through the mux | 500 ps, 100 ps | at most 440 ps, 39 ps skew at SS | make clock-tree on T7 and P5, ad71d52 |
+| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T7 and P5, ad71d52 |
+| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T7 and P5, ad71d52 |
+| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T7 and P5, ad71d52 |
+| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | FAIL: fifo_wclk unknown until 50.6 ns while in reset; then 620.6 ps, 275 of 275 | make mode-switch-final on P5, 06f9c9b |
+| cells, sqm_port (plan) | 19,000 | 12,911 synthesized, 16,251 placed with taps | run P5, a0e10d0 |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check (open) | run T7, a0e10d0 |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T7, a0e10d0 |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference and protocol models, the RTL (frozen), the testbench with
 100% line and branch coverage at both levels, the mutation bars of both levels, the partition from
 RTL to GDS with SIGNOFF PASS, its hand-off views (LEF, and Liberty at SS, TT and FF, each written in a
-session of its own from constraints without a driving cell), and the mode-switch simulation on the
-routed partition's netlist.
+session of its own from constraints without a driving cell), the top's placement, clock tree and
+routing to GDS with the partitions merged, its crossing list, and the four-state simulation.
 
 Open:
 
-- The top is not routed. Every overflow of its global route lies in the 4.3 um strip between the
-  north die edge and the north partitions, where the placer put about 2,400 cells, 356 of them PCS
-  input buffers. The flow's incremental route after power recovery takes no allowance for
-  congestion, so these overflows stop the stage. A partial placement blockage over the strips
-  (runs T5 and T6) left the detailed placer no room for the input buffers, so it is not in the flow;
-  runs/first_full_pass.rst gives the next candidates. Until the top is routed, its `signoff run`, flat timing,
-  clock insertion and skew, and the channel and summed IR measurements are not run. runs/own_checks.rst
-  gives what each of the project's checks was run on.
-- The top's clock tree is the tool's own. On the first attempt (run T3) core_clk insertion reached
-  777 ps and skew 303 ps at SS against 560 ps and 100 ps. The trunk with one tap per column that the
-  plan describes is not built yet.
-- The four-state simulation of the placed top with the routed partition finds apb_prdata unknown on
-  one read, which we believe is a snapshot counter whose captured value is unknown. The cause is not
-  found yet. It found two faults before, both fixed: the egress framing outputs had no reset, and the
-  scan-out gates joined a chain end with its port in the Verilog netlist.
+- The top's sign-off run fails on timing and clocks (run T7, runs/second_full_pass.rst). Setup misses
+  by 151.7 ps at SS on the partitions' FIFO write data into the FIFO RAMs (whose views are typical
+  only), by 85 ps in the merge tree in SLOW mode, and by up to 311 ps in shift mode, where the
+  resets and the APB shadow copies are also short of hold and recovery. The scan-in ports miss hold
+  into the partitions by 22.7 ps. The clock tree leaves 293 pins behind the FIFO readers' clock gates
+  at 298 ps of slew (TT), against 60 ps. scan_mode, held constant in the flow's constraints, reaches
+  the 20 scan-out gates unbuffered (2.57 ns of slew), and those gates drive their ports with no
+  buffer.
+- Flat timing misses setup by 221.5 ps at SS on every PCS input. The partition's rx tree (about
+  212 ps at FF through the rate mux) is not balanced at its inputs, so its view asks the top for
+  about 160 ps of hold delay at FF on each of them, which the top's 8,000 delay cells in the edge
+  strips give. Flat timing counts the same inputs from the registers' mean clock arrival, and then
+  that delay eats the setup window. The cure is in the partition (delay its PCS inputs against its
+  own tree, so that its view asks for no hold at the pins), followed by a new top run. Shift mode
+  misses hold by up to 571 ps flat.
+- The top's core_clk tree is still the tool's own: 545 to 738 ps of insertion and 193 ps of skew at
+  SS against 560 ps and 100 ps. The trunk with one tap per column and clock gates balanced with the
+  free branches are not built yet.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
   size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
   the eight verdict queues about 3,100 each. No function was cut to reach the figure.
+- The mode-switch bench fails on P5's netlist before the first switch. Its check starts at 31 ns on
+  the assumption that the rate mux's enable flops, which have no reset, leave their power-up state
+  within 30 ns. On this netlist fifo_wclk stays unknown or pulses short until 50.6 ns, all of it
+  while both resets are asserted. The ten switches that follow pass (620.6 ps, 275 of 275 frames).
+  The bench uses the kit's zero-delay models, so it shows logical glitch-freedom only.
+- Every PCS input needs about 160 ps of hold delay at FF at the top, because the partition's rx tree
+  (212 ps at FF through the mux) is not balanced inside the partition. The top carries about 8,000
+  delay cells for it, most of them in the edge strips.
 - The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
-- The partition's utilization is 58.4%. The project holds it to the plan's 58% with two points
+- The partition's utilization is 58.6%. The project holds it to the plan's 58% with two points
   either way, which the floorplan check has used since the first placement.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a reset
   stalls its feed's other port (doc/design_review.rst, known limitations).
-- The mode-switch simulation uses the kit's zero-delay models, so it shows logical glitch-freedom
-  only.
 
 ## Tools
 
@@ -97,7 +118,8 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,muta
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, and the floorplan and scan check, together with its run on a bad input. From a
-clean checkout with 8 jobs it took 987 s (commit f956f6e).
+clean checkout it took 987 s with 8 jobs (commit f956f6e), and 1,511 s with 4 jobs on a machine
+busy with a sign-off run (commit 9e9c20c).
 
 Sign-off, outside CI (hours):
 
