@@ -1888,11 +1888,15 @@ the freeze the bench covers 100% of the lines and branches at both levels, and c
 From here on an RTL change needs a reason from a report, a review or a failing test, named in its
 commit.
 
-One change has been made since. The four-state simulation of the top found apb_prdata unknown on a
+Two changes have been made since. The four-state simulation of the top found apb_prdata unknown on a
 STAT_VALUE read, because the frame parser's word counter (next_index) never left its power-up state
 in the netlist: synthesis folds the frame start into the increment, so each bit feeds back on
 itself. The counter now resets with its domain (commit 0fc5149). The RTL behaves as before, since
-every frame starts at word 0, and the partition's bench, coverage and mutants pass unchanged.
+every frame starts at word 0, and the partition's bench, coverage and mutants pass unchanged. The
+top's gate-level runs, which simulate the partitions as RTL from random flop states, stopped on the
+descriptor FIFO's write-pointer step assertion: the core reset's synchronizer could power up holding
+a one-edge pulse that armed the check. The assertion now excuses the edge after a reset, as the read
+side's does (commit a0e10d0). Nothing synthesized changed.
 
 Directed cases from the models
 ------------------------------

@@ -18,8 +18,9 @@ records are in [runs/](runs/).
 
 ## Status
 
-The RTL is frozen at commit ac5438c, with one later change that a failing test called for (the
-frame parser's word counter now resets, commit 0fc5149). The partition is routed and signed off:
+The RTL is frozen at commit ac5438c, with two later changes that failing tests called for: the
+frame parser's word counter now resets (commit 0fc5149), and a descriptor FIFO assertion excuses
+the edge after a reset (commit a0e10d0). The partition is routed and signed off:
 `signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5). The top is routed for the
 first time (run T7, runs/second_full_pass.rst) and is **not signed off**: its figures and verdict
 stand below, and what is open stands in the next section and in `signoff/pending`.
@@ -92,9 +93,6 @@ Open:
   within 30 ns. On this netlist fifo_wclk stays unknown or pulses short until 50.6 ns, all of it
   while both resets are asserted. The ten switches that follow pass (620.6 ps, 275 of 275 frames).
   The bench uses the kit's zero-delay models, so it shows logical glitch-freedom only.
-- Every PCS input needs about 160 ps of hold delay at FF at the top, because the partition's rx tree
-  (212 ps at FF through the mux) is not balanced inside the partition. The top carries about 8,000
-  delay cells for it, most of them in the edge strips.
 - The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
 - The partition's utilization is 58.6%. The project holds it to the plan's 58% with two points
   either way, which the floorplan check has used since the first placement.
