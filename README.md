@@ -116,8 +116,7 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,muta
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, and the floorplan and scan check, together with its run on a bad input. From a
-clean checkout it took 987 s with 8 jobs (commit f956f6e), and 1,511 s with 4 jobs on a machine
-busy with a sign-off run (commit 9e9c20c).
+clean checkout with 8 jobs it took 1,029 s (commit 0ef5c9e).
 
 Sign-off, outside CI (hours):
 
