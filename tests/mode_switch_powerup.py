@@ -6,7 +6,10 @@
 # while both resets are asserted, each flop's D and each clock gate's enable are forced for a
 # while and then released, so the resets still act after the release. The rate mux, the rate
 # select and the reset synchronizers are left alone, because forced values there could stop or
-# switch the rx clock or end a reset early.
+# switch the rx clock or end a reset early. That includes the two plain-flop synchronizers that
+# carry each domain's reset into the other (u_rx_rst_seen, u_core_rst_seen): rate_work loads the
+# select only while both resets are seen, so a forced 0 there left the rate mux unknown until the
+# forces were released.
 import argparse
 import random
 import re
@@ -29,7 +32,8 @@ gates = 0
 for match in instance_pattern.finditer(text):
     cell, name, body = match.groups()
     pins = set(pin_pattern.findall(body))
-    if "u_rx_clock_mux." in name or "u_rate_control." in name or cell.startswith("DFFASRH"):
+    left_alone = ("u_rx_clock_mux.", "u_rate_control.", "u_rx_rst_seen.", "u_core_rst_seen.")
+    if any(part in name for part in left_alone) or cell.startswith("DFFASRH"):
         continue
     path = f"{args.scope}.{name} " if name.startswith("\\") else f"{args.scope}.{name}"
     if cell.startswith("ICG") and "ENA" in pins:
