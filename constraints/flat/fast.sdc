@@ -158,11 +158,14 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 # Resets reach only synchronizers, at the top and in every copy. Each is bounded to one
 # core_clk period from the pin and has no hold check, since the synchronizer resolves any
 # arrival.
+# Their input delays name the bare clock: -ignore_clock_latency drops only the capturing
+# clock's latency, so a reference pin's arrival would be taken from the bound (run T7 counted
+# its 667 ps at SS against core_rst_n's 1,067 ps, and 1,066 ps in shift).
 set async_inputs [get_ports {core_rst_n presetn rx*_rst_n}]
-set_input_delay {*}$core -max 0.0 [get_ports {core_rst_n rx*_rst_n}]
-set_input_delay {*}$core -min 0.0 [get_ports {core_rst_n rx*_rst_n}]
-set_input_delay {*}$apb -max 0.0 [get_ports presetn]
-set_input_delay {*}$apb -min 0.0 [get_ports presetn]
+set_input_delay -clock core_clk -max 0.0 [get_ports {core_rst_n rx*_rst_n}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {core_rst_n rx*_rst_n}]
+set_input_delay -clock pclk -max 0.0 [get_ports presetn]
+set_input_delay -clock pclk -min 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from $async_inputs $core_period
 set_false_path -hold -from $async_inputs
 

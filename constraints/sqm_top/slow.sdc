@@ -94,8 +94,20 @@ set core [at_mean_arrival core_clk]
 set apb [at_mean_arrival pclk]
 
 # PCS interfaces
+# Port budgets count from the mean clock arrival at the registers. Here the registers of each
+# rx_slow clock are the partition's, inside its timing view, which at_mean_arrival does not
+# look into: it gives the bare clock, 0 ps at the port, and the flow then delays every PCS input
+# by the partition's whole rx insertion (about 8,000 delay cells on run T7, and 221 ps of setup
+# lost in flat timing, which counts from the registers themselves). The partition builds its
+# rx tree to its flops and to its FIFO write clock pin alike (rx skew at most 100 ps), so the
+# write clock pin of the port's first FIFO RAM stands for their mean arrival at every corner.
+# It carries the forwarded clock, which has the rx clock's edges.
 foreach p $ports {
   set rx [at_mean_arrival rx_slow_$p]
+  if {"-reference_pin" ni $rx} {
+    set write_pin [get_pins "u_frame_fifo\\\[$p\\\].u_half\\\[0\\\].u_ram.u_macro/wclk"]
+    set rx [list -clock rx_slow_${p}_wr -reference_pin $write_pin]
+  }
   set pcs_inputs [get_ports "rx${p}_data* rx${p}_keep* rx${p}_sop rx${p}_eop rx${p}_err rx${p}_valid rx${p}_ts*"]
   set_input_delay {*}$rx -max $rx_input $pcs_inputs
   set_input_delay {*}$rx -min 0.0 $pcs_inputs
@@ -135,12 +147,14 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 # Asynchronous inputs
 # Resets reach only synchronizers, here and in the partitions. Each is bounded to one
 # core_clk period from the pin and has no hold check, since the synchronizer resolves any
-# arrival.
+# arrival. Their input delays name the bare clock: -ignore_clock_latency drops only the
+# capturing clock's latency, so a reference pin's arrival would be taken from the bound (run T7
+# counted its 667 ps at SS against core_rst_n's 1,067 ps, and 1,066 ps in shift).
 set async_inputs [get_ports {core_rst_n presetn rx*_rst_n}]
-set_input_delay {*}$core -max 0.0 [get_ports {core_rst_n rx*_rst_n}]
-set_input_delay {*}$core -min 0.0 [get_ports {core_rst_n rx*_rst_n}]
-set_input_delay {*}$apb -max 0.0 [get_ports presetn]
-set_input_delay {*}$apb -min 0.0 [get_ports presetn]
+set_input_delay -clock core_clk -max 0.0 [get_ports {core_rst_n rx*_rst_n}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {core_rst_n rx*_rst_n}]
+set_input_delay -clock pclk -max 0.0 [get_ports presetn]
+set_input_delay -clock pclk -min 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from $async_inputs $core_period
 set_false_path -hold -from $async_inputs
 
