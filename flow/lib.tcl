@@ -276,28 +276,36 @@ proc scan_stitch {scan_in scan_out flops} {
   $out_bterm connect $previous
 }
 
-# An AND gate between a chain's end and its scan_out port, enabled by scan_mode, placed at the
-# port. Outside shift the port then stays low, as the RTL ties it.
+# An AND gate between a chain's end and its scan_out port, enabled by scan_mode, and a buffer
+# between the gate and the port, both placed at the port. Outside shift the port then stays low,
+# as the RTL ties it. The buffer gives the port a driver of its own, as sign-off's electrical
+# check asks of every port that switches (run T7 had the gate drive the port).
 proc scan_out_gate {scan_out scan_mode} {
   set bterm [[block] findBTerm $scan_out]
   set chain_end [$bterm getNet]
   set name [string map {[ _ ] {}} $scan_out]
   set gate [odb::dbInst_create [block] [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "${name}_gate"]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${name}_buffer"]
 
   # The chain end's net carries the port's name, which the Verilog netlist would join with the
   # port, so it is renamed and the port's net takes the name
   $chain_end rename "${name}_chain"
+  set gated_net [odb::dbNet_create [block] "${name}_gated"]
   set out_net [odb::dbNet_create [block] $scan_out]
   $bterm disconnect
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect [[block] findNet $scan_mode]
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
   $bterm connect $out_net
   set pin [[lindex [$bterm getBPins] 0] getBBox]
   set core [[block] getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [um 1.0])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [um 1.0])}]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   return $gate
 }

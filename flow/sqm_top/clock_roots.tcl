@@ -15,7 +15,67 @@ foreach net {core_clk_int pclk_int} {
   utl::info FLW 761 "Clock root of $net: [$inst getName] is $strong"
 }
 
+# Root mux at the port
+# Placement left each root mux in the die's interior, with a long-wire buffer between it and the
+# clock pin: on run T7 the port, that buffer and the mux took 211 ps of core_clk's insertion at
+# SS. Buffers between a clock port and its root mux are removed here, and the mux moves beside
+# the port's pin, one row in from the core's edge. detailed_placement after the tree legalizes it.
+foreach {port net} {core_clk core_clk_int pclk pclk_int} {
+  set root [[[block] findNet $net] getFirstOutput]
+  set mux [$root getInst]
+  set bterm [[block] findBTerm $port]
+  set port_net [$bterm getNet]
+  set removed 0
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    # Walk back through single-load buffers to the port's own net
+    set net_in [$iterm getNet]
+    set chain {}
+    while {$net_in ne $port_net} {
+      set driver [$net_in getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net_in getITerms]] != 2} {
+        break
+      }
+      lappend chain $inst
+      set net_in [[$inst findITerm A] getNet]
+    }
+    if {$net_in ne $port_net || ![llength $chain]} {
+      continue
+    }
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $port_net
+    foreach inst $chain {
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL" && ![llength [$out getITerms]]} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
+  set box [lindex [$bterm getBPins] 0]
+  set pin_box [$box getBBox]
+  set core [[block] getCoreArea]
+  set row_height [um 0.27]
+  set x [expr {[$core xMin] + [um 1.0]}]
+  set y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2) / $row_height * $row_height}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  utl::info FLW 771 [format "Clock root %s: %d buffers from the port removed, mux %s beside the pin at %.2f um" \
+    $net $removed [$mux getName] [expr {$y / double([[block] getDbUnitsPerMicron])}]]
+}
+
 source $::env(FLOW_DIR)/clock_wires.tcl
+
+# Clock gates split per placement group (clock_gates.tcl)
+source $::env(FLOW_DIR)/sqm_top/clock_gates.tcl
 
 # RAM clock pins off the tree builder's macro tree
 # The tree builder puts RAMs and partitions on one macro tree, balanced to the partitions'

@@ -64,15 +64,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(PORT_VIEWS)/sqm_port_
 # hold repair.
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/sqm_top/flow.sdc
 export PRE_CTS_TCL = $(FLOW_DIR)/sqm_top/clock_roots.tcl
-# -balance_levels gives the branches behind the FIFO readers' clock gates as many levels as the
-# free ones: the first tree (run T3) spread core_clk over 303 ps, about what the tree builder's
-# coarse balancing of gated branches is known to leave. CTS_ARGS replaces the flow's own flags,
-# so they are repeated.
+# The tree is built from the root nets named here, and no further: the clock gates' copies
+# (sqm_top/clock_gates.tcl) drive their flops directly, and the tree builder treats them as
+# macros, on a tree of their own. Its stock clustering of macros (up to 4 within 170 um) spread
+# their clock pins over 130 ps on a trial tree; within 20 um, the gated flops came within
+# 386 to 544 ps at SS, against 545 to 738 ps on run T7. The FIFO macros' write clocks from the
+# partitions are named too, so that they keep their short trees. CTS_ARGS replaces the flow's
+# own flags, so they are repeated. (-balance_levels, used up to run T7, is obsolete in this
+# version of the tree builder and did nothing.)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list {$(CTS_BUF_LIST)}
+export CTS_ROOT_NETS = core_clk_int pclk_int scan_clk $(foreach p,0 1 2 3 4 5 6 7,u_frame_fifo\[$(p)\].u_half\[0\].u_ram.wclk)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -clk_nets {$(CTS_ROOT_NETS)} \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/sqm_top/cts_post.tcl
-export HOLD_SLACK_MARGIN = 6
+# Run T7 left top-level scan hops 5 ps short of hold at sign-off after a 6 ps margin here
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
 
 # Routing

@@ -81,12 +81,6 @@ foreach entry $sram_clock_pins {
 utl::info FLW 766 [format "RAM clock pins on register-tree leaves: %d, farthest %.1f um from its leaf buffer" \
   [llength $sram_clock_pins] [expr {$farthest / double([[block] getDbUnitsPerMicron])}]]
 
-# Partition clock taps
-# A partition's flops see its core_clk pin plus its internal insertion, which the slow view
-# gives as min and max clock-tree paths. Each pin is tapped from the buffer-only net of the
-# register tree whose slow arrival, plus that insertion, comes nearest the median arrival at
-# the top's register leaves; distance counts 0.25 ps a micron against a far net.
-global partition_clock_pins
 proc view_insertion {lib pin} {
   set handle [open $lib]
   set text [read $handle]
@@ -153,12 +147,124 @@ proc tree_nets {root_name} {
   return $nets
 }
 
+proc median_arrival {root_name clock} {
+  set times {}
+  foreach item [tree_nets $root_name] {
+    lassign $item net driver flops
+    set inst [$driver getInst]
+    set time [slow_arrival "[$inst getName]/[[$driver getMTerm] getName]" $clock]
+    if {$time eq ""} {
+      continue
+    }
+    for {set i 0} {$i < $flops} {incr i} {
+      lappend times $time
+    }
+  }
+  if {![llength $times]} {
+    utl::error FLW 795 "No register leaf below $root_name"
+  }
+  set times [lsort -real $times]
+  return [lindex $times [expr {[llength $times] / 2}]]
+}
+
+
+# Clock gates balanced with the free flops
+# The copies of the clock gates (clock_gates.tcl) stand on a tree of their own, which the tree
+# builder balances against the register tree coarsely: on a trial tree their clock pins fell in
+# two groups about 55 ps apart, and the gated flops spread from 60 ps before the free flops'
+# median to 60 ps after it. Each leaf net of that tree whose gates' outputs come early against
+# the free flops' median, at SS, gets a chain of buffers in front of its gates, one for each
+# 25 ps (a BUFx4 with a few gate loads); a late net is left as it is. The chains aim 12 ps short
+# of the median: aimed at it, the gated flops came 19 ps after the free ones at the median.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set free_median [median_arrival core_clk_int core_clk]
+set gate_nets [dict create]
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clk [$inst findITerm CLK]
+  set time [slow_arrival "[$inst getName]/GCLK" core_clk]
+  if {$time eq "" || [$clk getNet] eq "NULL"} {
+    continue
+  }
+  dict lappend gate_nets [[$clk getNet] getName] [list $clk $time]
+}
+set gate_step 25.0
+set gate_lead 12.0
+set added 0
+set spread_before {}
+foreach {net_name gates} $gate_nets {
+  set times [lmap gate $gates {lindex $gate 1}]
+  lappend spread_before {*}$times
+  set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  set count [expr {int(round(($free_median - $gate_lead - $mean) / $gate_step))}]
+  if {$count <= 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach gate $gates {
+    lassign [[[lindex $gate 0] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set previous [[block] findNet $net_name]
+  foreach gate $gates {
+    [lindex $gate 0] disconnect
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "gate_delay_${added}"]
+    set net [odb::dbNet_create [block] "gate_delay_net_${added}"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $net
+    incr added
+  }
+  foreach gate $gates {
+    [lindex $gate 0] connect $previous
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set spread_after {}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set time [slow_arrival "[$inst getName]/GCLK" core_clk]
+    if {$time ne ""} {
+      lappend spread_after $time
+    }
+  }
+}
+if {[llength $spread_before]} {
+  utl::info FLW 797 [format "Clock gates: %d buffers on %d gate nets; gate outputs %.1f to %.1f ps before, %.1f to %.1f ps after, free flops' leaf median %.1f ps (SS, placement parasitics)" \
+    $added [dict size $gate_nets] [tcl::mathfunc::min {*}$spread_before] [tcl::mathfunc::max {*}$spread_before] \
+    [tcl::mathfunc::min {*}$spread_after] [tcl::mathfunc::max {*}$spread_after] $free_median]
+}
+
+# Partition clock taps
+# A partition's flops see its core_clk pin plus its internal insertion. Each pin is tapped from
+# the buffer-only net of the register tree whose slow arrival, plus the wire to the pin (0.25 ps
+# a micron), plus that insertion, comes nearest the median arrival at the top's register leaves;
+# each micron also counts 0.1 ps against the net, so that a near net wins a tie. The insertion
+# is the slow view's longest clock-tree path with the sign-off constraints' 5% late derate, and
+# 15 ps for the slew that the top's tree gives the pin, which the view's ideal edge leaves out:
+# on a trial tree with the view's mean path alone, the partitions' flops came 63 ps after the
+# top's median at SS.
+global partition_clock_pins
 if {[llength $partition_clock_pins]} {
   set ::clock_tree_built 1
   source $::env(FLOW_SDC)
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  set insertion [view_insertion $::env(PORT_VIEWS)/sqm_port_slow.lib core_clk]
+  set insertion [expr {1.05 * [view_insertion $::env(PORT_VIEWS)/sqm_port_slow.lib core_clk] + 15.0}]
   set unit [expr {double([[block] getDbUnitsPerMicron])}]
   foreach entry $partition_clock_pins {
     lassign $entry inst_name pin root_name
@@ -178,6 +284,9 @@ if {[llength $partition_clock_pins]} {
           lappend leaf_times $time
         }
       }
+      if {![llength $leaf_times]} {
+        utl::error FLW 786 "No register leaf below $root_name"
+      }
       set leaf_times [lsort -real $leaf_times]
       set median($root_name) [lindex $leaf_times [expr {[llength $leaf_times] / 2}]]
     }
@@ -190,17 +299,69 @@ if {[llength $partition_clock_pins]} {
     foreach candidate $candidates($root_name) {
       lassign $candidate net time x y
       set distance [expr {(abs($x - $px) + abs($y - $py)) / $unit}]
-      set score [expr {abs($time - $target) + 0.25 * $distance}]
+      set score [expr {abs($time + 0.25 * $distance - $target) + 0.1 * $distance}]
       if {$best eq "" || $score < $best_score} {
         set best $candidate
         set best_score $score
+        set best_distance $distance
       }
     }
     lassign $best net time x y
     $iterm connect $net
     utl::info FLW 770 [format "%s/%s on %s: %.1f ps at the tap for a target of %.1f ps, %.1f um away" \
-      $inst_name $pin [$net getName] $time $target [expr {(abs($x - $px) + abs($y - $py)) / $unit}]]
+      $inst_name $pin [$net getName] $time $target $best_distance]
   }
 }
+
+# pclk tree delayed to core_clk's median
+# In scan shift both root muxes pass scan_clk, and the APB registers feed core registers, the
+# partitions' rate selects and the APB outputs. The pclk tree is short (228 flops): on run T7 its
+# flops took scan_clk about 300 ps before core_clk's, and hold in shift failed by up to 313 ps
+# on 160 such paths. Buffers between the pclk root mux and its tree bring the pclk flops' median
+# arrival to core_clk's at SS, about 25 ps a buffer (a trial tree went from 239 to 543 ps with
+# twelve). In the functional modes pclk is asynchronous to core_clk, and its
+# port budgets count from its own mean arrival, so the delay costs nothing there.
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set core_median [median_arrival core_clk_int core_clk]
+set pclk_median [median_arrival pclk_int pclk]
+set pclk_step 25.0
+set pclk_buffers [expr {max(0, int(round(($core_median - $pclk_median) / $pclk_step)))}]
+set pclk_root [[block] findNet pclk_int]
+set pclk_mux [[$pclk_root getFirstOutput] getInst]
+lassign [$pclk_mux getLocation] mux_x mux_y
+set pclk_loads {}
+foreach iterm [$pclk_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend pclk_loads $iterm
+  }
+}
+set previous $pclk_root
+for {set i 0} {$i < $pclk_buffers} {incr i} {
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "pclk_delay_$i"]
+  set net [odb::dbNet_create [block] "pclk_delay_net_$i"]
+  if {$i == 0} {
+    foreach iterm $pclk_loads {
+      $iterm disconnect
+    }
+  }
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $mux_x $mux_y
+  $buffer setPlacementStatus PLACED
+  set previous $net
+}
+if {$pclk_buffers > 0} {
+  foreach iterm $pclk_loads {
+    $iterm connect $previous
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 796 [format "pclk tree: %d buffers at its root, median arrival %.1f ps before and %.1f ps after, core_clk's %.1f ps (SS, placement parasitics)" \
+  $pclk_buffers $pclk_median [median_arrival pclk_int pclk] $core_median]
 
 source $::env(FLOW_DIR)/cts_repair.tcl

@@ -1,9 +1,14 @@
-# Scan enable
+# Scan enable and scan mode
 # Placement reads scan_en as held low, so it reaches its 18,000 loads unbuffered, which stops
 # the global router (GRT-0229). The flow's constraints leave it free from the clock tree on,
-# and it is buffered here, ahead of the first global route.
+# and it is buffered here, ahead of the first global route. scan_mode stays held low in the
+# flow's constraints, and the repair leaves a constant net alone: on run T7 it reached the
+# root muxes, the partitions and the 20 scan-out gates unbuffered (2.57 ns of slew at SS). It
+# is freed for this repair and held again after it.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 # Hold repair, second round
 # The tree step's repair left the PCS inputs up to 54 ps short of hold at FF (run T7), each
