@@ -19,11 +19,7 @@ foreach net {core_clk_int pclk_int} {
 # Placement left each root mux in the die's interior, with a long-wire buffer between it and the
 # clock pin: on run T7 the port, that buffer and the mux took 211 ps of core_clk's insertion at
 # SS. Buffers between a clock port and its root mux are removed here, and the mux moves beside
-# the port's pin, on a legal site of its own row, 1 um in from the core's edge, and is fixed
-# there (FIRM): on run T8, left PLACED, the tree builder moved the core mux to the middle of the
-# die (x = 200.9 um), and repair then put a long-wire buffer back between it and its pin (the
-# port, that buffer and the mux 176 ps at SS). Each mux takes the next row down from the last.
-set row_step 0
+# the port's pin, one row in from the core's edge. detailed_placement after the tree legalizes it.
 foreach {port net} {core_clk core_clk_int pclk pclk_int} {
   set root [[[block] findNet $net] getFirstOutput]
   set mux [$root getInst]
@@ -66,31 +62,12 @@ foreach {port net} {core_clk core_clk_int pclk pclk_int} {
   }
   set box [lindex [$bterm getBPins] 0]
   set pin_box [$box getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  # The west-most row that holds the pin's height, then one row lower for each mux placed before
-  set west [tcl::mathfunc::min {*}[lmap row [[block] getRows] {lindex [$row getOrigin] 0}]]
-  set rows {}
-  foreach row [[block] getRows] {
-    lassign [$row getOrigin] row_x row_y
-    if {$row_x == $west} {
-      lappend rows [list $row_y $row]
-    }
-  }
-  set rows [lsort -integer -index 0 $rows]
-  set index 0
-  for {set i 0} {$i < [llength $rows]} {incr i} {
-    if {[lindex $rows $i 0] <= $pin_y} {
-      set index $i
-    }
-  }
-  set row [lindex $rows [expr {max(0, $index - $row_step)} ] 1]
-  incr row_step
-  lassign [$row getOrigin] row_x y
-  set site_width [[$row getSite] getWidth]
-  set x [expr {$row_x + int(ceil([um 1.0] / double($site_width))) * $site_width}]
-  $mux setOrient [$row getOrient]
+  set core [[block] getCoreArea]
+  set row_height [um 0.27]
+  set x [expr {[$core xMin] + [um 1.0]}]
+  set y [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2) / $row_height * $row_height}]
   $mux setLocation $x $y
-  $mux setPlacementStatus FIRM
+  $mux setPlacementStatus PLACED
   utl::info FLW 771 [format "Clock root %s: %d buffers from the port removed, mux %s beside the pin at %.2f um" \
     $net $removed [$mux getName] [expr {$y / double([[block] getDbUnitsPerMicron])}]]
 }
