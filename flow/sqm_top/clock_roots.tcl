@@ -19,7 +19,10 @@ foreach net {core_clk_int pclk_int} {
 # Placement left each root mux in the die's interior, with a long-wire buffer between it and the
 # clock pin: on run T7 the port, that buffer and the mux took 211 ps of core_clk's insertion at
 # SS. Buffers between a clock port and its root mux are removed here, and the mux moves beside
-# the port's pin, one row in from the core's edge. detailed_placement after the tree legalizes it.
+# the port's pin. The tree builder then moves the core_clk mux back towards its sinks (x = 200.9
+# um on run T8), and repair buffers the wire from the pin again. Fixed at the pin instead (trial
+# T9), the mux drove the same 200 um to the tree's root through a buffer, and the insertion came
+# out the same (461 to 561 ps at SS against 463 to 563 ps), so the mux is left PLACED.
 foreach {port net} {core_clk core_clk_int pclk pclk_int} {
   set root [[[block] findNet $net] getFirstOutput]
   set mux [$root getInst]
