@@ -5,35 +5,41 @@
 # builder gave each gate a tree of its own and then delayed the whole register tree to match the
 # deepest one (five delay buffers, 122 ps at SS, on run T7), and the gated flops still spread
 # over 200 ps. Here every gate's flops are cut by placement into groups of at most
-# CLOCK_GATE_SINKS, by halving the longer side each time, and each group gets a copy of the gate
-# (same clock, enable and test enable), at its centre, strong enough to drive the group alone.
+# CLOCK_GATE_SINKS (16) within 30 um, by halving the longer side each time, and each group gets
+# a copy of the gate (same clock, enable and test enable), at its centre, strong enough to drive
+# the group alone.
 # The tree builder is given the root nets only (CTS_ARGS -clk_nets), so that it builds no tree
 # behind a copy, and it puts the copies on a tree of their own, balanced against the register
 # tree. detailed_placement after the tree legalizes the copies.
 source $::env(FLOW_DIR)/lib.tcl
 
 set gate_sinks [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 16}]
+# At most 30 um across a group, either way
+set gate_span [um 30.0]
 set gate_master_name ICGx8DC_ASAP7_75t_R
 set gate_master [[ord::get_db] findMaster $gate_master_name]
 if {$gate_master eq "NULL"} {
   utl::error FLW 790 "No $gate_master_name for the clock gate copies"
 }
 
-# Flop clock pins halved along the longer side until each group has at most max pins.
-# Each item is {iterm x y}.
-proc split_groups {items max} {
-  if {[llength $items] <= $max} {
-    return [list $items]
-  }
+# Flop clock pins halved along the longer side until each group has at most max pins and spans
+# at most span (database units) on either side. Each item is {iterm x y}. Run T8 split by count
+# alone, and a few groups then held flops from two clusters about 90 um apart: their gates' nets
+# left 61 clock pins above 60 ps of slew at TT (271 ps at worst), and the enables that reach
+# gates so far apart missed the 320 ps slew limit.
+proc split_groups {items max span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $max && max($width, $height) <= $span)} {
+    return [list $items]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max] \
-    [split_groups [lrange $sorted $half end] $max]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $max $span] \
+    [split_groups [lrange $sorted $half end] $max $span]]
 }
 
 set gates 0
@@ -68,7 +74,7 @@ foreach inst [[block] getInsts] {
     lappend inputs $pin $net
   }
   set index 0
-  foreach group [split_groups $items $gate_sinks] {
+  foreach group [split_groups $items $gate_sinks $gate_span] {
     set largest [expr {max($largest, [llength $group])}]
     set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]

@@ -5,9 +5,12 @@
 # flow's constraints, and the repair leaves a constant net alone: on run T7 it reached the
 # root muxes, the partitions and the 20 scan-out gates unbuffered (2.57 ns of slew at SS). It
 # is freed for this repair and held again after it.
+# The repair aims 20% inside the slew and capacitance limits: run T8, repaired to the limits on
+# placement estimates, routed with up to 364 ps of slew against 320 ps on long enable and data
+# nets.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
-repair_design_helper
+repair_design -verbose -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_mode]
 
 # Hold repair, second round
