@@ -307,5 +307,7 @@ proc scan_out_gate {scan_out scan_mode} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+  # Timing-driven global placement removes every buffer first (run T8 lost these 20)
+  $buffer setDoNotTouch 1
   return $gate
 }

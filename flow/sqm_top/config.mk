@@ -89,7 +89,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/sqm_top/route_prep.tcl
 # the die's north and south edges, and ten rounds about 100 places of the same size. The detailed
 # router takes them from there, and sign-off's routing check judges the result.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The incremental global route after repair does not take -allow_congestion and stopped on the
-# same overflows (GRT-0232), so repair at global route is left out and the clock-tree step's
-# repair stands.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route: up to run T7 the incremental global route after it stopped on the
+# edge-strip overflows (GRT-0232, it does not take -allow_congestion), so it was left out. Run T8
+# routed globally with no overflow, and its routed setup came out 116 ps short at SS in the merge
+# tree, where the tree step's repair, on placement estimates, had seen none; the repair now runs
+# again on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,3 +1,36 @@
+source $::env(FLOW_DIR)/lib.tcl
+
+# Scan-out port buffers
+# Each scan_out port is driven through a buffer after its scan_mode gate (lib.tcl,
+# scan_out_gate). A placement from before that buffer was kept from remove_buffers has none
+# (run T8); any that is missing is added here, beside the gate, and kept from later repair.
+set added_port_buffers 0
+foreach port [ports_matching scan_out*] {
+  set bterm [[block] findBTerm $port]
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 772 "$port has no driver"
+  }
+  set gate [$driver getInst]
+  if {[string match BUF* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} $port]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "${name}_buffer"]
+  set gated_net [odb::dbNet_create [block] "${name}_gated"]
+  $driver disconnect
+  $driver connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $port_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  incr added_port_buffers
+}
+utl::info FLW 773 "Scan-out port buffers added: $added_port_buffers"
+
 # Scan enable and scan mode
 # Placement reads scan_en as held low, so it reaches its 18,000 loads unbuffered, which stops
 # the global router (GRT-0229). The flow's constraints leave it free from the clock tree on,
