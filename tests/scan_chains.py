@@ -12,6 +12,24 @@ class ChainError(Exception):
     pass
 
 
+def buffered_from(module, net, port):
+    """Whether net carries the port's signal through buffers alone (the flow buffers scan_mode)"""
+    drivers = {}
+    for instance in module.instances:
+        if netlist.is_buffer(instance.cell) and "Y" in instance.pins and "A" in instance.pins:
+            drivers[instance.pins["Y"][0]] = instance.pins["A"][0]
+    sources = {}
+    for left, right in module.assigns:
+        sources[left] = right
+    seen = set()
+    while net not in seen:
+        if net == port:
+            return True
+        seen.add(net)
+        net = drivers.get(net, sources.get(net, net))
+    return False
+
+
 def trace(modules, module, start, partition_chains, loads):
     """Flops, inverters and stages of the chain that starts at a scan_in port bit"""
     aliases = {}
@@ -40,8 +58,9 @@ def trace(modules, module, start, partition_chains, loads):
                 elif netlist.is_inverter(instance.cell) and pin == "A":
                     queue.append((instance.pins["Y"][0], inversion + 1))
                 elif (netlist.base_cell(instance.cell) or "").startswith("AND2") and pin == "A" \
-                        and instance.pins.get("B", [None])[0] == "scan_mode":
-                    # The top's scan-out gate, which scan_mode opens in shift
+                        and buffered_from(module, instance.pins.get("B", [None])[0], "scan_mode"):
+                    # The top's scan-out gate, which scan_mode opens in shift, through the
+                    # buffers that the flow puts on scan_mode
                     queue.append((instance.pins["Y"][0], inversion))
                 elif netlist.is_scan_flop(instance.cell) and pin == "SI":
                     found.append(("flop", instance, inversion))
