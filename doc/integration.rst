@@ -28,7 +28,9 @@ Hand-off views
      - sqm_port
      - timing model at SS, TT and FF, each written in a session of its own from constraints without a
        driving cell. Every clock is at its pin, and the top picks the mode by cutting the arcs of the
-       clocks that it stops.
+       clocks that it stops. The path from each PCS clock pin and scan_clk through the rate mux to
+       fifo_wclk is one positive-unate combinational arc per clock (flow/sqm_port/view_clock_arcs.py
+       rewrites the generator's edge arcs, whose falling one had a negative delay).
    * - Netlist
      - sqm_port, sqm_top
      - final Verilog netlist with scan chains stitched
@@ -116,7 +118,13 @@ Not yet delivered
 =================
 
 The partition is signed off and its views are final. The top is routed and its GDS is merged with
-the partitions' (run T7), but it is not signed off: setup, hold, clock slew and the scan-out ports
-still fail, and flat timing and the core_clk tree miss their limits (README, "What is closed and what
-is open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
+the partitions' (run T8), but it is not signed off: setup in the merge tree, hold in shift, clock
+and data slew behind a few clock-gate copies, the scan-out port buffers and one DRC marker still
+fail, and flat timing and the core_clk tree miss their limits (README, "What is closed and what is
+open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
 change.
+
+The top's PCS input budgets count from the write clock pin of each port's first FIFO RAM, which
+stands for the partition's rx registers (inside its view) at every corner; flat timing counts the
+same budgets from the registers themselves. The resets' input delays name the bare clock, so that
+their one-period bound is counted from the pin.

@@ -1403,16 +1403,22 @@ Inside the routed partition (run P3) the mean core_clk arrival is 172 ps at SS a
 the mean rx arrival through the rate mux is 380 ps at SS and 212 ps at FF, against the 500 ps limit.
 Its registers on port paths lie within 16 ps of the mean.
 
-The top's tree is still the tool's own, with three changes around it. The root scan muxes are
-upsized to x2 cells before the tree. The RAMs' core_clk pins are taken off the tool's macro tree and
-hung on the nearest ungated leaf of the register tree, because the macro tree clocked them well
-before the flops around them. The partitions' core_clk pins are taken off as well and tapped from
-the register tree at the depth that the partition's own insertion (148 to 164 ps at SS in its slow
-view) calls for, so that the tool no longer delays the whole register tree to match them. With
-these the register tree still settles near 575 ps at SS, since the tool balances it against the
-branches behind the FIFO readers' 96 clock gates, and those spread over about 200 ps
-(runs/second_full_pass.rst). The trunk with one tap per column, and gated branches balanced with
-the free ones, are what bring the top within its limits, and they are not built yet.
+The top's tree is built by the tool from the root nets, with these changes around it
+(runs/third_full_pass.rst). Each clock gate of the FIFO readers' stores and the egress buffers is
+split by placement into copies (ICGx8DC), each driving at most 16 of its flops within 30 um with no
+tree behind it; the tool puts the copies on a tree of their own, clustered four at a time within
+20 um, and each net of that tree whose copies come early against the free flops' median arrival
+gets a chain of buffers in front of them. The RAMs' core_clk pins are taken off the tool's macro
+tree and hung on the nearest ungated leaf of the register tree, because the macro tree clocked them
+well before the flops around them. The partitions' core_clk pins are taken off as well and tapped
+from the register tree at the depth that the partition's own insertion calls for: the slow view's
+longest clock-tree path (164 ps at SS) with the 5% late derate, 15 ps for the pin's slew and the
+wire to the pin. The pclk tree is delayed at its root to core_clk's median, so that the two agree
+in scan shift, where both root muxes pass scan_clk. On run T8 core_clk reaches every sink in 479 to
+613 ps at SS with 134 ps of skew (130 ps at FF), against 545 to 738 ps and 193 ps on T7; the worst
+sinks stand behind a few gate copies whose flops lay 90 um apart, which the 30 um bound now
+prevents. The trunk with one tap per column is not built: trial trees found no gain in moving the
+root mux to the west pins, since the 200 um to the middle of the die cost the same either way.
 
 
 Boundary budgets

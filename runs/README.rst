@@ -138,8 +138,35 @@ unless a row says otherwise.
      - 0
      - 0 (router)
      - 401.8 x 200.9 um
+   * - C1 to C7
+     - sqm_top
+     - clock-tree trials on T7's placement
+     - see third_full_pass.rst
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - core_clk 443 to 544 ps, skew 102 ps at SS (C7)
+   * - T8
+     - sqm_top
+     - detailed route, ECO and signoff run
+     - -116.2 ps (SS, FAST and SLOW, merge tree); shift +734.8 ps
+     - -2.41 ns (82 endpoints)
+     - -0.6 ps (FF); shift -40.2 ps
+     - 0
+     - 0 (router), 1 (deck, V1.S.2)
+     - 401.8 x 200.9 um, 76.5% utilization, 98,923 placed cells
+   * - T9 (stopped)
+     - sqm_top
+     - tree step on T8's placement, root muxes fixed at their pins
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - core_clk 461 to 561 ps at SS (placement estimate), as T8
 
-P5 gives the partition's figures in the README, and T7 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
+P5 gives the partition's figures in the README, and T8 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
 delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
 Runs that decided something have a record:
@@ -150,6 +177,8 @@ Runs that decided something have a record:
 - ``bench_apb_access.rst``: the first top-level bench runs, which never completed an APB access.
 - ``second_full_pass.rst``: P4 and P5, the edge-strip runs S1 to S4, the clock-tree runs X0 to X3,
   and T7, the first routed top and its sign-off run.
+- ``third_full_pass.rst``: the causes of T7's misses, the clock-tree trials C1 to C7, T8 and its
+  sign-off run, and the stopped trial T9.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
-``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5) and ``sqm_top_routed.png`` (T7).
+``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5) and ``sqm_top_routed.png`` (T8).

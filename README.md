@@ -21,9 +21,11 @@ records are in [runs/](runs/).
 The RTL is frozen at commit ac5438c, with two later changes that failing tests called for: the
 frame parser's word counter now resets (commit 0fc5149), and a descriptor FIFO assertion excuses
 the edge after a reset (commit a0e10d0). The partition is routed and signed off:
-`signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5). The top is routed for the
-first time (run T7, runs/second_full_pass.rst) and is **not signed off**: its figures and verdict
-stand below, and what is open stands in the next section and in `signoff/pending`.
+`signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5). The top's latest full run
+is T8 (runs/third_full_pass.rst), built with the flow of commit 892fc63; it is **not signed off**:
+its figures and verdict stand below, and what is open stands in the next section and in
+`signoff/pending`. The flow has moved on since T8 (commits 233fdc1 and 1b535db, see the next
+section); no full run of it is recorded here yet.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -34,65 +36,65 @@ stand below, and what is open stands in the next section and in `signoff/pending
 | partition utilization | 58% | 58.6% (85.1 x 56.2 um die) | run P5, a0e10d0 |
 | SLVT share, sqm_port | at most 28% | 0% | run P5, a0e10d0 |
 | DRC and router violations, sqm_port | none | none | run P5, a0e10d0 |
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run P5, a0e10d0 |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run P5, a0e10d0 |
-| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T7, a0e10d0 |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run T8, 892fc63 |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run T8, 892fc63 |
+| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T8 |
 | mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P5, a0e10d0 |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T7, a0e10d0 |
-| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF FAIL: clocks (slew), and a pending row for the gate-level runs that now pass 24 of 24; open: size, slack, electrical | run T7, a0e10d0 |
-| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | -151.7, -85.0, -310.6 ps (open) | run T7, a0e10d0 |
-| hold slack, sqm_top (fast: SS, FF; shift: SS) | 0 or more | -22.7, -14.4, -312.5 ps (open) | run T7, a0e10d0 |
-| clock slew at TT, sqm_top | at most 60 ps | 298 ps on 293 clock pins behind FIFO-reader gates (open) | run T7, a0e10d0 |
-| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T7, a0e10d0 |
-| DRC and LVS, sqm_top | none | none (deck on 173 of 861 windows), LVS clean | run T7, a0e10d0 |
-| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations | run T7, a0e10d0 |
-| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup -221.5 ps (FAST, SS), hold -5.2 ps (FF); shift hold -570.7 ps (open) | make flat-timing on T7 and P5, ad71d52 |
-| core_clk insertion and skew, every sink | 560 ps, 100 ps | 545 to 738 ps and 193 ps at SS, 147 ps skew at FF (open) | make clock-tree on T7 and P5, ad71d52 |
-| rx insertion and skew through the mux | 500 ps, 100 ps | at most 440 ps, 39 ps skew at SS | make clock-tree on T7 and P5, ad71d52 |
-| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T7 and P5, ad71d52 |
-| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T7 and P5, ad71d52 |
-| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T7 and P5, ad71d52 |
-| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | FAIL: fifo_wclk unknown until 50.6 ns while in reset; then 620.6 ps, 275 of 275 | make mode-switch-final on P5, 06f9c9b |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T8, 892fc63 |
+| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF FAIL: drc (one V1.S.2 marker); open: size, slack, clocks, electrical | run T8, 892fc63 |
+| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | -116.2, -116.2, +734.8 ps (open) | run T8, 892fc63 |
+| hold slack, sqm_top (fast: SS, FF; shift: SS) | 0 or more | +7.4, -0.6, -40.2 ps (open) | run T8, 892fc63 |
+| clock slew at TT, sqm_top | at most 60 ps | 271.7 ps on 46 clock pins behind three clock-gate copies (open) | run T8, 892fc63 |
+| data slew, sqm_top | at most 320 ps | 429 ps at SS on 52 pins, clock-gate enables (open) | run T8, 892fc63 |
+| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T8, 892fc63 |
+| DRC and LVS, sqm_top | none | one V1.S.2 marker (deck on 173 of 861 windows), LVS clean | run T8, 892fc63 |
+| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations | run T8, 892fc63 |
+| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup -116.4 ps (SS), hold -0.9 ps (FF); shift hold -366.8 ps (open) | make flat-timing on T8 and P5, 1b535db |
+| core_clk insertion and skew, every sink | 560 ps, 100 ps | 479 to 613 ps and 134 ps at SS, 130 ps skew at FF (open) | make clock-tree on T8 and P5, 1b535db |
+| rx insertion and skew through the mux | 500 ps, 100 ps | at most 425 ps, 39 ps skew at SS | make clock-tree on T8 and P5, 1b535db |
+| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T8 and P5, 1b535db |
+| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T8 and P5, d43e984 |
+| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T8 and P5, 1b535db |
+| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on P5, 670df69 |
 | cells, sqm_port (plan) | 19,000 | 12,911 synthesized, 16,251 placed with taps | run P5, a0e10d0 |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check (open) | run T7, a0e10d0 |
-| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T7, a0e10d0 |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check, 98,923 placed (open) | run T8, 892fc63 |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T8, 892fc63 |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference and protocol models, the RTL (frozen), the testbench with
 100% line and branch coverage at both levels, the mutation bars of both levels, the partition from
 RTL to GDS with SIGNOFF PASS, its hand-off views (LEF, and Liberty at SS, TT and FF, each written in a
-session of its own from constraints without a driving cell), the top's placement, clock tree and
-routing to GDS with the partitions merged, its crossing list, and the four-state simulation.
+session of its own from constraints without a driving cell, with the forwarded clock's arcs
+rewritten as combinational ones), the top's placement, clock tree and routing to GDS with the
+partitions merged, its crossing list, the four-state simulation and the mode-switch result on the
+routed partition.
 
-Open:
+Open (run T8, runs/third_full_pass.rst):
 
-- The top's sign-off run fails on timing and clocks (run T7, runs/second_full_pass.rst). Setup misses
-  by 151.7 ps at SS on the partitions' FIFO write data into the FIFO RAMs (whose views are typical
-  only), by 85 ps in the merge tree in SLOW mode, and by up to 311 ps in shift mode, where the
-  resets and the APB shadow copies are also short of hold and recovery. The scan-in ports miss hold
-  into the partitions by 22.7 ps. The clock tree leaves 293 pins behind the FIFO readers' clock gates
-  at 298 ps of slew (TT), against 60 ps. scan_mode, held constant in the flow's constraints, reaches
-  the 20 scan-out gates unbuffered (2.57 ns of slew), and those gates drive their ports with no
-  buffer.
-- Flat timing misses setup by 221.5 ps at SS on every PCS input. The partition's rx tree (about
-  212 ps at FF through the rate mux) is not balanced at its inputs, so its view asks the top for
-  about 160 ps of hold delay at FF on each of them, which the top's 8,000 delay cells in the edge
-  strips give. Flat timing counts the same inputs from the registers' mean clock arrival, and then
-  that delay eats the setup window. The cure is in the partition (delay its PCS inputs against its
-  own tree, so that its view asks for no hold at the pins), followed by a new top run. Shift mode
-  misses hold by up to 571 ps flat.
-- The top's core_clk tree is still the tool's own: 545 to 738 ps of insertion and 193 ps of skew at
-  SS against 560 ps and 100 ps. The trunk with one tap per column and clock gates balanced with the
-  free branches are not built yet.
+- Setup misses by 116.2 ps at SS in the merge tree (82 endpoints, FAST and SLOW): long wires at the
+  end of the path, and a capture clock 81 ps early. The last repair ran on placement estimates;
+  repair at global route is back in the flow since commit 1b535db, and has not been through a full
+  run yet.
+- Two scan hops miss hold by 0.6 ps at FF. In shift mode, hold misses by 30.4 ps at SS from
+  apb_pwdata into the APB write register and by 40.2 ps at the scan_out[8] port; the flow repairs
+  hold in FAST mode only.
+- Clock slew reaches 271.7 ps at TT (limit 60 ps) on 46 pins, and the clock-gate enables up to 429
+  ps at SS (limit 320 ps): a few clock-gate copies drive flops that lie about 90 um apart, since the
+  copies were cut by count alone. Groups are held within 30 um since commit 233fdc1.
+- The 20 scan_out ports are still driven by their scan_mode gates: timing-driven placement removed
+  the new port buffers. They are kept since commit 1b535db.
+- One DRC marker (V1.S.2, corner spacing between two V1 cuts) in the deck's 173 windows.
+- core_clk reaches its sinks in 479 to 613 ps at SS with 134 ps of skew (130 ps at FF), against
+  560 ps and 100 ps; T7 had 545 to 738 ps and 193 ps. The tree is the tool's H-tree from the root
+  nets, with the clock gates split by placement and balanced against the free flops; the plan's
+  trunk with one tap per column is not built.
+- Flat timing in shift mode misses hold by up to 366.8 ps inside the partitions, on paths from the
+  rx domain to the core domain, which the flat shift constraints time on the one scan clock.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
   size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
   the eight verdict queues about 3,100 each. No function was cut to reach the figure.
-- The mode-switch bench fails on P5's netlist before the first switch. Its check starts at 31 ns on
-  the assumption that the rate mux's enable flops, which have no reset, leave their power-up state
-  within 30 ns. On this netlist fifo_wclk stays unknown or pulses short until 50.6 ns, all of it
-  while both resets are asserted. The ten switches that follow pass (620.6 ps, 275 of 275 frames).
-  The bench uses the kit's zero-delay models, so it shows logical glitch-freedom only.
+- The mode-switch bench uses the kit's zero-delay models, so it shows logical glitch-freedom only.
 - The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
 - The partition's utilization is 58.6%. The project holds it to the plan's 58% with two points
   either way, which the floorplan check has used since the first placement.
