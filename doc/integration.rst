@@ -118,10 +118,9 @@ Not yet delivered
 =================
 
 The partition is signed off and its views are final. The top is routed and its GDS is merged with
-the partitions' (run T8), but it is not signed off: setup in the merge tree, hold in shift, clock
-and data slew behind a few clock-gate copies, the scan-out port buffers and one DRC marker still
-fail, and flat timing and the core_clk tree miss their limits (README, "What is closed and what is
-open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
+the partitions' (run T10), but it is not signed off: setup on two endpoints, hold in shift at the
+scan and APB ports, data slew on a few long nets and one DRC marker still fail, and flat timing and
+the core_clk insertion miss their limits (README, "What is closed and what is open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
 change.
 
 The top's PCS input budgets count from the write clock pin of each port's first FIFO RAM, which

@@ -166,7 +166,17 @@ unless a row says otherwise.
      - not run
      - core_clk 461 to 561 ps at SS (placement estimate), as T8
 
-P5 gives the partition's figures in the README, and T8 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
+   * - T10
+     - sqm_top
+     - detailed route, ECO and signoff run (T8's placement)
+     - -9.1 ps (SS, FAST and SLOW, 2 endpoints); shift +724.6 ps
+     - -0.017 ns
+     - +7.5 ps (FF); shift -42.7 ps
+     - 0
+     - 0 (router), 1 (deck, V1.S.2)
+     - 401.8 x 200.9 um, 76.7% utilization, 99,350 placed cells
+
+P5 gives the partition's figures in the README, and T10 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
 delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
 Runs that decided something have a record:
@@ -178,7 +188,7 @@ Runs that decided something have a record:
 - ``second_full_pass.rst``: P4 and P5, the edge-strip runs S1 to S4, the clock-tree runs X0 to X3,
   and T7, the first routed top and its sign-off run.
 - ``third_full_pass.rst``: the causes of T7's misses, the clock-tree trials C1 to C7, T8 and its
-  sign-off run, and the stopped trial T9.
+  sign-off run, the stopped trial T9, and T10 and its sign-off run.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
-``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5) and ``sqm_top_routed.png`` (T8).
+``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5) and ``sqm_top_routed.png`` (T10).

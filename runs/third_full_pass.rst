@@ -243,15 +243,115 @@ sqm_top_t8_clock_tree.txt):
      - FAIL in reset, power-up script
      - PASS, 620.6 ps, 275 of 275
 
-Changes after T8
-================
+Top T10
+=======
 
-Two changes answer T8's remaining slew and port-buffer misses, and one its setup miss; none has
-been through a full run yet:
+Three changes answer T8's misses (commits 233fdc1 and 1b535db):
 
-- Clock-gate groups are halved until they span at most 30 um as well as 16 flops (commit 233fdc1;
-  505 copies on T8's placement, against 312).
+- Clock-gate groups are halved until they span at most 30 um as well as 16 flops (505 copies on
+  T8's placement, against 312).
 - The scan-out port buffer is dont_touch, so that remove_buffers keeps it, and route_prep.tcl adds
-  any that a placement lacks (commit 1b535db).
-- Repair at global route runs again (SKIP_INCREMENTAL_REPAIR = 0, commit 1b535db), and the repair
-  before global route aims 20% inside the slew and capacitance limits (commit 233fdc1).
+  any that a placement lacks.
+- Repair at global route runs again (SKIP_INCREMENTAL_REPAIR = 0), and the repair before global
+  route aims 20% inside the slew and capacitance limits.
+
+T10 starts from T8's placed database (3_place.odb; the flow's placement stage is unchanged apart
+from the scan-out buffers, which T8's placement had lost and route_prep.tcl put back: 20 added).
+It was built in a work folder of its own and moved to build/sqm_top for the ECO stage and sign-off.
+Wall time on 8 threads: tree step 10 minutes (5,480 hold cells; the gate nets needed 33 delay
+buffers, against 80 on T8), global route with repair 16 (1,205 repair buffers on 66 nets, 806 and
+187 hold cells, setup +5.1 ps after repair, no overflow), detailed route 61 (0 violations, 28 GB),
+finish 10, ECO 10 (no hold miss left, no swap).
+
+``signoff run signoff/sqm_top.toml -j 8 --record`` on T10 (runs/excerpts/sqm_top_t10_signoff_verdict.txt):
+
+.. code-block:: text
+
+   SIGNOFF FAIL sqm_top (not signed off): 24 passed; failed: clocks; open: size, drc, slack, electrical
+
+The clocks check failed only on its pending row: every item of its own passed (clock-pin slew
+51.8 ps at TT against 60 ps), and signoff asks for a row under which nothing fails to be removed.
+The row is removed, so the same layout reads open on size, drc, slack and electrical.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff run)
+     - T8
+     - T10
+   * - setup slack at SS: FAST, SLOW, shift
+     - -116.2, -116.2, +734.8 ps
+     - -9.1, -9.1, +724.6 ps
+   * - setup slack at TT and FF (FAST)
+     - +188.6, +264.1 ps
+     - +191.7, +267.8 ps
+   * - hold slack, FAST: SS, TT, FF
+     - +7.4, +4.5, -0.6 ps
+     - +19.3, +12.2, +7.5 ps
+   * - hold slack, shift: SS, TT, FF
+     - -40.2, -37.0, -37.2 ps
+     - -37.6, -40.0, -42.7 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 271.7 ps on 46 pins
+     - 51.8 ps
+   * - clock skew, port skew (signoff)
+     - 126.6 ps, 44.9 ps
+     - 89.8 ps, 37.4 ps
+   * - data slew over 320 ps at SS
+     - 52 pins (429 ps)
+     - 82 pins (472 ps)
+   * - scan-out ports without a buffer
+     - 20
+     - 0
+   * - DRC markers outside the stock rules
+     - 1 (V1.S.2)
+     - 1 (V1.S.2, elsewhere)
+   * - IR drop, power, utilization
+     - 1.39%, 226 mW, 76.5%
+     - 1.39%, 227 mW, 76.7%
+   * - placed cells
+     - 98,923
+     - 99,350
+
+The worst setup path (runs/excerpts/sqm_top_t10_worst_setup.txt) runs from the APB merge-hold
+register to FIFO reader 0's hold counter, with the capture clock 107 ps ahead of the launch clock.
+The data slew misses moved: the repair before global route cleared the gate enables, and the worst
+pins are now a long net into the merge tree's half register (472 ps) and a few wide fanouts, which
+the repair at global route left above the limit once routed.
+
+Project checks on T10 with P5 (excerpts sqm_top_t10_flat_timing.txt and sqm_top_t10_clock_tree.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - T8 with P5
+     - T10 with P5
+   * - flat-timing, setup at SS
+     - -116.4 ps (FAST and SLOW)
+     - -42.0 ps (FAST and SLOW, 5 endpoints), shift met
+   * - flat-timing, hold
+     - -0.9 ps (FF), -366.8 ps (shift, SS)
+     - +2.8 ps (FF), -395.8 ps (shift, SS)
+   * - clock-tree, core_clk at SS
+     - 479 to 613 ps, skew 133.8 ps
+     - 478 to 570 ps, skew 92.4 ps
+   * - clock-tree, core_clk skew at FF
+     - 129.8 ps
+     - 69.6 ps
+   * - clock-tree, rx at SS
+     - at most 425 ps, skew 39.3 ps
+     - at most 424 ps, skew 39.3 ps
+   * - floorplan-targets
+     - PASS, summed IR 1.615%
+     - PASS, summed IR 1.615%
+   * - scan-shift, four-state
+     - 22 of 22, 0 of 76 unknown
+     - 22 of 22, 0 of 76 unknown
+
+Next: the two setup endpoints and the shift-mode hold at the scan and APB ports, by an ECO stage
+that swaps flavours for setup at SS and adds hold delay in shift; the data slew on the merge tree's
+long nets; the flat shift constraints for the partitions' rx-to-core paths; the last 10 ps of
+core_clk insertion; and the DRC marker.
