@@ -118,8 +118,7 @@ It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,muta
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, and the floorplan and scan check, together with its run on a bad input. From a
-clean checkout with 8 jobs it took 1,029 s (commit 0ef5c9e); with 4 jobs, beside a flow run, 1,557 s
-(commit 2766fbc).
+clean checkout with 8 jobs and an empty HOME it took 1,026 s (commit 7670eaf).
 
 Sign-off, outside CI (hours):
 
