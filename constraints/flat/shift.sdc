@@ -81,6 +81,34 @@ proc mux_inputs {port} {
 set_disable_timing [concat [mux_inputs core_clk] [mux_inputs pclk] \
   {*}[lmap p $ports {mux_inputs rx${p}_fast_clk}] {*}[lmap p $ports {mux_inputs rx${p}_slow_clk}]]
 
+# Each copy's rx side
+# In the partition's own shift constraints the rx flops run on the partition's scan_clk pin and
+# the core flops on its core_clk pin, as two clocks, and every crossing between them is bounded
+# and has no hold check. Flat, both come from the one scan_clk port. A clock of its own at each
+# copy's scan mux output gives the rx side the partition's clock again, so that the crossings
+# are timed as the partition times them.
+proc rx_clock_root {p} {
+  set pins [get_pins -of_objects [get_nets "u_port\\\[$p\\\].u_partition/scan_clk"] -filter "direction == input"]
+  while {[llength $pins]} {
+    set next {}
+    foreach pin $pins {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+        lappend next {*}[get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      } else {
+        return $output
+      }
+    }
+    set pins $next
+  }
+  error "rx_clock_root: partition $p's scan_clk reaches no mux"
+}
+foreach p $ports {
+  create_generated_clock -name scan_rx_$p -source [get_ports scan_clk] -divide_by 1 [rx_clock_root $p]
+}
+
 # Derates
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
@@ -128,4 +156,28 @@ foreach p $ports {
   set_max_delay -ignore_clock_latency -from [get_clocks rx_slow_$p] -to [get_clocks rx_fast_$p] $rx_fast_period
   set_false_path -hold -from [get_clocks rx_fast_$p] -to [get_clocks rx_slow_$p]
   set_false_path -hold -from [get_clocks rx_slow_$p] -to [get_clocks rx_fast_$p]
+}
+
+# Each copy's crossings between its rx and core sides: the partition's shift constraints bound
+# them to one core_clk period and give them no hold check, since synchronizers and handshakes
+# carry every one of them (the crossing list of the partition's sign-off configuration). The
+# exceptions name only the copy's own registers, so that the scan ports and the FIFO RAMs keep
+# their checks.
+set scan_registers [all_registers -clock scan_clk -cells]
+foreach p $ports {
+  set prefix "u_port\[$p\].u_partition/"
+  set core_side {}
+  foreach cell $scan_registers {
+    if {[string first $prefix [get_full_name $cell]] == 0} {
+      lappend core_side $cell
+    }
+  }
+  set rx_side [all_registers -clock scan_rx_$p -cells]
+  if {![llength $core_side] || ![llength $rx_side]} {
+    error "partition $p: no rx or no core registers found for its crossings"
+  }
+  set_max_delay -ignore_clock_latency -from $rx_side -to $core_side $core_period
+  set_max_delay -ignore_clock_latency -from $core_side -to $rx_side $core_period
+  set_false_path -hold -from $rx_side -to $core_side
+  set_false_path -hold -from $core_side -to $rx_side
 }
