@@ -492,13 +492,10 @@ foreach skipped $hold_skipped {
   puts "ECO route: shift hold not mended: $skipped"
 }
 
-# Database, parasitics, netlist and DEF for the GDS
+# Database, netlist, DEF for the GDS, and parasitics last: extraction rewrites the wires in
+# memory without the router's patches (run T11's DEF, written after it, lost all 160,564)
 file mkdir $::env(ECO_OUT)
 write_db $::env(ECO_OUT)/6_final.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
-write_spef $::env(ECO_OUT)/6_final.spef
-stage "extracted"
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -513,4 +510,7 @@ foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $::env(ECO_OUT)/6_final.def
-stage "written"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+write_spef $::env(ECO_OUT)/6_final.spef
+stage "written and extracted"
