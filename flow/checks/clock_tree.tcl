@@ -77,6 +77,21 @@ proc insertion {pin clock side} {
 # that feeds the FIFO macros. ICG cells pass the clock on to their own sinks and are no sinks
 # themselves. The rate mux's enable synchronizers run on the raw PCS clock ahead of the mux
 # and are listed apart.
+# Clocks that the constraints derive from a clock with its own edges: the flat shift constraints
+# give each partition copy's rx side a clock of its own at the copy's scan mux, so that the copy's
+# crossings are timed as the partition times them. Their sinks count as the master's.
+proc derived_clocks {clock} {
+  global level mode
+  if {$level eq "sqm_top" && $mode eq "shift" && $clock eq "scan_clk"} {
+    set names [lmap derived [get_clocks -quiet scan_rx_*] {get_name $derived}]
+    if {[llength $names] != 8} {
+      stop "shift: [llength $names] partition rx clocks derived from scan_clk, 8 expected"
+    }
+    return $names
+  }
+  return {}
+}
+
 set macro_pins {}
 set macros [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
 if {[llength $macros]} {
@@ -100,8 +115,14 @@ proc sinks {clock} {
     }
   }
   foreach pin $macro_pins {
-    if {[get_property $pin name] in {clk rclk wclk} && [insertion $pin $clock max] ne ""} {
-      dict set found [get_full_name $pin] [list ram $pin]
+    if {[get_property $pin name] ni {clk rclk wclk}} {
+      continue
+    }
+    foreach name [concat $clock [derived_clocks $clock]] {
+      if {[insertion $pin $name max] ne ""} {
+        dict set found [get_full_name $pin] [list ram $pin $name]
+        break
+      }
     }
   }
   # The partition's constraints start the forwarded clock at fifo_wclk, with the rx tree up
@@ -121,6 +142,7 @@ foreach clock $clocks {
   if {![llength [get_clocks -quiet $clock]]} {
     stop "no clock $clock"
   }
+  set derived [derived_clocks $clock]
   set counts [dict create partition 0 top 0 ram 0 mux 0]
   set late {}
   set early {}
@@ -132,6 +154,12 @@ foreach clock $clocks {
     }
     set max [insertion $pin $name_at_pin max]
     set min [insertion $pin $name_at_pin min]
+    foreach other $derived {
+      if {$max eq "" && $min eq ""} {
+        set max [insertion $pin $other max]
+        set min [insertion $pin $other min]
+      }
+    }
     if {$max eq "" || $min eq ""} {
       fail "$level $mode $corner $clock: no arrival at $name"
       continue
