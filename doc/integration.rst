@@ -118,10 +118,17 @@ Not yet delivered
 =================
 
 The partition is signed off and its views are final. The top is routed and its GDS is merged with
-the partitions' (run T10), but it is not signed off: setup on two endpoints, hold in shift at the
-scan and APB ports, data slew on a few long nets and one DRC marker still fail, and flat timing and
-the core_clk insertion miss their limits (README, "What is closed and what is open"). Its views from ``make handoff`` serve floorplanning and early integration only, and will
-change.
+the partitions' (run T11), but it is not signed off: setup on one scan input path, hold by a few
+picoseconds on four scan hops (one at FF in the functional modes, three in shift) and one DRC
+marker still fail, and flat timing and the core_clk insertion miss their limits (README, "What is
+closed and what is open"). Its views from ``make handoff`` serve floorplanning and early
+integration only, and will change.
+
+The top's scan-out port nets carry repeaters every 90 um or less from the scan-out gates to the
+ports on the west edge, and hold cells for shift sit in front of the APB input registers, the
+scan-out drivers and some scan hops, both added by the routing ECO (runs/top_eco.rst). The shift
+constraints at chip level should reference the scan and APB ports as the top's do (mean arrival
+of scan_clk at the registers).
 
 The top's PCS input budgets count from the write clock pin of each port's first FIFO RAM, which
 stands for the partition's rx registers (inside its view) at every corner; flat timing counts the

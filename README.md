@@ -22,10 +22,11 @@ The RTL is frozen at commit ac5438c, with two later changes that failing tests c
 frame parser's word counter now resets (commit 0fc5149), and a descriptor FIFO assertion excuses
 the edge after a reset (commit a0e10d0). The partition is routed and signed off:
 `signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5). The top's latest run is
-T10 (runs/third_full_pass.rst): the flow of commit 1b535db from T8's placed database, which that
-flow's placement stage would give again but for the 20 scan-out port buffers that its global
-route step put back. It is **not signed off**: its figures and verdict stand below, and what is
-open stands in the next section and in `signoff/pending`.
+T11 (runs/top_eco.rst): T10's routed database (runs/third_full_pass.rst, flow of commit 1b535db
+from T8's placement) through the routing ECO stage of commits 24d7ef6 and 11b9ae1. It is **not
+signed off**: `signoff run` reads **SIGNOFF OPEN**, with every failing check on the pending list
+(size, drc, slack). Its figures stand below, and what is open stands in the next section and in
+`signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -36,31 +37,31 @@ open stands in the next section and in `signoff/pending`.
 | partition utilization | 58% | 58.6% (85.1 x 56.2 um die) | run P5, a0e10d0 |
 | SLVT share, sqm_port | at most 28% | 0% | run P5, a0e10d0 |
 | DRC and router violations, sqm_port | none | none | run P5, a0e10d0 |
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run T10, 1b535db |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run T10, 1b535db |
-| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T10 |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run T11, 11b9ae1 |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run T11, 11b9ae1 |
+| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T11 |
 | mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P5, a0e10d0 |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T10, 1b535db |
-| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF FAIL: clocks, only for its pending row, which had gone stale (the clocks check's own items all pass; the row is removed, so the same layout reads open); open: size, drc, slack, electrical | run T10, 1b535db |
-| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | -9.1, -9.1, +724.6 ps (open) | run T10, 1b535db |
-| hold slack, sqm_top (fast: SS, TT, FF) | 0 or more | +19.3, +12.2, +7.5 ps | run T10, 1b535db |
-| hold slack, sqm_top (shift: SS, TT, FF) | 0 or more | -37.6, -40.0, -42.7 ps (open) | run T10, 1b535db |
-| clock-pin slew at TT, sqm_top | at most 60 ps | 51.8 ps | run T10, 1b535db |
-| data slew, sqm_top | at most 320 ps | 472 ps at SS on 82 pins (open) | run T10, 1b535db |
-| scan-out port buffers | a buffer at each port | 20 of 20 | run T10, 1b535db |
-| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T10, 1b535db |
-| DRC and LVS, sqm_top | none | one V1.S.2 marker (deck on 173 of 861 windows) (open), LVS clean | run T10, 1b535db |
-| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations | run T10, 1b535db |
-| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup -42.0 ps (SS), hold +2.8 ps (FF); shift hold -395.8 ps (open) | make flat-timing on T10 and P5, 2766fbc |
-| core_clk insertion and skew, every sink | 560 ps, 100 ps | 478 to 570 ps and 92 ps at SS, 70 ps skew at FF (insertion open) | make clock-tree on T10 and P5, 2766fbc |
-| rx insertion and skew through the mux | 500 ps, 100 ps | at most 424 ps, 39 ps skew at SS | make clock-tree on T10 and P5, 2766fbc |
-| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T10 and P5, 2766fbc |
-| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T10 and P5, 2766fbc |
-| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T10 and P5, 2766fbc |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T11, 11b9ae1 |
+| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open, each on the pending list: size, drc, slack | run T11, 11b9ae1 |
+| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | -17.1, -17.1, +700.9 ps (open) | run T11, 11b9ae1 |
+| hold slack, sqm_top (fast: SS, TT, FF) | 0 or more | +7.6, +3.3, -2.1 ps (open) | run T11, 11b9ae1 |
+| hold slack, sqm_top (shift: SS, TT, FF) | 0 or more | -0.5, -3.4, -4.9 ps (open) | run T11, 11b9ae1 |
+| clock-pin slew at TT, sqm_top | at most 60 ps | 51.8 ps | run T11, 11b9ae1 |
+| data slew, sqm_top | at most 320 ps | met at every corner | run T11, 11b9ae1 |
+| scan-out port buffers | a buffer at each port | 20 of 20 | run T11, 11b9ae1 |
+| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T11, 11b9ae1 |
+| DRC and LVS, sqm_top | none | one V1.S.2 marker, where T10 had it (deck on 173 of 861 windows) (open), LVS clean | run T11, 11b9ae1 |
+| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations (ECO routing included) | run T11, 11b9ae1 |
+| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup -26.6 ps (SS), hold -2.1 ps (FF); shift hold -5.1 ps (FF) (open) | make flat-timing on T11 and P5, 11b9ae1 |
+| core_clk insertion and skew, every sink | 560 ps, 100 ps | 481 to 575 ps and 94 ps at SS, 73 ps skew at FF (insertion open) | make clock-tree on T11 and P5, 11b9ae1 |
+| rx insertion and skew through the mux | 500 ps, 100 ps | at most 424 ps, 39 ps skew at SS | make clock-tree on T11 and P5, 11b9ae1 |
+| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T11 and P5, 8f7df39 |
+| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T11 and P5, 11b9ae1 |
+| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T11 and P5, 11b9ae1 |
 | mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on P5, 670df69 |
 | cells, sqm_port (plan) | 19,000 | 12,911 synthesized, 16,251 placed with taps | run P5, a0e10d0 |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check, 99,350 placed (open) | run T10, 1b535db |
-| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T10, 1b535db |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check, 99,693 placed (open) | run T11, 11b9ae1 |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T11, 11b9ae1 |
 
 ## What is closed and what is open
 
@@ -69,28 +70,30 @@ Closed: the specification, the reference and protocol models, the RTL (frozen), 
 RTL to GDS with SIGNOFF PASS, its hand-off views (LEF, and Liberty at SS, TT and FF, each written in a
 session of its own from constraints without a driving cell, with the forwarded clock's arcs
 rewritten as combinational ones), the top's placement, clock tree and routing to GDS with the
-partitions merged, its crossing list, its functional-mode hold, clock-pin slew and core_clk skew,
-the scan-out port buffers, the four-state simulation, the scan shift through every chain and the
-mode-switch result on the routed partition.
+partitions merged, its crossing list, clock-pin slew and core_clk skew, the scan-out port buffers,
+the data slew at every corner (run T11), the four-state simulation, the scan shift through every
+chain and the mode-switch result on the routed partition.
 
-Open (run T10, runs/third_full_pass.rst):
+Open (run T11, runs/top_eco.rst):
 
-- Setup misses by 9.1 ps at SS on two endpoints (the APB merge-hold register into FIFO reader 0's
-  hold counter, with the capture clock 107 ps ahead of the launch clock). Flat timing misses by up
-  to 42.0 ps at SS on five endpoints (a scan input into partition 3's descriptor chain, a partition's
-  head_valid into a test-and-set engine, and the same APB path).
-- In shift mode, hold misses by up to 42.7 ps at the scan_out[8] port and by up to 18.1 ps from the
-  APB address and data ports into the APB registers; the flow repairs hold in FAST mode only. Flat
-  timing in shift misses hold by up to 395.8 ps inside the partitions, on paths from the rx domain
-  to the core domain, which the flat shift constraints time on the one scan clock.
-- Data slew reaches 472 ps at SS against 320 ps on 82 pins, on long nets into the merge tree's half
-  register and a few wide fanouts.
-- One DRC marker (V1.S.2, corner spacing between two V1 cuts) in the deck's 173 windows; T8 had one
-  elsewhere.
-- core_clk reaches its last sink 570 ps after the pin at SS, against 560 ps (skew 92 ps at SS and
-  70 ps at FF, within 100 ps). The tree is the tool's H-tree from the root nets, with the clock gates
-  split by placement and balanced against the free flops; the plan's trunk with one tap per column
-  is not built.
+- Setup misses by 17.1 ps at SS on one endpoint: scan_in[7] into partition 3's scan_in[1], through
+  the flow's three buffers and two repeaters that the ECO added to take 298 ps of slew off the
+  partition pin. Flat timing misses by 26.6 ps at SS on the same path and on scan_in[6] (42.0 ps on
+  T10).
+- Hold misses by 2.1 ps at FF in FAST and SLOW on one scan hop (a FIFO store flop into reader 7's
+  hold counter), which the ECO's own timing read more than 12 ps above zero; in shift, by up to
+  4.9 ps at FF on three endpoints (0.5 ps at SS). T10's shift misses of up to 42.7 ps at the scan
+  and APB ports are mended by the ECO's hold cells.
+- One DRC marker (V1.S.2, corner spacing between two V1 cuts) in the deck's 173 windows, where T10
+  had it: routing the nets around it again brought the cuts back.
+- core_clk reaches its last sink 575 ps after the pin at SS, against 560 ps (skew 94 ps at SS and
+  73 ps at FF, within 100 ps). The root mux sits in the middle of the die, 185 ps from the pin; the
+  ECO's trunk buffers gained nothing. The tree is the tool's H-tree from the root nets, with the
+  clock gates split by placement and balanced against the free flops; the plan's trunk with one tap
+  per column is not built.
+- A second pass of the routing ECO (lighter hold cells where setup is short, more of the scan_in[7]
+  path on the faster flavour) ran its first sessions on T11 but not its routing, and is not in this
+  version.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
   size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
   the eight verdict queues about 3,100 each. No function was cut to reach the figure.
@@ -136,7 +139,7 @@ Other targets:
 | `make bench` | the testbench through `signoff` on both levels |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make final-port`, `make final-top` | the flow to GDS |
-| `make eco-port`, `make eco-top` | the ECO stage on the routed database, and its GDS |
+| `make eco-port`, `make eco-top` | the ECO stage on the routed database, and its GDS (the top's adds the routing ECO: repeaters, hold cells in shift, slew repair, setup flavours) |
 | `make views-port` | the partition's LEF and Liberty, one session a corner |
 | `make handoff` | the hand-off views of both levels in build/handoff |
 | `make pictures` | the layout pictures of both routed levels in runs/ |
