@@ -144,9 +144,13 @@ What is left:
   edge out of the pin (49 ps of slew there, from 298 ps) but the top's view-based timing now counts
   their delay; flat timing gained 15 ps on the same path.
 - Hold -2.1 ps at FF in FAST and SLOW: a FIFO store flop of reader 2 into reader 7's scan hop
-  (SI). Hold at SS is +7.6 ps. The ECO's own timing read this path more than 12 ps above zero,
-  so no list held it. Its parasitics come from the flow's extraction, and signoff's from its own
-  with the kit's via resistances; that difference is the likely cause, not yet shown.
+  (SI). Hold at SS is +7.6 ps. The ECO's shift-mode timing read this path more than 12 ps above
+  zero, so no list held it, and no step after the routing ECO times hold in the functional mode.
+  The cause, found after the run: signoff reads the clock gates (ICGx*DC) without the condition
+  on their clock arc (``when : "(ENA) + (!ENA * SE)"``), and the ECO read the stock Liberty. A
+  session at FF in shift on T11 with signoff's Liberty gives signoff's three misses exactly
+  (-4.9, -2.1, -1.8 ps), and with the stock Liberty -2.3 and -1.8 ps and nothing on the store
+  hop. The SPEF is not the cause: the ECO's and signoff's are identical but for their date line.
 - Shift hold -4.9 ps at FF on 3 endpoints: scan_in[18] into an APB scan hop (new: the path was
   above the 12 ps target on T10 and reads -2.3 ps at FF in the ECO's own timing of T11), the same
   store hop, and u_apb.feed_id[15] (-1.8 ps), which the ECO left for want of setup slack.
@@ -202,8 +206,9 @@ Next
   repeaters on the scan_in[7] path among them (worst setup +20.5 ps in the ECO's own timing,
   before routing). Its detailed routing ran out of the machine's memory beside a sign-off run and
   a timing session, and it is not in this version.
-- The ECO's timing should read parasitics extracted with the via resistances that signoff uses,
-  so that the FF store hop shows up in its lists.
+- The ECO's sessions should read runtime copies of the sequential Liberty with the clock gates'
+  arc condition taken out, as signoff reads them, and the functional hold swaps should run again
+  after the routing ECO.
 - The V1.S.2 marker needs the two cells moved apart, or a different pin access for one of them.
 - The last 15 ps of core_clk insertion: the root mux in the middle of the die costs 185 ps from the
   pin; moving it west needs the tree built again.

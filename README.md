@@ -81,7 +81,8 @@ Open (run T11, runs/top_eco.rst):
   partition pin. Flat timing misses by 26.6 ps at SS on the same path and on scan_in[6] (42.0 ps on
   T10).
 - Hold misses by 2.1 ps at FF in FAST and SLOW on one scan hop (a FIFO store flop into reader 7's
-  hold counter), which the ECO's own timing read more than 12 ps above zero; in shift, by up to
+  hold counter), which the ECO's own timing read more than 12 ps above zero: it read the clock
+  gates' clock arcs with their Liberty condition, which signoff takes out; in shift, by up to
   4.9 ps at FF on three endpoints (0.5 ps at SS). T10's shift misses of up to 42.7 ps at the scan
   and APB ports are mended by the ECO's hold cells.
 - One DRC marker (V1.S.2, corner spacing between two V1 cuts) in the deck's 173 windows, where T10
