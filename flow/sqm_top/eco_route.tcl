@@ -380,7 +380,10 @@ stage "repair_design done ([llength $port_buffers] scan-out port buffers free du
 # 4. Placement and routing of what changed
 # Cells that the DRC list moves: "move INSTANCE SITES" shifts the instance by that many sites
 # before legalization, so that its pins sit elsewhere on the routing grid and all its nets,
-# clock nets too, are routed again
+# clock nets too, are routed again. A cell moves once: the first pass marks it (the property
+# eco_drc_moved, kept in the database), and a later pass leaves it where it is, since a second
+# shift of one site would bring its pins back onto the same place on the tracks (a site is 54 nm,
+# one and a half M1 pitches).
 set moved [dict create]
 if {[info exists ::env(ECO_DRC_POINTS)] && $::env(ECO_DRC_POINTS) ne ""} {
   set handle [open $::env(ECO_DRC_POINTS)]
@@ -397,9 +400,14 @@ if {[info exists ::env(ECO_DRC_POINTS)] && $::env(ECO_DRC_POINTS) ne ""} {
     if {$inst eq "NULL"} {
       utl::error FLW 818 "DRC list: no instance $name"
     }
+    if {[odb::dbIntProperty_find $inst eco_drc_moved] ne "NULL"} {
+      utl::info FLW 826 "DRC list: $name was moved by an earlier pass and stays"
+      continue
+    }
     set width [[[$inst getMaster] getSite] getWidth]
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $sites * $width}] $y
+    odb::dbIntProperty_create $inst eco_drc_moved $sites
     dict set moved $name [list $x $y]
   }
   close $handle
