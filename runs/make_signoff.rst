@@ -281,3 +281,46 @@ sqm_top_m2_flat_timing.txt):
 The make-built tree is worse than T12's: core_clk reaches its sinks 490 to 605 ps after the pin
 at SS (skew 115.2 ps) against T12's 481 to 575 ps (93.8 ps); at FF 311 to 394 ps (skew 82.9 ps).
 The rx trees read as T12's (385 to 424 ps, skew 39.3 ps at SS).
+
+The audits that M2's run had not printed
+----------------------------------------
+
+In the next session the machine still held M2's build folder, and the checks that the run had
+not printed were run on M2's layout by themselves, with a folder of their own
+(``signoff run signoff/sqm_top.toml -j 4 --only clocks,constrained,sdc,exceptions,levels,goals,faults``,
+from the clone at f3a0ded). They took 4,117 s, most of it in the three timing audit sessions
+(fast, slow and shift at SS, about 35 minutes each at one thread):
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed, 4116 s
+   PASS  exceptions   3 of 3 items passed, 4117 s
+   PASS  sdc          47 of 47 items passed, 4118 s
+   PASS  levels       1 of 1 items passed, 0 s
+   ERROR goals        0 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+
+``constrained`` passed too (report.json; passed checks without items print no line). goals
+erred because ``--only`` left out the bench, whose two figures it judges; the full run judges them.
+record was not run. So of M2's checks only drc failed (the one V1.S.2 marker) and size stood
+open.
+
+The DRC marker was then read on M2's layout. It lies between the router's V1 cut on the CLK pin
+of the clock gate ``u_fifo_read[6].u_reader.u_store.g_entry[1].u_gate.u_icg`` (ICGx8DC, net
+``clknet_leaf_126_core_clk_int``, cut at 297.540-297.558, 109.422-109.440 um) and the cell's own
+V1 cut on that pin (297.518-297.536, 109.458-109.476 um): 4 nm apart in x and 18 nm in y, 18.4 nm
+corner to corner against 23. The same cut stands in the GDS of the top's routed database before
+the ECO, so a rebuild at the same thread count routes it again. Commit 3ba66a2 lists the marker and
+moves that gate one site east in the ECO's first pass (its west neighbour abuts it; the sites east
+of it hold fillers). A move now acts in the first pass only: the second pass used to shift the cell
+again, and two shifts of one site (108 nm, three M1 pitches) bring its pins back to the same place
+on the tracks. The entries of T10 and T11, whose moves acted on unrelated cells of the make-built
+placement, were taken out. The move itself was run on M2's ECO input database in openroad: the
+first pass moved the gate by 54 nm, and the second left it (FLW-0826).
+
+Where core_clk's time goes on M2's layout, at SS in the fast mode (sta, both netlists with
+signoff's parasitics; the capture clock path of the setup check at the worst sink's D pin, early
+side): the trunk from the pin through two ECO repeaters and a wire buffer to the root mux output
+takes 169 ps early (197 ps late); below it, the gated branch to
+``u_fifo_read[0].u_reader.u_store.g_entry[5].value[56]$_DFF_P_`` has eight tree levels and the
+clock gate, and a branch of the ungated tree (``core_clk_int_regs``) has ten levels of 27 to 51 ps.
