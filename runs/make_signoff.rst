@@ -321,6 +321,6 @@ first pass moved the gate by 54 nm, and the second left it (FLW-0826).
 Where core_clk's time goes on M2's layout, at SS in the fast mode (sta, both netlists with
 signoff's parasitics; the capture clock path of the setup check at the worst sink's D pin, early
 side): the trunk from the pin through two ECO repeaters and a wire buffer to the root mux output
-takes 169 ps early (197 ps late); below it, the gated branch to
+takes 173 ps early (197 ps late); below it, the gated branch to
 ``u_fifo_read[0].u_reader.u_store.g_entry[5].value[56]$_DFF_P_`` has eight tree levels and the
 clock gate, and a branch of the ungated tree (``core_clk_int_regs``) has ten levels of 27 to 51 ps.
