@@ -324,3 +324,142 @@ side): the trunk from the pin through two ECO repeaters and a wire buffer to the
 takes 173 ps early (197 ps late); below it, the gated branch to
 ``u_fifo_read[0].u_reader.u_store.g_entry[5].value[56]$_DFF_P_`` has eight tree levels and the
 clock gate, and a branch of the ungated tree (``core_clk_int_regs``) has ten levels of 27 to 51 ps.
+
+M3: make signoff's steps from a clean checkout, to the end
+==========================================================
+
+M3 is a fresh clone of commit b6e2927 with an empty build folder, brought to commit 3ba66a2 three
+minutes in, while the partition's flow ran; 3ba66a2 changes only the top's ECO inputs (the DRC
+list and the move of a listed cell in the first pass only). The steps of ``make signoff`` ran
+side by side as in M2: ``make views-port`` at 8 flow threads, then ``make signoff-port``
+(``SIGNOFF_JOBS=4``) beside ``make eco-top`` at 12 threads, then ``make signoff-top``
+(``SIGNOFF_JOBS=12``, ``--record``) with, beside it, scan-shift, four-state, mode-switch-final and
+the pictures one after the other, and flat-timing and clock-tree (each mode in a work folder of
+its own) once the run had judged its parasitics, and floorplan-targets after the run's report.
+
+Partition
+---------
+
+``make views-port`` took 43 minutes (07:13 to 07:56), and ``make signoff-port`` 16 more:
+**SIGNOFF PASS**, 27 passed. Its report's figures equal M2's but for the RTL simulation's run
+time, and its record check passed 17 of 17 against ``runs/signoff.csv`` (P5). The partition's
+picture came out byte for byte as the committed one.
+
+Top, to the routed database
+---------------------------
+
+From 07:56 to 09:28 (92 minutes at 12 threads): synthesis 3 minutes, floorplan 1, placement 15,
+the tree step 10, global route 13 (no overflow), detailed route 45 (0 violations) and the final
+report 6. The ECO stage's functional swaps found nothing to swap, and the first pass's hold
+lists held the same counts as M1 and M2 (8, 14 and 159 endpoints under 12 ps in shift at SS, TT
+and FF; 0 and 116 in the functional mode at TT and FF).
+
+The routing ECO
+---------------
+
+The first pass's routing session made the same edits as M2's (25 scan-out repeaters, 2 core_clk
+trunk buffers, 162 hold cells at 159 endpoints, 91 partition-input repeaters, 6 flavour swaps)
+and moved the listed clock gate 54 nm east (FLW-0819). Its detailed routing stopped 16 minutes in
+with DRT-1231 on the same SE pin as M1 and M2, and the session stopped (FLW-0824) with the pin in
+``eco_route_access_pins.txt``. make ran the session again from the same routed database: it made
+the same edits, took the wires off that pin's net too (FLW-0825, 685 nets against 684), and its
+detailed routing went 4,098, 171, 85, 0 markers in 27 minutes (runs/excerpts/sqm_top_m3_eco_route.txt).
+This is the first routing session run with commit d61adea's retry and b55d076's marker guard;
+both acted as intended.
+
+The second pass's lists held 0, 0 and 9 endpoints under 12 ps in shift at SS, TT and FF, and 0 and
+6 in the functional mode at TT and FF. Its routing session added 9 hold cells and 2
+partition-input repeaters, made 5 flavour swaps, left the gate where the first pass had put it
+(FLW-0826), read +17.9 ps of setup before detailed routing, and routed 377, 16, 8, 0 markers in
+27 minutes. make wrote the GDS at 10:56: the ECO stage took 88 minutes.
+
+The top's sign-off run
+----------------------
+
+``make signoff-top`` took 47 minutes (10:56 to 11:43), and ``signoff run`` on
+``signoff/sqm_top.toml`` gave (runs/excerpts/sqm_top_m3_signoff_verdict.txt):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2069 s
+           note: the deck ran on 173 of the die's 861 windows; --seed draws others
+   OPEN  size         1 of 2 items passed, 33 s
+   SIGNOFF OPEN sqm_top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but size passed, DRC among them: the V1.S.2 marker of M2 is gone with the gate's move,
+and the deck found no other on the windows it ran on (173 of 861, the same draw as M2's, since
+no seed was given; the other 688 windows were not run). record wrote the run's 15 figures to
+``runs/signoff.csv`` (``--record``), in place of T12's. The worst slack of its timing sessions, one
+mode and corner a session, in ps (worst path: runs/excerpts/sqm_top_m3_worst_setup.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - fast
+     - +17.9
+     - +195.8
+     - +269.7
+     - +29.5
+     - +18.0
+     - +12.0
+   * - slow
+     - +17.9
+     - +195.8
+     - +269.7
+     - +29.5
+     - +18.0
+     - +12.0
+   * - shift
+     - +693.5
+     - +822.6
+     - +894.6
+     - +29.5
+     - +18.0
+     - +11.2
+
+Other figures of the report: clock-pin slew 53.45 ps at TT (at most 60), IR drop 1.394% (9.76
+mV, at most 2.0%), 227.1 mW, utilization 76.7%, 99,717 placed cells, 80,022 by the size check and
+85,729 synthesized, 774,387 um of wire; mutants 27 of 30 and 19 of 20 (control); line and branch
+coverage 100% (1,041 lines, 476 branches). Setup at SS is 2.3 ps below T12's (+20.2) and 6.0 ps
+below M2's (+23.9); hold is within 1.2 ps of both.
+
+The project's own checks
+------------------------
+
+.. code-block:: text
+
+   make flat-timing: PASS (each mode at SS and FF)
+   flat fast  SS setup WNS       5.2 ps  violating endpoints 0
+   flat fast  SS hold  WNS      12.5 ps  violating endpoints 0
+   flat fast  FF setup WNS     269.7 ps  violating endpoints 0
+   flat fast  FF hold  WNS       1.8 ps  violating endpoints 0
+   flat slow  SS setup WNS      17.9 ps  violating endpoints 0
+   flat slow  SS hold  WNS      12.5 ps  violating endpoints 0
+   flat slow  FF setup WNS     269.7 ps  violating endpoints 0
+   flat slow  FF hold  WNS       1.8 ps  violating endpoints 0
+   flat shift SS setup WNS     229.1 ps  violating endpoints 0
+   flat shift SS hold  WNS      14.8 ps  violating endpoints 0
+   flat shift FF setup WNS     652.3 ps  violating endpoints 0
+   flat shift FF hold  WNS       1.8 ps  violating endpoints 0
+   make clock-tree: FAIL in fast and slow at SS (core_clk insertion 613.1 ps > 560, skew 110.5 ps > 100); PASS in shift
+   make scan-shift: SCAN SHIFT PASS: 22/22 chains passed (sqm_port 2/2, sqm_top 20/20)
+   make four-state: FOUR STATE PASS: 76 control outputs checked in 1876 cycles, 0 unknown
+   make mode-switch-final: MODE SWITCH PASS (10 switches, shortest fifo_wclk pulse 620.6 ps, 275 of 275 frames, 0 lost)
+   make floorplan-targets: FLOORPLAN TARGETS PASS (widest channel 12.00 um; SLVT 0.00% and 0.00%); IR TOTAL PASS (0.221% + 1.394% = 1.615%, limit 3.0%)
+
+Flat timing's setup in the fast mode at SS (+5.2 ps) is 12.7 ps below the top's own session
+(+17.9 ps), where M2 read +11.9 against +23.9: the flat run times the partitions from their
+netlists and parasitics, not their views. It passes, with 5.2 ps to spare. core_clk reaches its
+sinks 502.6 to 613.1 ps after the pin at SS (skew 110.5 ps; runs/excerpts/sqm_top_m3_clock_tree.txt),
+8 ps later than in M2 and 38 ps later than T12; the rx trees read as M2's (at most 424.4 ps, skew
+39.3 ps). Of make signoff's steps only clock-tree failed (exit 2), and the top's verdict is
+OPEN; both stand on the pending list. Every other step passed. The layout picture is
+runs/sqm_top_routed.png (``make pictures`` in M3's clone); T12's is kept as
+runs/sqm_top_t12_routed.png.
