@@ -211,8 +211,17 @@ unless a row says otherwise.
      - 0
      - 2,861 (router, first ECO pass), 0 (router, second pass); deck not ended
      - 401.8 x 200.9 um; see make_signoff.rst
+   * - M3
+     - both
+     - make signoff's steps from a clean checkout of 3ba66a2 (top at 12 threads), signoff run on both levels
+     - partition as P5 (SIGNOFF PASS); top +17.9 ps (SS, FAST and SLOW), shift +693.5 ps; top SIGNOFF OPEN (size)
+     - 0
+     - +12.0 ps (FF); shift +11.2 ps (FF)
+     - 0
+     - 0 (router, both ECO passes), 0 (deck, 173 of 861 windows)
+     - 401.8 x 200.9 um, 76.7% utilization, 99,717 placed cells
 
-P5 gives the partition's figures in the README, and T12 the top's. P1 is the partition at DESC_DEPTH 20 with scan flops
+P5 gives the partition's figures in the README, and M3 the top's (T12's until M3). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
 delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
 Runs that decided something have a record:
@@ -228,8 +237,11 @@ Runs that decided something have a record:
 - ``top_eco.rst``: the causes of T10's misses, the top's routing ECO stage, T11 and its
   sign-off run, and the second pass T12 and its sign-off run.
 - ``make_signoff.rst``: make signoff from a clean checkout (M1), where it stopped, and its rerun;
-  M2, its steps on a new machine, and where the top's routing ECO stopped.
+  M2, its steps on a new machine, and where the top's routing ECO stopped; M2's DRC marker; M3,
+  the steps from a clean checkout to the end, with both sign-off runs and the own checks.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
-``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5), ``sqm_top_routed.png`` (T12) and
-``sqm_top_m2_routed.png`` (M2, written by ``make pictures`` in M2's clone).
+``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),
+``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2) and ``sqm_top_routed.png`` (M3),
+the last three written by ``make pictures``. ``signoff.csv`` holds the figures that ``signoff run
+--record`` wrote: the partition's from P5, the top's from M3.
