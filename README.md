@@ -20,21 +20,16 @@ records are in [runs/](runs/).
 
 The RTL is frozen at commit ac5438c, with two later changes that failing tests called for: the
 frame parser's word counter now resets (commit 0fc5149), and a descriptor FIFO assertion excuses
-the edge after a reset (commit a0e10d0). The partition is routed and signed off:
-`signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5, and the same figures from
-a clean checkout, run M1). The top's latest run is T12 (runs/top_eco.rst): T10's routed database
-(runs/third_full_pass.rst, flow of commit 1b535db from T8's placement) through the routing ECO
-stage of commits 24d7ef6 and 11b9ae1 (T11) and a second pass of that stage by the scripts of
-commits c256e3c to 12e7a84. It is **not signed off**: `signoff run` reads **SIGNOFF OPEN**, 28
-checks passed, and the only open one is size, whose limit the design's cell count is far above.
-Timing, DRC, LVS, electrical and IR drop pass. `make signoff` from a clean checkout has not
-run to its end (runs/make_signoff.rst): M1 stopped in the top's global route at commit b52e91a
-and its rerun in the routing ECO, and M2, its steps from a clean checkout of b192b9f on a new
-machine, rebuilt the partition with P5's figures and SIGNOFF PASS and routed the top with 0
-violations, but its routing ECO's first pass stopped once on a literal report path (mended at
-f3a0ded) and, run again, ended its retried detailed routing with 2,861 markers; commits b55d076
-and d61adea stop the session on markers and retry in a session of its own, not yet run. Figures stand below, and what is open
-stands in the next section and in `signoff/pending`.
+the edge after a reset (commit a0e10d0). `make signoff`'s steps ran to their end from a clean
+checkout of commit 3ba66a2 (run M3, runs/make_signoff.rst): both levels from the RTL to GDS
+through the ECO stages, `signoff run` on each, and the project's own checks. The partition is
+signed off: `signoff run` gives **SIGNOFF PASS** on `signoff/sqm_port.toml` (run P5; M1, M2 and
+M3 rebuilt it with the same figures). The top is **not signed off**: `signoff run` on
+`signoff/sqm_top.toml` reads **SIGNOFF OPEN**, 28 checks passed, and the only open one is size,
+whose limit the design's cell count is far above. Timing in every mode and corner, DRC, LVS,
+electrical, clock and IR drop checks pass. Of the own checks, only clock-tree fails: core_clk
+reaches its last sink 613 ps after the pin at SS, against 560 ps, with 110 ps of skew against 100.
+Figures stand below, and what is open stands in the next section and in `signoff/pending`.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -45,31 +40,31 @@ stands in the next section and in `signoff/pending`.
 | partition utilization | 58% | 58.6% (85.1 x 56.2 um die) | run P5, a0e10d0 |
 | SLVT share, sqm_port | at most 28% | 0% | run P5, a0e10d0 |
 | DRC and router violations, sqm_port | none | none | run P5, a0e10d0 |
-| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run T12, 12e7a84 |
-| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run T12, 12e7a84 |
-| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and T12 |
+| egress throughput (bench_egress_words_per_cycle) | at least 1.0 | 1.0 | run M3, 3ba66a2 |
+| test-and-set rate (bench_tas_decisions_per_cycle) | at least 0.5 | 0.5 | run M3, 3ba66a2 |
+| line and branch coverage, both levels | 90% | 100% and 100% | runs P5 and M3 |
 | mutants, sqm_port (all, control) | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | run P5, a0e10d0 |
-| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run T12, 12e7a84 |
-| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open, on the pending list: size | run T12, 12e7a84 |
-| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | +20.2, +20.2, +701.6 ps | run T12, 12e7a84 |
-| hold slack, sqm_top (fast: SS, TT, FF) | 0 or more | +20.2, +15.2, +12.0 ps | run T12, 12e7a84 |
-| hold slack, sqm_top (shift: SS, TT, FF) | 0 or more | +20.2, +15.2, +10.9 ps | run T12, 12e7a84 |
-| clock-pin slew at TT, sqm_top | at most 60 ps | 51.8 ps | run T12, 12e7a84 |
-| data slew, sqm_top | at most 320 ps | met at every corner | run T12, 12e7a84 |
-| scan-out port buffers | a buffer at each port | 20 of 20 | run T12, 12e7a84 |
-| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run T12, 12e7a84 |
-| DRC and LVS, sqm_top | none | none, LVS clean | run T12, 12e7a84 |
-| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations (both ECO passes included) | run T12, 12e7a84 |
-| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup +8.6 ps (SS), hold +2.9 ps (FF), shift hold +2.9 ps (FF) | make flat-timing on T12 and P5, 12e7a84 |
-| core_clk insertion and skew, every sink | 560 ps, 100 ps | 481 to 575 ps and 94 ps at SS, 73 ps skew at FF (insertion open) | make clock-tree on T12 and P5, 12e7a84 |
-| rx insertion and skew through the mux | 500 ps, 100 ps | at most 424 ps, 39 ps skew at SS | make clock-tree on T12 and P5, 12e7a84 |
-| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on T12 and P5, 12e7a84 |
-| scan shift through every chain | every chain | 22 of 22 | make scan-shift on T12 and P5, 12e7a84 |
-| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on T12 and P5, 12e7a84 |
-| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on P5, 670df69 |
+| mutants, sqm_top (all, control) | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | run M3, 3ba66a2 |
+| sign-off verdict, sqm_top | SIGNOFF PASS | SIGNOFF OPEN: 28 passed; open, on the pending list: size | run M3, 3ba66a2 |
+| setup slack, sqm_top (SS: fast, slow, shift) | 0 or more | +17.9, +17.9, +693.5 ps | run M3, 3ba66a2 |
+| hold slack, sqm_top (fast and slow: SS, TT, FF) | 0 or more | +29.5, +18.0, +12.0 ps | run M3, 3ba66a2 |
+| hold slack, sqm_top (shift: SS, TT, FF) | 0 or more | +29.5, +18.0, +11.2 ps | run M3, 3ba66a2 |
+| clock-pin slew at TT, sqm_top | at most 60 ps | 53.45 ps | run M3, 3ba66a2 |
+| data slew, sqm_top | at most 320 ps | met at every corner (worst 315.7 ps, SS) | run M3, 3ba66a2 |
+| scan-out port buffers | a buffer at each port | 20 of 20 | run M3, 3ba66a2 |
+| IR drop, sqm_top | at most 2.0% | 1.39% (9.76 mV) | run M3, 3ba66a2 |
+| DRC and LVS, sqm_top | none | none on the deck's 173 of 861 windows, LVS clean | run M3, 3ba66a2 |
+| top global and detailed route | no overflow, no violation | 0 overflows, 0 router violations (both ECO passes included) | run M3, 3ba66a2 |
+| flat timing, setup and hold, every mode at SS and FF | 0 or more | setup +5.2 ps (fast, SS), hold +1.8 ps (FF, every mode) | make flat-timing on M3, 3ba66a2 |
+| core_clk insertion and skew, every sink | 560 ps, 100 ps | 502.6 to 613.1 ps and 110.5 ps at SS, 79.8 ps skew at FF (open) | make clock-tree on M3, 3ba66a2 |
+| rx insertion and skew through the mux | 500 ps, 100 ps | at most 424.4 ps, 39.3 ps skew at SS | make clock-tree on M3, 3ba66a2 |
+| channels, SLVT share, summed IR drop | 12 um, 28%, 3% | 12.00 um, 0% and 0%, 1.615% | make floorplan-targets on M3, 3ba66a2 |
+| scan shift through every chain | every chain | 22 of 22 | make scan-shift on M3, 3ba66a2 |
+| four-state simulation, control outputs known after reset | all | 76 of 76 | make four-state on M3, 3ba66a2 |
+| mode switch on the routed partition: shortest fifo_wclk pulse, frames | 620 ps, none lost | 620.6 ps, 275 of 275 | make mode-switch-final on M3, 3ba66a2 |
 | cells, sqm_port (plan) | 19,000 | 12,911 synthesized, 16,251 placed with taps | run P5, a0e10d0 |
-| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check, 99,791 placed (open) | run T12, 12e7a84 |
-| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um | run T12, 12e7a84 |
+| cells, sqm_top (plan; locked ceiling 34,000) | 17,000 | 85,729 synthesized, 80,022 by the size check, 99,717 placed (open) | run M3, 3ba66a2 |
+| top outline (2:1) | 2:1 | 401.8 x 200.9 um, channels 12 um, 76.7% utilization | run M3, 3ba66a2 |
 
 ## What is closed and what is open
 
@@ -77,47 +72,36 @@ Closed: the specification, the reference and protocol models, the RTL (frozen), 
 100% line and branch coverage at both levels, the mutation bars of both levels, the partition from
 RTL to GDS with SIGNOFF PASS, its hand-off views (LEF, and Liberty at SS, TT and FF, each written in a
 session of its own from constraints without a driving cell, with the forwarded clock's arcs
-rewritten as combinational ones), the top's placement, clock tree and routing to GDS with the
-partitions merged, its crossing list, clock-pin slew and core_clk skew, the scan-out port buffers,
-the data slew at every corner, setup and hold in every mode and corner at the top's level and in
-flat timing across the hierarchy, the top's DRC (run T12), the four-state simulation, the scan
-shift through every chain and the mode-switch result on the routed partition.
+rewritten as combinational ones), `make signoff`'s steps from a clean checkout to their end (run
+M3), the top's placement, clock tree and routing to GDS with the partitions merged, the routing
+ECO's retry of a stopped detailed routing in a session of its own, its crossing list, clock-pin
+slew, the scan-out port buffers, the data slew at every corner, setup and hold in every mode and
+corner at the top's level and in flat timing across the hierarchy, the top's DRC and LVS, IR drop
+at both levels and summed, the four-state simulation, the scan shift through every chain and the
+mode-switch result on the routed partition.
 
-Open (run T12, runs/top_eco.rst and runs/make_signoff.rst):
+Open (run M3, runs/make_signoff.rst, and `signoff/pending`):
 
-- `make signoff` from a clean checkout has not run to its end. At commit b52e91a (M1) it rebuilt
-  the partition with P5's figures exactly and signed it off, then stopped in the top's
-  global-route stage (RSZ-3006), which commit 9a5e237 mends; its rerun routed the top with 0
-  violations and stopped in the first routing ECO pass (DRT-1231, a pin without an access point),
-  for which commit 9cda214 runs the detailed routing again after taking the wires off that pin's
-  net. M2 (a clean checkout of b192b9f, make's steps run side by side, the top at 12 threads)
-  signed the partition off again with P5's figures and routed the top with 0 violations. Its
-  first routing ECO pass met the same DRT-1231; the retry first stopped on the DRC report's path
-  (ODB-0269, mended at f3a0ded), and, run again, the second round routed to its end with 2,861
-  markers, which it did not reduce after its fourth iteration. A second detailed routing in the
-  session that the first one stopped in does not converge here. Commit d61adea runs each round in
-  a session of its own, and commit b55d076 stops the routing session on any remaining marker, so
-  that no later pass builds on such a database; neither has run in a routing session yet.
-  Without that stop, M2's second pass ran on the first's database (its own routing ended with 0
-  markers) and make wrote the GDS (picture: runs/sqm_top_m2_routed.png). On it, sign-off's
-  timing sessions read setup +23.9 ps at SS and hold +11.9 ps at FF, the worst of every mode, and
-  its routing, LVS, IR drop and slack checks passed; its DRC deck failed on one V1.S.2 marker,
-  and the run had not printed its verdict when this version was written, so M2's top is not
-  signed off. Flat timing passed in every mode and corner
-  that it had reached, and scan shift (22 of 22 chains), the four-state run and the mode switch
-  passed; core_clk reaches its sinks 490 to 605 ps after the pin at SS (skew 115 ps), worse than
-  T12 (runs/make_signoff.rst). T12 itself was made by the ECO scripts of commit
-  12e7a84 run by hand on T11, not by make; the Makefile's recipe (both routing ECO passes from the
-  functional swaps) has not run in full to a clean layout.
-- core_clk reaches its last sink 575 ps after the pin at SS, against 560 ps (skew 94 ps at SS and
-  73 ps at FF, within 100 ps); sign-off's own clock checks pass. The root mux sits in the middle
-  of the die, and the trunk to it takes 185 ps of M6 wire and three buffers; a trial with the mux
-  beside the pin (T9) read the same. The tree is the tool's H-tree from the root nets, with the
-  clock gates split by placement and balanced against the free flops; the plan's trunk with one
-  tap per column is not built.
+- core_clk reaches its last sink 613.1 ps after the pin at SS, against 560 ps, and its sinks spread
+  over 110.5 ps, against 100 ps (FF: 321.8 to 401.6 ps, skew 79.8 ps); `make clock-tree` fails on
+  both, and sign-off's own clock checks pass. The root mux sits in the middle of the die, and the
+  trunk from the pin through three buffers to its output takes 209 ps at SS; the latest sink sits
+  behind a clock gate. The tree is the tool's H-tree from the root nets, with the clock gates
+  split by placement and balanced against the free flops; the plan's trunk with one tap per
+  column is not built. T12, whose tree was built by steps run by hand, read 481 to 575 ps with
+  93.8 ps of skew; the tree that make builds from a clean checkout (M2, M3) is worse.
 - The top's cell count is far above the plan's 17,000 and above the locked ceiling of 34,000 (the
-  size check allows 1.5 times that). The four test-and-set engines take about 9,900 cells each and
-  the eight verdict queues about 3,100 each. No function was cut to reach the figure.
+  size check allows 1.5 times that), so the top's verdict is SIGNOFF OPEN. The four test-and-set
+  engines take about 9,900 cells each and the eight verdict queues about 3,100 each. No function
+  was cut to reach the figure.
+- The sign-off DRC deck ran on 173 of the top's 861 windows (the same draw in M2 and M3); the other
+  windows were not run. The one marker that it found in M2 came from the router's pin access on a
+  clock gate's CLK pin (ICGx8DC), which the router's own check does not report (it ended at 0);
+  other gates of that cell may carry the same cut in windows that were not drawn. The DRC list's
+  move acts by instance name, so it serves only the layout that make builds at 12 threads.
+- The routing ECO's first pass stops once on a pin without an access point (DRT-1231 on the same SE
+  pin in M1, M2 and M3) and needs a second routing session (about 20 minutes more); why that pin
+  has no access point in the first session was not found.
 - The mode-switch bench uses the kit's zero-delay models, so it shows logical glitch-freedom only.
 - The partition is about two thirds of the plan's 19,000 cells even at the largest descriptor depth.
 - The partition's utilization is 58.6%. The project holds it to the plan's 58% with two points
@@ -153,7 +137,8 @@ Sign-off, outside CI (hours):
 It builds both levels from a clean checkout to GDS through the ECO stage, runs `signoff run` on the
 partition and then the top, and then the project's own checks: `flat-timing`, `clock-tree`,
 `floorplan-targets`, `scan-shift`, `four-state` and `mode-switch-final`. Each own check has a `-bad`
-target that must fail on a planted fault.
+target that must fail on a planted fault. Run M3 ran these steps side by side from a clean
+checkout in 4 h 30 min (the partition's flow at 8 threads, the top's at 12; runs/make_signoff.rst).
 
 Other targets:
 
