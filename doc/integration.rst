@@ -118,10 +118,11 @@ Not yet delivered
 =================
 
 The partition is signed off and its views are final. The top is routed and its GDS is merged with
-the partitions' (run T12). Its timing, DRC, LVS, electrical and IR checks pass at the sign-off,
-and flat timing across the hierarchy passes, but it is not signed off: its cell count is far
-above the size limit, and the core_clk insertion misses its 560 ps by 15 ps at SS (README, "What
-is closed and what is open"). Its views from ``make handoff`` serve floorplanning and early
+the partitions' (run M3, ``make signoff``'s steps from a clean checkout). Its timing, DRC, LVS,
+electrical and IR checks pass at the sign-off, and flat timing across the hierarchy passes, but it
+is not signed off: its cell count is far above the size limit, and core_clk reaches its last sink
+613 ps after the pin at SS, against 560 ps, with 110 ps of skew against 100 (README, "What is
+closed and what is open"). Its views from ``make handoff`` serve floorplanning and early
 integration only, and will change.
 
 The top's scan-out port nets carry repeaters every 90 um or less from the scan-out gates to the

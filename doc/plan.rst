@@ -1416,7 +1416,8 @@ longest clock-tree path (164 ps at SS) with the 5% late derate, 15 ps for the pi
 wire to the pin. The pclk tree is delayed at its root to core_clk's median, so that the two agree
 in scan shift, where both root muxes pass scan_clk. On runs T11 and T12 core_clk reaches every sink
 in 481 to 575 ps at SS with 94 ps of skew (73 ps at FF), against 545 to 738 ps and 193 ps on T7;
-the last 15 ps of insertion at SS are open. The trunk with one tap per column is not built: a trial tree
+the tree that ``make signoff`` builds from a clean checkout (run M3) reads 502.6 to 613.1 ps with
+110.5 ps of skew at SS (79.8 ps at FF), so insertion and skew at SS are open. The trunk with one tap per column is not built: a trial tree
 found no gain in moving the root mux to the west pins, since the 200 um to the middle of the die
 cost the same either way, and T11's ECO buffers at the pin and halfway to the mux gained nothing
 either (185 ps from the pin to the mux's output at SS, against 182 ps without them).
