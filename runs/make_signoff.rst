@@ -349,7 +349,7 @@ Top, to the routed database
 ---------------------------
 
 From 07:56 to 09:28 (92 minutes at 12 threads): synthesis 3 minutes, floorplan 1, placement 15,
-the tree step 10, global route 13 (no overflow), detailed route 45 (0 violations) and the final
+the tree step 10, global route 13 (no overflow; runs/excerpts/sqm_top_m3_global_route_congestion.txt), detailed route 45 (0 violations) and the final
 report 6. The ECO stage's functional swaps found nothing to swap, and the first pass's hold
 lists held the same counts as M1 and M2 (8, 14 and 159 endpoints under 12 ps in shift at SS, TT
 and FF; 0 and 116 in the functional mode at TT and FF).
@@ -428,7 +428,7 @@ Other figures of the report: clock-pin slew 53.45 ps at TT (at most 60), IR drop
 mV, at most 2.0%), 227.1 mW, utilization 76.7%, 99,717 placed cells, 80,022 by the size check and
 85,729 synthesized, 774,387 um of wire; mutants 27 of 30 and 19 of 20 (control); line and branch
 coverage 100% (1,041 lines, 476 branches). Setup at SS is 2.3 ps below T12's (+20.2) and 6.0 ps
-below M2's (+23.9); hold is within 1.2 ps of both.
+below M2's (+23.9); hold at FF is within 0.7 ps of both.
 
 The project's own checks
 ------------------------
