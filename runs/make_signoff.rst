@@ -463,3 +463,13 @@ sinks 502.6 to 613.1 ps after the pin at SS (skew 110.5 ps; runs/excerpts/sqm_to
 OPEN; both stand on the pending list. Every other step passed. The layout picture is
 runs/sqm_top_routed.png (``make pictures`` in M3's clone); T12's is kept as
 runs/sqm_top_t12_routed.png.
+
+A second draw of DRC windows
+----------------------------
+
+After the run, the DRC check alone was run again on M3's layout with another draw of windows
+(``signoff run signoff/sqm_top.toml -j 8 --only drc --seed 2``, in a folder of its own): PASS, 3 of
+3 items, in 1,519 s, again on 173 of the 861 windows. The tool's note says that ``--seed`` draws
+other windows; how far the two draws overlap was not read (the window files hold the whole
+layout's outline). At most 346 of the 861 windows have been run on this layout, and the rest
+have not.

@@ -94,8 +94,9 @@ Open (run M3, runs/make_signoff.rst, and `signoff/pending`):
   size check allows 1.5 times that), so the top's verdict is SIGNOFF OPEN. The four test-and-set
   engines take about 9,900 cells each and the eight verdict queues about 3,100 each. No function
   was cut to reach the figure.
-- The sign-off DRC deck ran on 173 of the top's 861 windows (the same draw in M2 and M3); the other
-  windows were not run. The one marker that it found in M2 came from the router's pin access on a
+- The sign-off DRC deck ran on 173 of the top's 861 windows (the same draw in M2 and M3), and a
+  second draw (`--seed 2`) on M3's layout passed too; at most 346 windows have been run, and the
+  rest have not. The one marker that it found in M2 came from the router's pin access on a
   clock gate's CLK pin (ICGx8DC), which the router's own check does not report (it ended at 0);
   other gates of that cell may carry the same cut in windows that were not drawn. The DRC list's
   move acts by instance name, so it serves only the layout that make builds at 12 threads.
@@ -127,8 +128,7 @@ the CI flow (synthesis and global placement of `sqm_port`, failing on an unconst
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 3 jobs and an empty HOME it took 2,022 s (commit d61adea, beside a flow
-run).
+clean checkout with 6 jobs and an empty HOME it took 1,440 s (commit d790d2b).
 
 Sign-off, outside CI (hours):
 
