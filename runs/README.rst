@@ -218,7 +218,7 @@ unless a row says otherwise.
      - 0
      - +12.0 ps (FF); shift +11.2 ps (FF)
      - 0
-     - 0 (router, both ECO passes), 0 (deck, 173 of 861 windows)
+     - 0 (router, both ECO passes), 0 (deck, 173 of 861 windows, and 0 on a second draw)
      - 401.8 x 200.9 um, 76.7% utilization, 99,717 placed cells
 
 P5 gives the partition's figures in the README, and M3 the top's (T12's until M3). P1 is the partition at DESC_DEPTH 20 with scan flops
