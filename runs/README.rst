@@ -268,6 +268,16 @@ unless a row says otherwise.
      - not reached
      - not reached
      - latest core_clk sink at SS on placement estimates 596.7 to 652.5 ps, against M5's 583.9 ps
+   * - M6
+     - sqm_top
+     - M5's routed top through the ECO stage of e109aee (the heads balanced again in the first
+       pass); lost with its machine in the second pass
+     - +15.8 ps before the first pass's detailed routing (flow)
+     - not read
+     - -127.1 ps before the first pass's hold cells (flow)
+     - 0
+     - 0 (router, first pass, one session)
+     - top-level flops 481.9 to 552.5 ps at SS (flow's parasitics, first pass)
 
 P5 gives the partition's figures in the README, and M5 the top's (M3's until M5). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -299,8 +309,9 @@ Runs that decided something have a record:
   step and K17 after global routing.
 - ``clock_gate_pin_cuts.rst``: the router's V1 cuts on clock gate pins, their fix ahead of global
   routing, and what was found about the routing ECO's DRT-1231 stop.
-- ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, and M5.
-- ``core_clk_tree.rst`` also holds M5's tree and the trials T15 to T19 on M5's placement.
+- ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5 and M6.
+- ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, and M6's
+  heads after the first routing pass.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
 ``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),

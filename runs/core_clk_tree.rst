@@ -376,3 +376,61 @@ After it, the heads' flops read 481.7 to 551.6 ps at SS (means 500.5 to 523.7 ps
 69.9 ps, against 480.8 to 577.4 ps before. Those are the flow's parasitics, not the sign-off's, and
 the top's flops only: the partitions' sinks and the sign-off corners wait for a run of the ECO
 stage with the step, which M5 did not have (its ECO stage ran with e77bb99's scripts).
+
+Run M6: the rebalance inside the ECO stage
+------------------------------------------
+
+Run M6 carried M5's routed top (the clean build of commit e77bb99) through the ECO stage of commit
+e109aee, whose first routing pass balances the heads again (``ECO_CLOCK_REBALANCE=1``). The
+machine was lost during the ECO stage's second pass, and its logs with it. The figures below were
+read from the first pass's log and from ``flow/sqm_top/clock_heads.tcl`` on the first pass's
+output before the loss; the second pass, the GDS, the sign-off run and ``make clock-tree`` were not
+reached.
+
+The first pass took five delay cells off, one each at column 0's flop and gate heads, column 1's
+flop and gate heads and column 3's flop head (step 26.2 ps), the same five as the run outside the
+flow above. It then added 242 hold cells at 237 endpoints, 95 partition-input repeaters and 25
+scan-out repeaters, made 20 setup flavour swaps, and routed in one session without DRT-1231:
+4,773, 192, 141, 6 and 0 markers. Before detailed routing its log read a worst setup slack of
++15.8 ps and a worst hold slack of -127.1 ps, which the pass's hold cells then take up.
+
+On the first pass's routed and extracted output, at SS with the flow's parasitics
+(``clock_heads.tcl``, the functional mode's constraints, the partitions' slow view):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 19 19
+
+   * - Head
+     - Delay cells
+     - Mean arrival
+     - Least
+     - Greatest
+   * - column 0 flops, gates
+     - 8, 9
+     - 522.5, 516.6 ps
+     - 485.0, 490.8 ps
+     - 542.6, 533.6 ps
+   * - column 1 flops, gates
+     - 6, 8
+     - 523.1, 503.8 ps
+     - 504.5, 483.6 ps
+     - 552.5, 527.5 ps
+   * - column 2 flops, gates
+     - 3, 5
+     - 523.9, 523.6 ps
+     - 500.9, 498.3 ps
+     - 545.9, 552.3 ps
+   * - column 3 flops, gates
+     - 2, 1
+     - 501.5, 511.8 ps
+     - 489.7, 481.9 ps
+     - 524.8, 542.5 ps
+
+So the top-level flops span 481.9 to 552.5 ps, a spread of 70.6 ps, against 480.8 to 577.4 ps on
+M5's routed layout before its ECO stage: the latest flop came 24.9 ps earlier. These are the
+flow's parasitics and the top's own flops only. In M5 the sign-off extraction's latest sink was a
+bitmap RAM's clock pin 5.4 ps after the latest flop on the flow's figures; the same offset on M6
+would put it near 558 ps, within 560 ps by about 2 ps. That is a reading of the two runs, not a
+check: ``make clock-tree`` on a routed layout with the rebalance decides it (run M7,
+make_signoff.rst).

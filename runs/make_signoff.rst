@@ -700,3 +700,24 @@ runs/excerpts/sqm_top_m5_global_route_congestion.txt. make floorplan-targets the
 layout. So every step of ``make signoff`` ran on M5, and all passed but clock-tree (core_clk 582.8
 ps and 102.0 ps at SS) and mode-switch-timed (618.6 ps), both on the pending list. The top's
 ``--release`` run was not made, for want of time: it takes about as long as the run itself.
+
+Run M6: M5's routed top through the ECO stage with the rebalance
+----------------------------------------------------------------
+
+M6 was not a clean build. It took M5's routed top and partition views (commit e77bb99) and ran
+``make eco-top`` at 12 threads with the scripts of commit e109aee, whose routing ECO balances the
+core_clk heads again in its first pass. The machine was lost during the second pass, with every
+database and log of M5 and M6. What was read before that:
+
+- The hold lists ahead of the first pass held 18 and 237 endpoints under 12 ps in shift at TT and
+  FF, and 3 and 172 in the functional mode at TT and FF (shift at SS was not read).
+- The first pass took five delay cells off the heads, added 242 hold cells, 95 partition-input
+  repeaters and 25 scan-out repeaters, made 20 flavour swaps and routed in one session without
+  DRT-1231 (4,773, 192, 141, 6, 0 markers; 51 minutes from the session's start to the routed
+  database, 52 to its extraction).
+- Its line before detailed routing read setup +15.8 ps and hold -127.1 ps. M5's two passes had
+  printed -602.8 and -664.5 ps there, figures that their own path reports did not show.
+- On its output the top-level flops read 481.9 to 552.5 ps at SS on the flow's parasitics
+  (core_clk_tree.rst, run M6).
+
+Since the machine's build folder was lost again, the next run (M7) is a clean build of e109aee.
