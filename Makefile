@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF ?= signoff
 JOBS ?= 4
 
-.PHONY: help test function bench early early-port early-top synth-top-early lock signoff signoff-port \
+.PHONY: help test function bench early early-port early-top synth-top-early lock signoff release signoff-port \
   signoff-top mode-switch-final
 
 help:
@@ -14,6 +14,7 @@ help:
 	@echo "make model      the Murphi models of the window protocol (outside CI)"
 	@echo "make early      signoff --early on both levels"
 	@echo "make signoff    both levels to GDS, signoff run on each, then the project's own checks (hours)"
+	@echo "make release    signoff run --release on both built levels, after the figures are recorded"
 
 test: lock function ci-flow early check-floorplan check-floorplan-bad check-drt-report
 
@@ -52,6 +53,9 @@ early-top: synth-top-early
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_RECORD=--release applies the release bars (make release runs both levels so). A release
+# compares the figures with runs/signoff.csv, and signoff refuses --record in the same run, so a
+# change that moves the figures is recorded and committed before its release run.
 # Both levels are built to GDS, the partition's run comes first so that the top's levels check
 # sees it, and the project's own checks follow. Every step runs even when an earlier one fails,
 # and the target fails at the end if any did.
@@ -73,6 +77,10 @@ signoff-port: eco-port
 
 signoff-top: eco-top
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# Release: both levels' sign-off runs with the release bars, on the layouts already built
+release:
+	$(MAKE) --no-print-directory signoff-port signoff-top SIGNOFF_RECORD=--release
 
 mode-switch-final:
 	$(MAKE) --no-print-directory mode-switch \
