@@ -721,3 +721,31 @@ database and log of M5 and M6. What was read before that:
   (core_clk_tree.rst, run M6).
 
 Since the machine's build folder was lost again, the next run (M7) is a clean build of e109aee.
+
+Run M7: make signoff's steps from a clean checkout of e109aee
+-------------------------------------------------------------
+
+M7 is a fresh clone of commit e109aee with an empty build folder on a new machine, whose top
+carries the rebalance of the core_clk heads in its routing ECO's first pass. Its steps ran side by
+side as in M5: ``make views-port`` at 8 flow threads, then the partition's sign-off run with the
+release bars, mode-switch-final and mode-switch-timed beside ``make eco-top`` at 12 threads.
+signoff refuses ``--release`` and ``--record`` in one run ("CI and releases compare figures with
+the record; write it in a run of your own"), so the partition's run was made with ``--release``
+alone, against the record of P5, and the top's is made twice: with ``--record`` first, and then
+with ``--release`` against that record. ``make release`` now runs the release bars on both levels.
+
+Partition
+~~~~~~~~~
+
+``make views-port`` took 43 minutes (03:36 to 04:19), as on M3's machine.
+``make signoff-port SIGNOFF_RECORD=--release`` (``signoff run signoff/sqm_port.toml -j 3
+--release``) took 1,319 s: **SIGNOFF PASS**, 28 passed, not applicable frozen, macros, antenna,
+rebuilt, levels and faults (runs/excerpts/sqm_port_m7_release_verdict.txt). The record check
+passed 17 of 17 against P5's figures, which M7 gives again: setup +57.7 ps, hold +3.1 ps, 12,911
+synthesized cells, 69,070 um of wire, 2.68 mW.
+
+mode-switch-final passed: 275 of 275 frames, shortest fifo_wclk pulse 620.6 ps. mode-switch-timed
+failed as on M3 and M5 (runs/excerpts/sqm_port_m7_mode_switch_timed.txt): 618.6 ps at the rate mux
+output at SS (low pulse) and 618.8 ps at FF (high pulse) against 620 ps, fifo_wclk 609.1 ps at SS
+and 620.1 ps at FF, 275 of 275 frames at both corners, no switch pulse shorter than the steady
+clock's. It stays on the pending list.
