@@ -16,8 +16,9 @@ records and report excerpts are in [runs/](runs/).
 
 ## Status
 
-The partition is signed off: `signoff run signoff/sqm_port.toml` gives **SIGNOFF PASS** (28 checks,
-run M5, commit e77bb99, with run P5's figures), and so does the same run with `--release`. The top is
+The partition is signed off: `signoff run signoff/sqm_port.toml --release` gives **SIGNOFF PASS**
+(28 checks, the record's 17 figures within 2% of run P5's) on run M7, a clean checkout of commit
+e109aee, as it did on M5 (e77bb99). The top is
 signed off too: `signoff run signoff/sqm_top.toml` gives **SIGNOFF PASS**, 29 checks, on run M5
 (commit e77bb99, `make signoff`'s steps from a clean checkout). Of the project's own checks on M5,
 all pass but two, which stand on the pending list: `clock-tree` (core_clk 480.8 to 582.8 ps with
@@ -28,9 +29,9 @@ not been run on the top, and the clock-tree miss stays open. The routing ECO's h
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 28 checks; also with `--release` | run M5, e77bb99 |
-| setup slack, sqm_port (SS, fast/slow/shift) | 0 or more | +57.7 ps in every mode | run M5 (as P5), e77bb99 |
-| hold slack, sqm_port (FF, SS) | 0 or more | +3.1 ps (FF), +12.7 ps (SS) | run M5 (as P5), e77bb99 |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | run M7, e109aee |
+| setup slack, sqm_port (SS, fast/slow/shift) | 0 or more | +57.7 ps in every mode | run M7 (as P5), e109aee |
+| hold slack, sqm_port (FF, SS) | 0 or more | +3.1 ps (FF), +12.7 ps (SS) | run M5 (as P5), e77bb99; M7 +3.1 ps |
 | IR drop, sqm_port | at most 1.0% | 0.22% (1.55 mV) | run P5, a0e10d0 |
 | partition utilization, die area | 58%; at most 4,780 um² | 58.6%; 4,779.4 um² (85.104 x 56.160 um) | run M5, e77bb99 |
 | SLVT share, both levels | at most 28% | 0% and 0% | run M5, e77bb99 |
@@ -47,8 +48,8 @@ not been run on the top, and the clock-tree miss stays open. The routing ECO's h
 | rx insertion and skew through the mux | 500 ps, 100 ps | at most 424.4 ps, 39.3 ps | make clock-tree on M5, e77bb99 |
 | egress throughput, test-and-set rate | 1.0 word, 0.5 a cycle | 1.0, 0.5 | run M4, b9258c2 |
 | verdict latency after the descriptor's pop | at most 7 cycles | 5 cycles for every verdict of the bench | make assertions, 5ec9714 |
-| mode switch, routed partition, zero delay | 620 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on M5, e77bb99 |
-| mode switch, routed partition with SDF (SS, FF) | 620 ps, no frame lost | 618.6 ps and 618.8 ps at the mux output (open), 275 of 275 frames | make mode-switch-timed on M5, e77bb99 |
+| mode switch, routed partition, zero delay | 620 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on M7, e109aee |
+| mode switch, routed partition with SDF (SS, FF) | 620 ps, no frame lost | 618.6 ps and 618.8 ps at the mux output (open), 275 of 275 frames | make mode-switch-timed on M7, e109aee (M5 the same) |
 | mode switch, whole top, zero delay | none lost, in order | 352 of 352 numbers once and in order, 620.6 ps; a broken egress bit fails it (48 of 96 lost, 48 duplicated) | make mode-switch-top and mode-switch-top-count-bad on M5, e77bb99 |
 | scan shift, four-state | every chain; all outputs known | 22 of 22; 76 of 76 | run M5, e77bb99 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 28/30 and 15/20 (sqm_port), 27/30 and 19/20 (sqm_top) | `make function`, 5ec9714 |
@@ -79,8 +80,9 @@ Open (`signoff/pending` and the records):
 - The rate mux output with delays annotated (`mode-switch-timed`): 618.6 ps at SS and 618.8 ps at
   FF against 620 ps, on every FAST cycle, because the clock path's rising and falling delays
   differ. No switch makes a pulse shorter than the steady clock's, and no frame is lost.
-- Release 1.0: `signoff run --release` has been run on the partition only (runs M4 and M5), not
-  on the top.
+- Release 1.0: `signoff run --release` has been run on the partition only (runs M4, M5 and M7),
+  not on the top. signoff refuses `--record` in a release run, so the top's figures are recorded in
+  one run and released in the next (`make release`).
 - On the machine of run M5, `make signoff` from a clean checkout takes longer than one working
   session: the partition's views took 79 minutes against M3's 43, and the top's detailed routing
   more than twice M3's 45 minutes.
