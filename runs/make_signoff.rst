@@ -749,3 +749,30 @@ failed as on M3 and M5 (runs/excerpts/sqm_port_m7_mode_switch_timed.txt): 618.6 
 output at SS (low pulse) and 618.8 ps at FF (high pulse) against 620 ps, fifo_wclk 609.1 ps at SS
 and 620.1 ps at FF, 275 of 275 frames at both corners, no switch pulse shorter than the steady
 clock's. It stays on the pending list.
+
+Top through the ECO stage
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-top`` at 12 threads ran from 04:19 to 07:16. Synthesis, floorplan and placement gave
+M5's placement again: the tree step's head balancing read the same figures and put the same
+delay cells on the heads (9, 10, 7, 9, 3, 5, 3 and 1, runs/excerpts/sqm_top_m7_global_route_congestion.txt).
+Global routing left no overflow (M2 35.6%, M3 36.3%, M6 24.7%, M7 1.5%), and detailed routing
+went 31,653, then 84, 19, 18, 18 and 0 violations, M5's sequence, ending at about 06:00, 41
+minutes after it started.
+
+The ECO stage's hold lists, in endpoints under 12 ps (shift SS, TT, FF; functional mode TT, FF):
+
+- ahead of the first pass: 13, 18, 237; 3, 172 (M6's figures);
+- ahead of the second pass: 21, 25, 61; 25, 51 (M5's second pass: 0, 0, 14; 0, 11).
+
+The first pass repeated M6 to the figure (runs/excerpts/sqm_top_m7_eco_pass1_clock_heads.txt): five
+delay cells off the heads, 242 hold cells at 237 endpoints, 95 partition-input repeaters, 25
+scan-out repeaters, 20 flavour swaps, 880 nets routed again, 4,773, 192, 141, 6 and 0 markers in
+one session without DRT-1231 (1,916 s in all). On its output the top-level flops read 481.9 to
+552.5 ps at SS on the flow's parasitics. The rebalanced heads moved the hold paths: the second
+pass's lists are longer than M5's. The second pass added 61 hold cells at 61 endpoints and 2
+partition-input repeaters, made 18 flavour swaps over nine rounds, routed 163 nets again and went
+675, 40, 26, 1, 1 and 0 markers in one session (2,251 s in all). Its lines on loading and before
+detailed routing read setup -25.9 and -606.4 ps and hold -127.2 ps; as in M5, its own path reports
+and the sign-off run do not show such paths. The GDS was merged at 07:16: the ECO stage took 71
+minutes.
