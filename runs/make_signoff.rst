@@ -757,7 +757,7 @@ Top through the ECO stage
 M5's placement again: the tree step's head balancing read the same figures and put the same
 delay cells on the heads (9, 10, 7, 9, 3, 5, 3 and 1, runs/excerpts/sqm_top_m7_global_route_congestion.txt).
 Global routing left no overflow (M2 35.6%, M3 36.3%, M6 24.7%, M7 1.5%), and detailed routing
-went 31,653, then 84, 19, 18, 18 and 0 violations, M5's sequence, ending at about 06:00, 41
+went 31,653, then 84, 19, 18, 18 and 0 violations, M5's sequence, ending at 05:55, 51
 minutes after it started.
 
 The ECO stage's hold lists, in endpoints under 12 ps (shift SS, TT, FF; functional mode TT, FF):
@@ -774,5 +774,5 @@ pass's lists are longer than M5's. The second pass added 61 hold cells at 61 end
 partition-input repeaters, made 18 flavour swaps over nine rounds, routed 163 nets again and went
 675, 40, 26, 1, 1 and 0 markers in one session (2,251 s in all). Its lines on loading and before
 detailed routing read setup -25.9 and -606.4 ps and hold -127.2 ps; as in M5, its own path reports
-and the sign-off run do not show such paths. The GDS was merged at 07:16: the ECO stage took 71
-minutes.
+and the sign-off run do not show such paths. The GDS was merged at 07:16: the ECO stage took about 80
+minutes (from 05:56).
