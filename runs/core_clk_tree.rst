@@ -434,3 +434,84 @@ bitmap RAM's clock pin 5.4 ps after the latest flop on the flow's figures; the s
 would put it near 558 ps, within 560 ps by about 2 ps. That is a reading of the two runs, not a
 check: ``make clock-tree`` on a routed layout with the rebalance decides it (run M7,
 make_signoff.rst).
+
+Run M7: the tree signed off
+---------------------------
+
+Run M7 (make_signoff.rst) builds the top from a clean clone of commit e109aee: M5's tree, balanced
+at the tree step, and the routing ECO's first pass balancing the heads again on its loaded
+parasitics. Its tree step and first pass read M5's and M6's figures to the tenth of a picosecond.
+After the whole ECO stage, on the final database at SS with the flow's parasitics
+(runs/excerpts/sqm_top_m7_clock_paths.txt), the top-level flops read 481.0 to 551.6 ps, a spread
+of 70.7 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 19 19
+
+   * - Head
+     - Delay cells
+     - Mean arrival
+     - Least
+     - Greatest
+   * - column 0 flops, gates
+     - 8, 9
+     - 521.7, 515.9 ps
+     - 484.2, 490.0 ps
+     - 541.8, 533.0 ps
+   * - column 1 flops, gates
+     - 6, 8
+     - 522.2, 503.4 ps
+     - 503.6, 483.1 ps
+     - 551.6, 527.1 ps
+   * - column 2 flops, gates
+     - 3, 5
+     - 523.1, 522.7 ps
+     - 500.1, 497.4 ps
+     - 545.1, 551.4 ps
+   * - column 3 flops, gates
+     - 2, 1
+     - 500.6, 510.9 ps
+     - 488.8, 481.0 ps
+     - 523.9, 541.6 ps
+
+The latest flop is now ``u_tas[1].u_engine.read_ts[33]`` behind column 1's flop head, whose chain
+holds six delay cells where M5's held seven. Its clock path, as the tool printed it:
+
+.. code-block:: text
+
+     3   20.7   26.7   41.2   98.3 ^ core_clk_trunk_1/Y (BUFx16f_ASAP7_75t_L)
+     1    0.7   13.6   55.6  153.9 ^ core_clk_column_1_flops_delay_0/Y (BUFx4_ASAP7_75t_L)
+     ...    (four more delay cells of about 26.2 ps each)
+     3    4.3   21.5   31.8  291.0 ^ core_clk_column_1_flops_delay_5/Y (BUFx4_ASAP7_75t_L)
+     1    0.9    7.4   19.9  310.9 ^ core_clk_head_1_flops/Y (BUFx12f_ASAP7_75t_L)
+     2   17.2   37.7   33.4  344.3 ^ clkbuf_0_core_clk_column_1_flops/Y (BUFx8_ASAP7_75t_L)
+     2   10.6   19.3   35.1  379.5 ^ clkbuf_1_1_0_core_clk_column_1_flops/Y (BUFx12f_ASAP7_75t_L)
+     4   18.8   28.2   25.1  404.6 ^ clkbuf_2_2_0_core_clk_column_1_flops/Y (BUFx12f_ASAP7_75t_L)
+     2    8.2   16.9   42.9  447.4 ^ clkbuf_4_9_0_core_clk_column_1_flops/Y (BUFx12f_ASAP7_75t_L)
+    14   19.1   40.2   41.0  488.4 ^ clkbuf_5_19__f_core_clk_column_1_flops/Y (BUFx8_ASAP7_75t_L)
+     9   31.5   60.7   59.1  547.5 ^ clkbuf_leaf_169_core_clk_column_1_flops/Y (BUFx8_ASAP7_75t_L)
+                61.4    4.1  551.6 ^ u_tas[1].u_engine.read_ts[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The earliest flop is the same as M5's (``u_fifo_read[7].u_reader.u_store.g_entry[1].value[31]``,
+behind column 3's gate head and its clock gate), at 481.0 ps against M5's 480.8 ps, along the
+same stages.
+
+``make clock-tree`` on the netlist and parasitics of M7's sign-off run
+(runs/excerpts/sqm_top_m7_clock_tree.txt) reads every sink, the partitions' flops and the RAM
+clock pins among them, and passes in every mode at SS and FF:
+
+.. code-block:: text
+
+   clock sqm_top fast  SS core_clk    20560 sinks (partition flops 2624, top flops 17916, RAM clock pins 20)
+     insertion 481.0 .. 556.8 ps (early 410.6 ps), skew 75.9 ps
+     latest   u_bitmap[1].u_ram.u_macro/clk
+   clock sqm_top fast  FF core_clk    20560 sinks (partition flops 2624, top flops 17916, RAM clock pins 20)
+     insertion 288.1 .. 368.0 ps (early 248.2 ps), skew 79.9 ps
+
+The slow mode reads the same figures, and shift times scan_clk in core_clk's place (524.4 to
+984.2 ps at SS, which the check does not limit). So core_clk meets 560 ps by 3.2 ps and 100 ps by
+24.1 ps at SS, against M5's 582.8 ps and 102.0 ps and M3's 613.1 ps and 110.5 ps. The latest sink
+is still the bitmap RAM's clock pin on column 1's nearest free-flop leaf, 5.2 ps after the latest
+flop; the margin to 560 ps is small, and a change that moves column 1's leaves can take it away.
+rx stays within its limits: at most 424.4 ps with 39.3 ps of skew at SS.
