@@ -278,8 +278,19 @@ unless a row says otherwise.
      - 0
      - 0 (router, first pass, one session)
      - top-level flops 481.9 to 552.5 ps at SS (flow's parasitics, first pass)
+   * - M7
+     - both
+     - make signoff's steps from a clean checkout of e109aee (top at 12 threads, the heads balanced
+       again in the routing ECO's first pass), signoff run on both levels, with the release bars
+     - partition as P5 (SIGNOFF PASS with ``--release``); top +14.6 ps (SS, FAST and SLOW); top
+       SIGNOFF PASS
+     - 0
+     - +11.2 ps (top), +3.0 ps (flat, FF)
+     - 0
+     - 0 (router, before and after both ECO passes, one session each)
+     - 401.8 x 200.9 um, placement as M5's; core_clk 481.0 to 556.8 ps, skew 75.9 ps at SS
 
-P5 gives the partition's figures in the README, and M5 the top's (M3's until M5). P1 is the partition at DESC_DEPTH 20 with scan flops
+P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
 delayed timeout count, on the same floorplan. P3 and T4 are built from the frozen RTL (ac5438c).
 Runs that decided something have a record:
@@ -309,12 +320,13 @@ Runs that decided something have a record:
   step and K17 after global routing.
 - ``clock_gate_pin_cuts.rst``: the router's V1 cuts on clock gate pins, their fix ahead of global
   routing, and what was found about the routing ECO's DRT-1231 stop.
-- ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5 and M6.
-- ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, and M6's
-  heads after the first routing pass.
+- ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5, M6 and M7,
+  the clean build whose figures the README gives.
+- ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
+  heads after the first routing pass, and M7's tree, which make clock-tree passes.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
 ``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),
 ``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2) and ``sqm_top_routed.png`` (M5),
 the last three written by ``make pictures``. ``signoff.csv`` holds the figures that ``signoff run
---record`` wrote: the partition's from P5, the top's from M5.
+--record`` wrote: the partition's from P5, the top's from M7.

@@ -776,3 +776,39 @@ partition-input repeaters, made 18 flavour swaps over nine rounds, routed 163 ne
 detailed routing read setup -25.9 and -606.4 ps and hold -127.2 ps; as in M5, its own path reports
 and the sign-off run do not show such paths. The GDS was merged at 07:16: the ECO stage took about 80
 minutes (from 05:56).
+
+M7's top sign-off run and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top SIGNOFF_RECORD=--record`` (``signoff run signoff/sqm_top.toml -j 10 --record``)
+ran from 07:17 to 08:01 (2,635 s; runs/excerpts/sqm_top_m7_signoff_verdict.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS sqm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its main figures, which ``--record`` wrote to ``runs/signoff.csv`` in place of M5's: setup +14.6
+ps and hold +11.2 ps at worst over every mode and corner, 85,729 synthesized cells, 15,377 um\ :sup:`2`
+of cells, 781,482 um of wire, 227.2 mW, die 80,706 um\ :sup:`2` at an aspect of 2.00. The run's
+per-mode and per-corner slacks are given below from the release run on the same layout, since
+the release run empties the folder. Its release run followed at once (below).
+
+Beside it, on the netlists and parasitics that it wrote, each mode in a work folder of its own:
+
+.. code-block:: text
+
+   make clock-tree: PASS in every mode and corner at both levels (runs/excerpts/sqm_top_m7_clock_tree.txt)
+     sqm_top fast and slow SS core_clk 20560 sinks: insertion 481.0 .. 556.8 ps, skew 75.9 ps (limits 560 ps, 100 ps)
+     sqm_top fast and slow FF core_clk: insertion 288.1 .. 368.0 ps, skew 79.9 ps
+     sqm_top rx_fast: at most 424.4 ps, skew 39.3 ps at SS; rx_slow at most 423.4 ps, skew 39.3 ps
+     sqm_port core_clk: 184.2 .. 190.6 ps at SS, 102.7 .. 111.1 ps at FF
+   make flat-timing: PASS in every mode at SS and FF (runs/excerpts/sqm_top_m7_flat_timing.txt)
+     fast and slow: SS setup +14.6 ps, hold +12.5 ps; FF setup +280.1 ps, hold +3.0 ps
+     shift: SS setup +229.1 ps, hold +15.4 ps; FF setup +652.3 ps, hold +5.1 ps
+   make scan-shift: SCAN SHIFT PASS: 22/22 chains passed (sqm_port 2/2, sqm_top 20/20), 1,358 s
+   make four-state: FOUR STATE PASS: 76 control outputs checked in 1876 cycles, 0 unknown
+   make mode-switch-top: MODE SWITCH TOP PASS, 352 of 352 numbers, none lost or duplicated,
+     shortest fifo_wclk pulse 620.6 ps on eight ports, 1,524 s
+
+So the core_clk tree meets its limits on a layout that make builds from a clean checkout, with
+3.2 ps to spare at SS, and hold stays met at SS and FF in every mode at both levels and flat.

@@ -16,17 +16,17 @@ sqm_port,timed_endpoints,24236
 sqm_port,wire_length_um,69070.3
 sqm_top,bench_egress_words_per_cycle,1
 sqm_top,bench_tas_decisions_per_cycle,0.5
-sqm_top,cell_area_um2,15372.9
+sqm_top,cell_area_um2,15377.2
 sqm_top,core_area_um2,79408.5
 sqm_top,die_area_um2,80705.5
 sqm_top,die_aspect_ratio,2
 sqm_top,excepted_endpoints,1244
 sqm_top,exceptions,27
-sqm_top,hold_slack_ns,0.012002
+sqm_top,hold_slack_ns,0.011215
 sqm_top,max_delays_ns,1.0667
 sqm_top,period_ns,1.0667
-sqm_top,power_mw,227.196
-sqm_top,setup_slack_ns,0.015358
+sqm_top,power_mw,227.185
+sqm_top,setup_slack_ns,0.01456
 sqm_top,synth_cells,85729
 sqm_top,timed_endpoints,119687
-sqm_top,wire_length_um,781457
+sqm_top,wire_length_um,781482
