@@ -812,3 +812,61 @@ Beside it, on the netlists and parasitics that it wrote, each mode in a work fol
 
 So the core_clk tree meets its limits on a layout that make builds from a clean checkout, with
 3.2 ps to spare at SS, and hold stays met at SS and FF in every mode at both levels and flat.
+
+M7's release runs: release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-top SIGNOFF_RECORD=--release`` (``signoff run signoff/sqm_top.toml -j 10
+--release``) followed the record run on the same layout, from 08:01 to 08:47 (2,794 s;
+runs/excerpts/sqm_top_m7_release_verdict.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS sqm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its record check passed 18 of 18 against the figures that the run before it recorded. With the
+partition's release run (SIGNOFF PASS, 28 passed), both levels pass the release bars on the layouts
+that make builds from commit e109aee, which is therefore release 1.0. The worst slack of its timing
+sessions, one mode and corner a session, in ps (report.json; the worst paths are in
+runs/excerpts/sqm_top_m7_worst_paths.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - fast
+     - +14.6
+     - +207.9
+     - +286.9
+     - +15.4
+     - +13.0
+     - +11.8
+   * - slow
+     - +14.6
+     - +207.9
+     - +286.9
+     - +15.4
+     - +13.0
+     - +11.8
+   * - shift
+     - +690.7
+     - +817.9
+     - +890.6
+     - +15.4
+     - +13.0
+     - +11.2
+
+Other figures of the report: IR drop 1.393% (9.75 mV, at most 2.0%), 227.2 mW (of which the RAMs'
+specified 193.2 mW), DRC on 173 of the die's 861 windows, the other 688 not run. make
+floorplan-targets then passed (FLOORPLAN TARGETS PASS, SLVT 0% at both levels, IR TOTAL PASS at
+1.614% against 3%), and make pictures wrote runs/sqm_top_routed.png from M7's layout.
+
+So every step of ``make signoff`` ran on M7 from a clean checkout and passed, but
+mode-switch-timed, which stays on the pending list. The steps ran side by side by hand, as in M3
+and M5, and not as the one ``make signoff`` command, which runs them one after another.
