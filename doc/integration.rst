@@ -172,12 +172,10 @@ Clock insertion
 ===============
 
 The figures below are the late-side insertion from each clock's port, least to greatest, with the
-skew, from the clock tables of ``make handoff`` on run M3's layout (flat timing of both netlists
-with their SPEF and the 5% derates). They rest on the RAMs' typical-only views and are estimates.
-The core_clk tree has been rebuilt since M3 (runs/core_clk_tree.rst), so its figures will change
-with the next sign-off run; run M5's global route gives 521.7 to 599.5 ps at SS for the top's
-own flops, an estimate before detailed routing. The egress MAC, the PLL and the PCS neighbours build to the limits in
-the last column, not to these figures.
+skew, from the clock tables of ``make handoff`` on run M7's layout, release 1.0 (flat timing of
+both netlists with their SPEF and the 5% derates; build/handoff/sqm_top/clocks). They rest on the
+RAMs' typical-only views and are estimates. The egress MAC, the PLL and the PCS neighbours build to
+the limits in the last column, not to these figures.
 
 .. list-table::
    :header-rows: 1
@@ -190,18 +188,23 @@ the last column, not to these figures.
      - Limit
    * - core_clk
      - every sink (20,560)
-     - 502.6 to 613.1, skew 110.5
-     - 321.8 to 401.6, skew 79.8
+     - 481.0 to 556.8, skew 75.9
+     - 288.1 to 368.0, skew 79.9
      - 560 ps, 100 ps
    * - core_clk
      - egress output registers (397)
-     - 530.9 to 549.8
-     - 338.2 to 356.6
+     - 488.8 to 503.0
+     - 311.2 to 322.2
      -
    * - core_clk
-     - FIFO read and bitmap RAM clock pins (20)
-     - 557.0 to 595.1
-     - 350.8 to 384.6
+     - FIFO read clock pins (16)
+     - 517.7 to 544.0
+     - 310.3 to 337.1
+     -
+   * - core_clk
+     - bitmap RAM clock pins (4)
+     - 516.3 to 556.8
+     - 306.1 to 341.8
      -
    * - rx_fast_0 to 7
      - every sink (3,556 each)
@@ -210,24 +213,27 @@ the last column, not to these figures.
      - 500 ps, 100 ps
    * - rx_fast_0 to 7
      - PCS input registers (87 each)
-     - 413.2 to 421.2
+     - 413.3 to 421.2
      - 232.3 to 240.2
      -
    * - rx_slow_0 to 7
      - every sink (3,556 each)
-     - 383.9 to 423.5, skew 39.3
-     - 211.3 to 239.5, skew 28.1
+     - 384.1 to 423.4, skew 39.3
+     - 211.4 to 239.5, skew 28.1
      - 500 ps, 100 ps
    * - pclk
      - every sink (228)
-     - 499.3 to 565.2, skew 65.9
-     - 298.8 to 350.3, skew 51.5
+     - 573.8 to 638.7, skew 64.9
+     - 339.1 to 394.2, skew 55.1
      -
    * - scan_clk (shift)
      - every sink (49,236)
-     - 562.0 to 1,019.4
-     - 339.8 to 616.1
+     - 524.4 to 984.2
+     - 309.8 to 595.9
      - none
+
+The rx figures are those of ports 0 and 7 and of make clock-tree over all eight ports; the
+tables give each port's own.
 
 The top's timing model carries the PCS clocks' clock-tree arcs only up to the partitions' pins, so
 the rx insertion inside the partitions is taken from these tables.
@@ -236,16 +242,14 @@ the rx insertion inside the partitions is taken from these tables.
 Known limitations
 =================
 
-- Both levels are signed off (SIGNOFF PASS on run M5, commit e77bb99), but core_clk misses the
-  specification's 560 ps and 100 ps at SS: 480.8 to 582.8 ps with 102.0 ps of skew over every
-  sink (303.2 to 367.4 ps, 64.2 ps at FF). The routing ECO balances the column heads again since
-  commit f493f18, which has not yet run in the flow (runs/core_clk_tree.rst). The clock tables
-  below are M3's; ``make handoff`` has not been run on M5's databases.
+- Both levels pass the release bars (SIGNOFF PASS with ``--release`` on run M7, commit e109aee).
+  core_clk meets 560 ps at SS by 3.2 ps only; its latest sink is a bitmap RAM's clock pin
+  (``u_bitmap[1]``), and the RAMs' clock pins are timed on their typical view at every corner.
 - With delays annotated, the shortest pulse at the rate mux output is 618.6 ps at SS and 618.8 ps
   at FF against 620 ps, because the clock path's rising and falling delays differ (every FAST
   cycle, not a switch; runs/mode_switch_timed.rst). The receiving FIFO macros' own pulse-width
   limits are not modelled in their typical views.
-- The sign-off DRC deck ran on 173 of the top's 861 windows and on a second draw.
+- The sign-off DRC deck ran on 173 of the top's 861 windows; the other 688 were not run.
 - The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a
   reset stalls its feed's other port (doc/design_review.rst).
 

@@ -313,7 +313,7 @@ Runs that decided something have a record:
 - ``latency_assertions.rst``: the test-and-set engine's verdict latency and bank forwarding
   assertions, their figures over the bench and their planted faults.
 - ``handoff_m3.rst``: make handoff on M3's databases, what it wrote and read back, the top's
-  timing models and the clock insertion tables.
+  timing models and the clock insertion tables; ``handoff_m7.rst`` the same on M7's, release 1.0.
 - ``mode_switch_timed.rst``: the rate-switch bench on M3's routed partition with its SDF at SS
   and FF.
 - ``core_clk_tree.rst``: the core_clk trunk with one tap per column, trials K1 to K17 at the tree

@@ -66,7 +66,7 @@ M7), the top's timing in every mode and corner, the core_clk tree within 560 ps 
 (the trunk with one tap a column, its heads balanced again on the routed parasitics in the routing
 ECO's first pass; runs/core_clk_tree.rst), DRC on the windows drawn, LVS and IR drop, flat timing,
 the scan, four-state and zero-delay mode-switch simulations, the whole top's mode-switch simulation
-and its counting on a bad input, the latency assertions, and `make handoff`.
+and its counting on a bad input, the latency assertions, and `make handoff` (run on M7's databases, runs/handoff_m7.rst).
 
 Open (`signoff/pending` and the records):
 
