@@ -50,6 +50,7 @@ early-top: synth-top-early
 -include tests/tas_checks.mk
 -include flow/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.

@@ -26,8 +26,10 @@ CHECK_OPENROAD = openroad -no_init -exit -threads 2
 CHECK_LINES = grep -E '^(flat|clock|  |FAIL|NOTE|CANNOT|FLAT|CLOCK)'
 
 # One sta run; $(1) script, $(2) level, $(3) mode, $(4) corner, $(5) top netlist, $(6) top
-# SPEF, $(7) log
-check_run = CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_WORK=$(CHECK_WORK)/$(2) \
+# SPEF, $(7) log. Each run writes its Liberty copies in a scratch folder named after its log, so
+# that the checks can run side by side.
+check_run = CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) \
+  CHECK_WORK=$$(dirname $(7))/scratch_$$(basename $(7) .log) \
   TOP_NETLIST=$(5) PORT_NETLIST=$(FINAL_PORT_NETLIST) TOP_SPEF=$(6) \
   PORT_SPEF=$(FINAL_PORT_PARASITICS)/$(4).spef NO_PARASITICS=$(NO_PARASITICS) \
   $(STA) flow/checks/$(1) > $(7) 2>&1
