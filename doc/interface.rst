@@ -388,7 +388,8 @@ PCS words
 
 A word is 32 bits. Byte lane i is rx_data[8i+7:8i] and carries frame byte 4k+i of word k, so the
 first byte on the wire is lane 0 of the SOP word. rx_valid qualifies a word and may be low between the
-words of a frame. rx_sop marks the first word and rx_eop the last, and both on one word is legal (it
+words of a frame. From release 1.1 a frame whose words stop for longer than the PCS's own gaps can
+be taken for a stopped clock (the plan's section FEED_HOLD windows). rx_sop marks the first word and rx_eop the last, and both on one word is legal (it
 is a runt). rx_keep is 1111 on every word but the EOP word, where it is 0001, 0011, 0111 or 1111.
 The PCS must not send other keep values, and the outcome for them is not specified. rx_keep[0] is
 not used, because lane 0 is valid on every word. rx_ts is taken from the SOP word.
@@ -530,7 +531,8 @@ byte 16w + j. egress_keep is all ones except on the EOP word, where it is contig
 64-byte frame, for example, leaves as four words with egress_keep = 0x0FFF on the last. egress_sop is
 high on the first word and egress_eop on the last, and egress_ts and egress_port are the frame's
 timestamp and port on every word. Frames leave in timestamp order across all ports, ties to the
-lower port, except after a MERGE_HOLD timeout.
+lower port. In release 1.0 a frame could leave out of order after a MERGE_HOLD timeout. From release
+1.1 such a frame is dropped and counted as late instead (plan, section Late test).
 
 A word is transferred in a cycle in which egress_valid and egress_ready are both high. Once
 egress_valid is high, it and every data and sideband output hold until the transfer. egress_valid
@@ -706,6 +708,12 @@ and ignore writes.
      - RW
      - f
      - [15:0] feed ID expected on feed f. Shadow.
+   * - 0x030
+     - FEED_HOLD
+     - RW
+     - 0x04D001F0
+     - [11:0] feed-order timeout in core cycles for a port at FAST, [27:16] for a port at SLOW, 0
+       turns it off for that rate (reset 496 and 1,232). Shadow. From release 1.1.
    * - 0x040
      - STAT_SEL
      - RW
@@ -726,6 +734,11 @@ and ignore writes.
      - RO
      - 0
      - snapshot of port p's merge timeouts
+   * - 0x220 + 4p
+     - FEED_TIMEOUTS[p]
+     - RO
+     - 0
+     - [15:0] snapshot of port p's feed-order timeouts. From release 1.1.
    * - 0x240
      - EGRESS_FRAMES
      - RO
@@ -792,7 +805,7 @@ Every other address is unmapped, including 0x118 and 0x11C in each feed's group.
      - disabled
      - descriptors of a disabled feed, or of a port that is disabled or in reset
 
-Every core counter is 32 bits, wraps, and returns to zero with the core reset.
+Every core counter is 32 bits, except FEED_TIMEOUTS at 16, wraps, and returns to zero with the core reset.
 
 Apply, snapshot and counter reads
 ---------------------------------
@@ -804,7 +817,7 @@ APPLY_RATE raises rate_apply for four pclk cycles and keeps STATUS[1] set for ei
 rate_sel all the time, so a port follows a RATE_SEL write at once only while its core and rx resets
 are both asserted.
 
-SNAPSHOT copies every feed counter, every merge timeout count and the egress frame count in one core
+SNAPSHOT copies every feed counter, every merge and feed-order timeout count and the egress frame count in one core
 cycle through a four-phase handshake. The snapshot registers belong to core_clk and keep their values
 until the next snapshot, through a core reset as well. They read 0 while STATUS[2] is set and before
 the first snapshot that completes after presetn.
@@ -833,8 +846,14 @@ Where requests meet
    * - One port of an enabled feed disabled or in reset, or the feed disabled
      - The feed order does not apply. Each head is popped as soon as its verdict queue has room.
    * - An active port whose PCS clock stops
-     - Its bound stays at its last value, and the feed's other port is held until software disables
-       the port or holds it in reset. The merge leaves the port out after MERGE_HOLD cycles.
+     - Its bound stays at its last value. Once the feed's other port has a head waiting on it for
+       FEED_HOLD cycles (the limit of the port's rate), the port is left out of its feed and of the
+       merge, FEED_TIMEOUTS counts the event, and the other port's frames flow again. The port returns
+       when its bound changes or a descriptor head appears, and its descriptors older than the newest
+       granted frame are dropped and counted as late up to its first one that is not older. Without
+       traffic on the other port only the merge leaves the port out, after MERGE_HOLD cycles, with the
+       same late test. In release 1.0 the other port was held until software disabled the port or
+       held it in reset.
    * - A pop and a flush of the descriptor FIFO in one cycle
      - A pop with desc_valid high in that cycle commits the descriptor shown. The flush then discards
        only the descriptors behind it, and the writer restarts after the popped frame.

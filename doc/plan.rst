@@ -600,10 +600,10 @@ the head of port 5 with timestamp 980. Port 5's copy is older, so it is popped f
 port 1's copy then finds the bit set. If port 5 had no descriptor but were receiving a frame that
 started at 995, port 1 would wait until that frame became a descriptor or was dropped.
 
-The feed order has no timeout of its own. A port whose PCS clock stops while it is active keeps its
-last bound, so the feed's other port stops too until software disables the port or holds it in
-reset. The merge timeout below keeps the other feeds moving meanwhile. This is a known limitation of
-the design.
+A port whose PCS clock stops while it is active keeps its last bound. From release 1.1 the feed
+leaves such a port out of its order after FEED_HOLD cycles (section Feed-order timeout), so the
+other port goes on. In release 1.0 the other port stopped until software disabled the port or held
+it in reset.
 
 Port bounds and the merge rule
 ------------------------------
@@ -687,6 +687,85 @@ The bound of a running port stands still for at most one frame, 1,518 bytes at 1
 1,139 cycles), plus the crossing. The reset value of 2,048 cycles (2.18 us) therefore trips only on a
 stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a port out in the middle of a
 maximum frame and break the order.
+
+From release 1.1 a port that the merge leaves out also returns when a descriptor head appears, is
+left out of its feed's order as well, and has its late flag set (section Late test).
+
+Feed-order timeout
+------------------
+
+From release 1.1 each feed has a timeout of its own for a stopped PCS clock. The merge timeout above
+frees the merge, but not the feed order, and only while another port has a passed head, which is
+never the case when the feed is the only one with traffic.
+
+Port p of feed f holds the feed's other port q in a cycle in which all of these are true:
+
+1. The feed is enabled, both ports are active and neither is left out (below).
+2. p has no descriptor head and no descriptor in the test-and-set pipeline, so its bound is the
+   partition's time bound.
+3. q has a descriptor head, its verdict queue has room, and the head may not be popped only
+   because p's bound is older or not valid.
+4. p's bound did not change, as fifo_read sees it (the registered bound compared with its value a
+   cycle earlier).
+
+A port with a head is never counted. Its bound then stands still only behind its own verdict queue
+or the egress, not behind a stopped clock. Only one port of a feed can hold the other, so each feed
+has one counter. It counts consecutive cycles in which p holds q and restarts from zero in any other
+cycle. When it reaches the limit for p's rate, p is left out, and the counter starts again from
+zero. The limit is FEED_HOLD[11:0] when p's RATE_SEL bit is 0 (FAST) and FEED_HOLD[27:16] when it is
+1 (SLOW). The RATE_SEL bit is taken into core_clk through a two-stage synchronizer. A limit of 0
+turns the timeout off for ports at that rate.
+
+Leaving p out takes effect in the cycle after the counter reaches the limit, in fifo_read's flag that
+the merge timeout also sets (timed_out). FEED_TIMEOUTS[p] counts the event once, a cycle later. From
+the same cycle:
+
+- the feed tests q's heads as if p were not active, so they are popped as soon as their verdict queue
+  has room, and
+- p's stale bound leaves its merge key, so q's passed heads are granted without waiting for
+  MERGE_HOLD.
+
+p takes part again, in the feed and in the merge, in the cycle after its bound changes or a
+descriptor head appears. A port that is already left out is not counted again, and a port with a
+passed verdict head is never left out. A merge timeout sets the same flag, so a port that the merge
+has left out is also left out of its feed.
+
+A left-out port's descriptor head is not popped. Such a head stands at most one cycle, since it
+brings p back in the next one, and the wait keeps the late test below behind every grant that was
+decided without p.
+
+Late test
+---------
+
+While p is left out of its feed or of the merge, frames of other ports younger than p's next frame
+can be granted. The merge therefore keeps the timestamp of the newest frame that it granted (G,
+registered at the grant) and whether it has granted any frame since the core reset. Each port has a
+late flag, which is set in every cycle in which the port is left out.
+
+A descriptor of port p whose late flag is set is tested against G in the engine's check stage. When
+its timestamp is older than G, it is dropped and counted as late (feed counter 2), and it neither
+touches the bank nor moves the window. A descriptor of a disabled port or feed is counted as disabled
+as before, and one that is both late and mismatched is counted as late. The first descriptor of p that
+is not older than G clears the flag, and so does any descriptor of p dropped as disabled. The flag is
+not set again until p is left out again.
+
+p's descriptors arrive in timestamp order, so no later descriptor of p can be older than the one that
+cleared the flag, and G never outlives the event. Without this end, G would be compared with p's
+timestamps for as long as the feed runs and would drop a live path once the timestamp had moved by
+2\ :sup:`47` ns (39 hours).
+
+The late test also closes the order exception of release 1.0 after a merge timeout. A frame of p that
+was still in the partition when its clock stopped is sent in order when the clock returns before any
+younger frame is granted, and is dropped and counted as late otherwise. For example, feed 0 alone
+carries traffic in FAST and port 0's clock stops 3 ns after number N's EOP, before N's descriptor is
+written, while path B has lost N. After the timeout, port 4's N+1 onward are popped and wait in the
+merge behind the other ports' bounds. If port 0's clock returns before N+1 is granted, N is popped,
+is not older than G and leaves before N+1. If it returns after, N is dropped as late.
+
+One case remains. If p is left out and its next frame comes more than 2\ :sup:`47` ns after the newest
+grant, because the whole block was idle that long, the frame reads as older than G and is dropped, and
+so is every later frame of p until a frame of another port is granted and moves G. With both paths of
+the feed running, the other path's copies are granted and nothing is missing from the output.
 
 Freeing frames
 --------------
@@ -1170,6 +1249,106 @@ absorbs at least 1,646 ns against a longest wait of 1,534 ns, so every size is s
      - 1
      - 661 ns
      - 1,653 ns
+
+FEED_HOLD windows
+-----------------
+
+Each limit must lie above the longest time for which a running port's bound can hold the other port
+with a still bound, or the feed leaves a live port out in the middle of a frame. It must also lie
+below the time in which the other port's descriptor places fill with minimum frames, or that port
+drops frames before the timeout. The figures use the core period of 1.0667 ns, the descriptor
+crossing of about 2 rx and 5 core cycles from the EOP word at the writer to desc_valid, and the bound
+handshake (section Time bound), whose round trip is about 3 rx and 4 core cycles and whose value is
+published about 3 core cycles after launch.
+
+The lower end is a maximum frame on p while p is otherwise idle. p's bound stands at the frame's SOP
+timestamp from the SOP word at the writer until the EOP, and p then has a descriptor head, which ends
+the count. The top's bound can stop moving up to one round trip before the SOP reaches the writer,
+and the count starts two cycles after the published bound stops, when fifo_read sees no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - FAST
+     - SLOW
+   * - 1,518-byte frame, SOP word to EOP word at the writer
+     - 485.8 ns
+     - 1,214.4 ns
+   * - EOP to desc_valid at the top
+     - 7.8 ns
+     - 11.5 ns
+   * - one handshake round trip, less the publish latency and the two cycles of fifo_read
+     - 2.7 ns
+     - 8.3 ns
+   * - longest count of a running port
+     - 496.3 ns, 465 cycles
+     - 1,234.2 ns, 1,157 cycles
+
+The upper end is the E1 case of the design review: q at line rate with 64-byte frames, one every
+26.88 ns (FAST) or 67.2 ns (SLOW), and its descriptor places empty when its first head appears. The
+count starts in the cycle after that head appears. The timeout reaches fifo_read one cycle after the
+count ends, q's first pop follows within three cycles, and the freed place reaches q's writer about
+5 ns (FAST) or 10.4 ns (SLOW) later. q holds DESC_DEPTH + 1 = 21 unpopped descriptors, so its 22nd
+frame, whose EOP comes 21 frame periods after the first, must find a free place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Item
+     - FAST
+     - SLOW
+   * - 21 minimum frame periods
+     - 564.5 ns
+     - 1,411.2 ns
+   * - less the first frame's crossing and the freed place's return
+     - 12.6 ns
+     - 21.9 ns
+   * - less the count's start, the timeout's step and the pop, 5 cycles
+     - 5.3 ns
+     - 5.3 ns
+   * - largest limit without a loss
+     - 546.6 ns, 512 cycles
+     - 1,384.0 ns, 1,297 cycles
+
+Both ends assume that frames arrive at the line's data rate, as a PCS delivers them, with rx_valid low
+only for the 64b/66b gaps. A frame whose words stop for longer inside it holds the other port like a
+stopped clock. Once the limit is reached, the other port goes on, and the stalled frame is dropped as
+late if a younger frame was granted meanwhile. Traffic faster than the line rate, such as frames with
+a shorter gap than 12 bytes, fills the other port's places sooner than the upper end allows.
+
+The windows are therefore 466 to 512 cycles in FAST and 1,158 to 1,297 in SLOW, much narrower than
+the plain 21 frame periods (529 and 1,323 cycles) suggest. The reset values are 496 (FAST) and 1,232
+(SLOW), 31 and 74 cycles above the lower ends and 16 and 65 cycles below the upper ends.
+
+A limit of 0 turns the timeout off for that rate, which is release 1.0's behaviour: the other port
+waits until software acts, and MERGE_HOLD frees only the merge. A limit below the window can leave a
+running port out in the middle of a maximum frame. The port comes back with its next bound, its
+frame is then older than what the other port sent meanwhile, and the late test drops it, so a live
+path loses frames. A limit above the window costs the other port frames in every event, as the next
+section states.
+
+Loss per event
+--------------
+
+The top sees only bound_ts and bound_valid, not the PCS clock, so it cannot tell a stopped clock
+from a long frame sooner than the window allows. One event can therefore still cost the other port
+q frames, which are counted in its drop_desc_full counter. Let H be the limit for p's rate, P the
+period of q's frames, d the number of descriptors that q already holds behind its head when the count
+starts (0 in the E1 case), and
+
+    n = 1 + floor(((H + 5) x 1.0667 ns + c) / P)
+
+the number of frames whose EOP reaches q's writer from the one that brings the first waiting head up
+to q's first freed place, with c = 12.6 ns in FAST and 21.9 ns in SLOW. q then loses
+max(0, n + d - 21) frames in the event. With minimum frames at line rate and d = 0 this is none at
+the reset values and none anywhere in the windows, and one more frame for every 25.2 cycles (FAST) or
+63.0 cycles (SLOW) above the window's top: a FAST limit of 550, for example, loses two frames, and a SLOW limit of 1,390 two as well. It is a
+limit of the design, like the limit of the 2 KB FIFO, and holds only for a port whose traffic stays
+below line rate with minimum frames. A burst that arrives while q's head waits for the merge raises d
+and costs up to d frames more.
 
 Cell counts and outline
 -----------------------
