@@ -51,6 +51,8 @@ early-top: synth-top-early
 -include flow/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/sqm_top_eco/patch.mk
+-include eco/tests/stopped_clock_top.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.
