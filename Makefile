@@ -93,3 +93,7 @@ synth-top-early:
 	mkdir -p build/flow/top_early
 	EARLY_DIR=build/flow/top_early yosys -c flow/sqm_top/synth_early.tcl > build/flow/top_early/synth.log 2>&1 \
 	  || { tail -20 build/flow/top_early/synth.log; exit 1; }
+
+# Release 1.1's model of the feed-order timeout runs with the window models
+-include eco/model.mk
+model: model-feed-timeout

@@ -531,7 +531,9 @@ byte 16w + j. egress_keep is all ones except on the EOP word, where it is contig
 64-byte frame, for example, leaves as four words with egress_keep = 0x0FFF on the last. egress_sop is
 high on the first word and egress_eop on the last, and egress_ts and egress_port are the frame's
 timestamp and port on every word. Frames leave in timestamp order across all ports, ties to the
-lower port. In release 1.0 a frame could leave out of order after a MERGE_HOLD timeout. From release
+lower port. After a timeout, a frame of the returning port with the same timestamp as the last
+granted frame can leave after it although its port is lower. In release 1.0 a frame could leave out of
+order after a MERGE_HOLD timeout. From release
 1.1 such a frame is dropped and counted as late instead (plan, section Late test).
 
 A word is transferred in a cycle in which egress_valid and egress_ready are both high. Once

@@ -749,6 +749,10 @@ as before, and one that is both late and mismatched is counted as late. The firs
 is not older than G clears the flag, and so does any descriptor of p dropped as disabled. The flag is
 not set again until p is left out again.
 
+G holds the timestamp alone. A frame of p whose timestamp equals G is therefore not dropped, and it
+leaves after the granted frame even when p is the lower port, which is the one break of the tie order
+that a timeout can cause.
+
 p's descriptors arrive in timestamp order, so no later descriptor of p can be older than the one that
 cleared the flag, and G never outlives the event. Without this end, G would be compared with p's
 timestamps for as long as the feed runs and would drop a live path once the timestamp had moved by
@@ -962,6 +966,55 @@ The model starts at the slot, so it leaves out the pop, the feed order and the v
 also leaves out the widths of the counters, and descriptors of a disabled feed or with a wrong feed
 ID, which use the bank like an idle slot. The bank holds zeros at power-up and whatever the traffic
 left in it at a reset.
+
+Feed-order timeout model
+------------------------
+
+From release 1.1 a third model, eco/model/feed_timeout.m, follows the feed order through a stopped
+clock. It starts from the message model and replaces the window with an ideal duplicate filter, since
+the other two models cover the window rules. Each port has a frame in reception, a descriptor head
+and one verdict entry, and two numbers are in flight. A port's clock can stop with a frame frozen in
+reception, or finished but not yet written, and the copies still on their way are lost. The clock
+comes back with or without an rx reset, and under a reset the head is flushed or popped as disabled.
+The feed timeout fires only under the counting rule of section Feed-order timeout, the merge timeout
+fires as in section Merge timeout, and a third port of another feed shares the merge so that G moves.
+``make model-feed-timeout`` runs it like the others. It checks that the output is in timestamp order,
+that no number leaves twice, that every passed number leaves, that a late drop happens only after a
+younger frame was granted, that a path whose clock keeps running loses nothing to the late test with
+limits inside the window, that the late flag ends at the first descriptor that is not older than G,
+that an event is counted once, that a left-out port has a still bound and no head, and that running
+ports drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 14 26
+
+   * - Configuration
+     - States
+     - Run time
+     - Result
+   * - feed_timeout
+     - 601,888
+     - 39 s
+     - no error, no deadlock
+   * - a stopped clock that never returns
+     - 52,185
+     - 2 s
+     - no error
+
+``make model-feed-timeout-bad`` runs four broken copies, each of which must fail with its own error:
+the late flag cleared when the port returns (output out of timestamp order), the late test against
+the feed's last tested timestamp instead of G (a late drop of a frame that nothing younger has
+overtaken, finding E6), no feed timeout with a clock that never returns (deadlock) and a limit below
+the window (a late drop on a path whose clock kept running). The model leaves out the 2\ :sup:`47` ns
+wrap, two stuck frames in one partition, the queue depths, a disable in mid-traffic and the
+egress-idle condition of the merge timeout. It checks timestamp order but not the tie order between
+ports, which a timeout can break (section Late test).
+
+The late test has no cycle to spare in the RTL. When a head appears in cycle h, the last grant decided
+without the port is registered in h+2 and is in G from h+3, which is the earliest cycle in which the
+head can be in the check stage. Another register in the merge tree, or the compare one stage earlier,
+would let a frame out of order.
 
 Checks seen to fail
 -------------------
@@ -1348,7 +1401,8 @@ the reset values and none anywhere in the windows, and one more frame for every 
 63.0 cycles (SLOW) above the window's top: a FAST limit of 550, for example, loses two frames, and a SLOW limit of 1,390 two as well. It is a
 limit of the design, like the limit of the 2 KB FIFO, and holds only for a port whose traffic stays
 below line rate with minimum frames. A burst that arrives while q's head waits for the merge raises d
-and costs up to d frames more.
+and costs up to d frames more. If the count reaches the limit while p still has a passed verdict head,
+p is not left out, and the count starts again, so that event can take up to twice the limit.
 
 Cell counts and outline
 -----------------------
