@@ -53,6 +53,8 @@ early-top: synth-top-early
 -include eco/eco.mk
 -include flow/sqm_top_eco/patch.mk
 -include eco/tests/stopped_clock_top.mk
+-include eco/release.mk
+-include tests/feed_timeout.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.

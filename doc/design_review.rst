@@ -160,6 +160,71 @@ A later reading of the fixed plan found six more cases. The plan carries these f
        frames on every port after each), apb_reset, resets_together, rate_switch
 
 
+Review of the feed-order timeout
+================================
+
+The plan of release 1.1's feed-order timeout was reviewed in the same way before it was specified.
+The specification carries every fix below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - FAST, feed 0 alone, port 0's clock stops between frames and port 4 receives 64-byte frames at
+       line rate. With one limit of 2,048 cycles, port 4's 21 descriptor places fill and about 60
+       frames drop before the merge timeout even starts counting, and about 70 more while it counts.
+     - high
+     - The feed timeout also takes the stopped port's bound out of its merge key in the same step, and
+       FEED_HOLD has a limit per rate inside a window derived in the plan (reset 496 and 1,232).
+     - feed_timeout (E1 cases at both rates: no frame of port 4 lost, one FEED_TIMEOUTS event, other
+       feeds keep flowing), stopped-clock-top
+   * - E2
+     - SLOW, a port's verdict queue fills behind the merge, so its head cannot pop, and the other port
+       times it out although it is live. Its copies up to the last test are then dropped as late,
+       among them a number the other path lost.
+     - high
+     - Only a port without a descriptor head and with nothing in the pipeline is counted.
+     - feed_timeout (E2: egress held for 10 us with both paths live, no timeout, no loss beyond the
+       FIFO limit)
+   * - E3
+     - The ECO's new flops land on column 1's nearest leaf, whose latest sink has 3.2 ps of the 560 ps
+       insertion limit left, and push it over.
+     - high
+     - The new flops hang on new leaf buffers from an early branch, padded towards the column's
+       median, and make clock-tree at SS gates the ECO before routing.
+     - make clock-tree on the ECO's placed and routed top, new flops listed
+   * - E4
+     - A stored late timestamp outlives its event. After 2\ :sup:`47` ns every new descriptor of the
+       port reads as older and is dropped, so the feed runs on one path for 39 hours.
+     - high
+     - The late test ends at the port's first descriptor that is not older than G.
+     - feed_timeout (E4: a run past L + 2\ :sup:`47` with a forced timestamp, nothing lost on path A),
+       feed_timeout model
+   * - E5
+     - The top sees no PCS clock, only the bound, so at the top of the FAST window the other port must
+       absorb about 19 minimum frames against 21 places, and a larger burst loses frames.
+     - medium
+     - None without changing the partitions. The plan states the loss per event as a limit of the
+       design, beside the FIFO limit.
+     - feed_timeout (E5: limit at the top of each window and above it, drops counted and equal to the
+       stated loss)
+   * - E6
+     - A good frame N is still in the partition when its clock stops. The late test against the feed's
+       last test drops N although the merge has sent nothing younger, and after a merge timeout alone
+       N leaves after younger frames of other feeds.
+     - high
+     - The merge keeps the newest granted timestamp G, and only a frame older than G is dropped. This
+       also closes release 1.0's order exception after a merge timeout.
+     - feed_timeout (E6: clock back before and after N+1 is granted, merge timeout alone),
+       feed_timeout model (its broken copy with the feed's last test fails)
+
+
 Known limitations
 =================
 
@@ -179,9 +244,10 @@ Building the design showed three weaknesses that remain in it.
        value, so feed 0's engine never pops a head of port 4 that is younger, and feed 0 stops. The
        merge leaves port 0 out after MERGE_HOLD, but the engine has no timeout of its own.
      - medium
-     - The engine has no timeout. Software disables the port or holds it in reset when its PCS
-       reports a lost clock, and the merge timeout keeps the other feeds moving meanwhile.
-     - merge_order (merge timeout on a stopped clock), ab_lossless (stopped clock, port disabled)
+     - Closed in release 1.1 by the feed-order timeout (plan, Feed-order timeout and Late test). In
+       release 1.0 software disables the port or holds it in reset when its PCS reports a lost clock.
+     - feed_timeout runs at FAST and SLOW (every case below), feed_timeout model, stopped-clock-top
+       (whole-top netlist; release 1.0's netlist fails it)
    * - K2
      - The time bound's guards only matter when synchronizer bits resolve a cycle apart: a frame
        committed in the previous cycle bounds the port until its write pointer moves, a bound is

@@ -1372,6 +1372,10 @@ stopped clock. Once the limit is reached, the other port goes on, and the stalle
 late if a younger frame was granted meanwhile. Traffic faster than the line rate, such as frames with
 a shorter gap than 12 bytes, fills the other port's places sooner than the upper end allows.
 
+The feed_timeout run confirms both ends. A running port with back-to-back maximum frames was never
+left out at a limit of 440 (FAST) or 1,080 (SLOW), and was left out at 420 and 1,000, so the lower
+ends above carry about 25 and 80 cycles of margin.
+
 The windows are therefore 466 to 512 cycles in FAST and 1,158 to 1,297 in SLOW, much narrower than
 the plain 21 frame periods (529 and 1,323 cycles) suggest. The reset values are 496 (FAST) and 1,232
 (SLOW), 31 and 74 cycles above the lower ends and 16 and 65 cycles below the upper ends.
@@ -1395,8 +1399,10 @@ starts (0 in the E1 case), and
     n = 1 + floor(((H + 5) x 1.0667 ns + c) / P)
 
 the number of frames whose EOP reaches q's writer from the one that brings the first waiting head up
-to q's first freed place, with c = 12.6 ns in FAST and 21.9 ns in SLOW. q then loses
-max(0, n + d - 21) frames in the event. With minimum frames at line rate and d = 0 this is none at
+to q's first freed place, with c = 12.6 ns in FAST and 21.9 ns in SLOW. q then loses at most
+max(0, n + d - 21) frames in the event. The latencies in c are taken at their longest, so in the
+feed_timeout run the loss steps up about 4 cycles later than the formula says (FAST: one frame from
+517, two from 543; SLOW: one from 1,303, two from 1,367). With minimum frames at line rate and d = 0 this is none at
 the reset values and none anywhere in the windows, and one more frame for every 25.2 cycles (FAST) or
 63.0 cycles (SLOW) above the window's top: a FAST limit of 550, for example, loses two frames, and a SLOW limit of 1,390 two as well. It is a
 limit of the design, like the limit of the 2 KB FIFO, and holds only for a port whose traffic stays
@@ -2145,6 +2151,22 @@ bench with a probe that prints the verdict latency and the same-word access coun
    * - review_cases
      - one directed case for each review finding that no other run covers. The model cases T1 and
        T5 to T7 belong to this run.
+   * - feed_timeout (release 1.1)
+     - one run at FAST and one at SLOW. Port 0's clock stops between frames and inside a frame, with
+       feed 0 alone at line rate and with the other feeds running, and comes back with and without an
+       rx reset. Both ports of a feed stop, the stopped port is disabled while left out, its rate
+       changes after a timeout, FEED_HOLD is 0, the egress is held for 10 us with both paths live, the
+       timestamp passes L + 2\ :sup:`47`, a good frame is still in the partition when the clock stops
+       (back before and after N+1 is granted, and a merge timeout alone), the limit sits at the top of
+       the window, above it and at its bottom, and a core reset returns FEED_HOLD to its reset values.
+
+From release 1.1 the bench of signoff/sqm_top_eco.toml keeps every run above within the twelve runs
+that the sign-off command allows by chaining two pairs in one run each (ab_lossless with fifo_limits,
+apb_reset with rate_switch), and checks FEED_HOLD and FEED_TIMEOUTS at every checkpoint. The two
+fifo_limits cases whose frames stall for 600 and 700 rx cycles inside a frame run with FEED_HOLD at
+0, because in release 1.1 such a stall holds the other port like a stopped clock. ``make
+feed-timeout-on-1-0`` runs the feed_timeout cases on release 1.0's RTL, where every stopped-clock
+case must fail for what the design does.
 
 The sign-off command adds mutants from the first landing whose testbench passes, and coverage from
 RTL freeze. The project's own scripts add a scan shift simulation through every chain, a short

@@ -1,0 +1,234 @@
+{
+  "top": "sqm_top",
+  "files": [
+    "build/eco/src/rtl/reset_sync.sv",
+    "build/eco/src/rtl/bit_sync.sv",
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/rx_clock_mux.sv",
+    "build/eco/src/rtl/rate_control.sv",
+    "build/eco/src/rtl/rx_input.sv",
+    "build/eco/src/rtl/fcs_check.sv",
+    "build/eco/src/rtl/frame_parser.sv",
+    "build/eco/src/rtl/word_delay.sv",
+    "build/eco/src/rtl/frame_writer.sv",
+    "build/eco/src/rtl/port_stats.sv",
+    "build/eco/src/rtl/desc_fifo.sv",
+    "build/eco/src/rtl/time_bound.sv",
+    "build/eco/src/rtl/sqm_port.sv",
+    "build/eco/src/rtl/core_clock_mux.sv",
+    "build/eco/src/rtl/frame_fifo_half.sv",
+    "build/eco/src/rtl/bitmap_ram.sv",
+    "build/eco/src/rtl/register_file.sv",
+    "build/eco/src/rtl/apb_regs.sv",
+    "build/eco/src/rtl/tas_pop_select.sv",
+    "build/eco/src/rtl/tas_stale_vector.sv",
+    "build/eco/src/rtl/tas_event_counter.sv",
+    "build/eco/src/rtl/tas_gap_counter.sv",
+    "build/eco/src/rtl/tas_engine.sv",
+    "build/eco/src/rtl/fifo_read.sv",
+    "build/eco/src/rtl/merge_compare.sv",
+    "build/eco/src/rtl/merge_tree.sv",
+    "build/eco/src/rtl/read_spine.sv",
+    "build/eco/src/rtl/egress_assembler.sv",
+    "build/eco/src/rtl/sqm_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    },
+    {
+      "port": "rx0_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx0_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx1_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx1_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx2_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx2_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx3_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx3_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx4_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx4_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx5_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx5_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx6_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx6_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "rx7_fast_clk",
+      "period_ns": 1.2412,
+      "target_ns": 1.2412
+    },
+    {
+      "port": "rx7_slow_clk",
+      "period_ns": 3.103,
+      "target_ns": 3.103
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx7_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sqm_tb",
+    "files": [
+      "build/eco/src/model/sqm_model.sv",
+      "build/eco/src/tb/sqm_tb.sv"
+    ],
+    "inc": [
+      "eco/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ab_lossless+fifo_limits",
+      "+test=sizes_errors",
+      "+test=window",
+      "+test=rx_resets",
+      "+test=core_reset",
+      "+test=apb_reset+rate_switch",
+      "+test=resets_together",
+      "+test=merge_order",
+      "+test=review_cases",
+      "+test=feed_timeout +rate=fast",
+      "+test=feed_timeout +rate=slow"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/eco/src/model/sqm_model.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64",
+    "sqm_port"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sqm_top/config.mk",
+    "sdc": [
+      "constraints/sqm_top/fast.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_words_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
