@@ -53,6 +53,7 @@ early-top: synth-top-early
 -include eco/eco.mk
 -include flow/sqm_top_eco/patch.mk
 -include eco/tests/stopped_clock_top.mk
+-include flow/sqm_top_eco/layout.mk
 -include eco/release.mk
 -include tests/feed_timeout.mk
 

@@ -1,5 +1,6 @@
 # Release 1.1: the ECO top built on release 1.0's final database, its sign-off run and the
-# project's own checks on it. make signoff still builds and signs off release 1.0.
+# project's own checks on it. It starts from release 1.0's final top and its sign-off extraction, so
+# it follows make signoff, which still builds and signs off release 1.0.
 ECO_TOP_FINAL = build/sqm_top_eco/layout/results/asap7/sqm_top/eco11
 ECO_SIGNOFF_OUT = build/signoff/sqm_top_eco
 ECO_CHECK_VARS = FINAL_TOP_ODB=$(ECO_TOP_FINAL)/6_final.odb FINAL_TOP_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v \

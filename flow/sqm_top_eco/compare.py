@@ -161,6 +161,48 @@ def write_cut(path, module, gates, inputs, outputs, hold_nets, all_inputs, all_o
         out.write("endmodule\n")
 
 
+def run_equiv(parts, tag):
+    """Yosys equivalence of ref.v (gold) and impl.v (gate) in each part folder, all parts at once.
+    Returns the number of proven outputs and the names of the unproven ones."""
+    jobs = []
+    for part, count in parts:
+        script = os.path.join(part, "equiv.ys")
+        with open(script, "w") as out:
+            for lib in COMBINATIONAL_LIBS:
+                out.write(f"read_liberty -ignore_miss_func {lib}\n")
+            out.write(f"read_verilog {os.path.join(part, 'ref.v')}\n")
+            out.write(f"read_verilog {os.path.join(part, 'impl.v')}\n")
+            out.write("hierarchy -check\n")
+            out.write("flatten gold gate\nopt_clean gold gate\nrename -hide w:*\n")
+            out.write("equiv_make gold gate equiv\nhierarchy -top equiv\n")
+            out.write("equiv_struct\nequiv_simple\nequiv_status\n")
+        log = os.path.join(part, "equiv.log")
+        if os.path.exists(log):
+            os.remove(log)
+        handle = open(os.path.join(part, "yosys.out"), "w")
+        process = subprocess.Popen(["yosys", "-q", "-l", log, "-s", script], stdout=handle,
+                                   stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"))
+        jobs.append((process, log, count))
+
+    unproven = []
+    proven = 0
+    for process, log, count in jobs:
+        process.wait()
+        text = open(log).read() if os.path.exists(log) else ""
+        summary = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
+                            text, re.DOTALL)
+        if process.returncode != 0 or not summary:
+            raise SystemExit(f"{tag}: CANNOT RUN: yosys gave {process.returncode}, no equiv_status summary in {log}")
+        found = sorted(set(re.findall(r"Unproven \$equiv \S+: \\out/(\S+)_gold \\out/\S+_gate", text)))
+        # Outputs that are the same input on both sides get no $equiv cell
+        if len(found) != int(summary.group(3)) or int(summary.group(1)) > count:
+            raise SystemExit(f"{tag}: CANNOT RUN: {summary.group(1)} equiv cells and {len(found)} unproven "
+                             f"names in {log} for {count} outputs")
+        unproven += found
+        proven += int(summary.group(2))
+    return proven, unproven
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["list", "check"])
@@ -242,40 +284,8 @@ def main():
                 wanted = {n: side_outputs[n] for n in chunk}
                 write_cut(os.path.join(part, f"{side}.v"), module, cone(gates, wanted.values(), pins),
                           side_inputs, side_outputs, hold_nets, all_inputs, wanted)
-            script = os.path.join(part, "equiv.ys")
-            with open(script, "w") as out:
-                for lib in COMBINATIONAL_LIBS:
-                    out.write(f"read_liberty -ignore_miss_func {lib}\n")
-                out.write(f"read_verilog {os.path.join(part, 'ref.v')}\n")
-                out.write(f"read_verilog {os.path.join(part, 'impl.v')}\n")
-                out.write("hierarchy -check\n")
-                out.write("flatten gold gate\nopt_clean gold gate\nrename -hide w:*\n")
-                out.write("equiv_make gold gate equiv\nhierarchy -top equiv\n")
-                out.write("equiv_struct\nequiv_simple\nequiv_status\n")
-            log = os.path.join(part, "equiv.log")
-            if os.path.exists(log):
-                os.remove(log)
-            handle = open(os.path.join(part, "yosys.out"), "w")
-            process = subprocess.Popen(["yosys", "-q", "-l", log, "-s", script], stdout=handle,
-                                       stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"))
-            jobs.append((process, log, len(chunk)))
-
-        unproven = []
-        proven = 0
-        for process, log, count in jobs:
-            process.wait()
-            text = open(log).read() if os.path.exists(log) else ""
-            summary = re.search(r"Found (\d+) \$equiv cells in equiv:.*?Of those cells (\d+) are proven and (\d+) are unproven",
-                                text, re.DOTALL)
-            if process.returncode != 0 or not summary:
-                raise SystemExit(f"compare: CANNOT RUN: yosys gave {process.returncode}, no equiv_status summary in {log}")
-            found = sorted(set(re.findall(r"Unproven \$equiv \S+: \\out/(\S+)_gold \\out/\S+_gate", text)))
-            # Outputs that are the same input on both sides get no $equiv cell
-            if len(found) != int(summary.group(3)) or int(summary.group(1)) > count:
-                raise SystemExit(f"compare: CANNOT RUN: {summary.group(1)} equiv cells and {len(found)} unproven "
-                                 f"names in {log} for {count} outputs")
-            unproven += found
-            proven += int(summary.group(2))
+            jobs.append((part, len(chunk)))
+        proven, unproven = run_equiv(jobs, "compare")
         print(f"compare: {len(common)} common outputs, {proven} proven, {len(unproven)} differ, "
               f"{len(new)} only in {args.impl}, {len(gone)} only in {args.ref}, {len(aliases)} aliases "
               f"({time.time() - start:.0f} s)")

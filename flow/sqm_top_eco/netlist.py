@@ -259,3 +259,43 @@ def register_key(name):
     """A register's name without the cell type that Yosys appends ($_SDFFE_PP0P_ and the like),
     which follows its reset and enable and so can change with the RTL."""
     return re.sub(r"\$_[A-Z]+_[A-Z0-9]+_$", "", name)
+
+
+def liberty_functions(paths):
+    """Output functions of every cell as Python expressions on a dict v of input values:
+    {cell: {pin: expression}}. Liberty's ! * + ^ become ~ & | ^, and a space between two
+    operands is an AND."""
+    cells = {}
+    for path in paths:
+        cell = None
+        pin = None
+        with open_text(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"\b(cell|pin)\s*\(\s*\"?([^\")]+)\"?\s*\)|\bfunction\s*:\s*\"([^\"]*)\"", text):
+            if match.group(1) == "cell":
+                cell = match.group(2).strip()
+                cells.setdefault(cell, {})
+                pin = None
+            elif match.group(1) == "pin":
+                pin = match.group(2).strip()
+            elif cell is not None and pin is not None:
+                cells[cell][pin] = python_expression(match.group(3))
+    return cells
+
+
+def python_expression(text):
+    found = re.findall(r"[A-Za-z_]\w*|[01]|[!*+^&|()]", text)
+    out = []
+    previous = None
+    for token in found:
+        operand = re.match(r"\w", token) is not None
+        if (operand or token in "(!") and previous is not None and (re.match(r"\w", previous) or previous == ")"):
+            out.append("&")
+        if token in ("0", "1"):
+            out.append("ZERO" if token == "0" else "ONES")
+        elif operand:
+            out.append(f"v[{token!r}]")
+        else:
+            out.append({"!": "~", "*": "&", "+": "|"}.get(token, token))
+        previous = token
+    return " ".join(out)

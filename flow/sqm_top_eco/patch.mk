@@ -53,7 +53,7 @@ $(PATCH_WORK)/patch.done: $(PATCH_START) $(ECO_SYNTH_NETLIST) eco/changed_endpoi
   flow/sqm_top_eco/patch.py $(PATCH_SCRIPTS)
 	rm -rf $(PATCH_WORK)/next
 	PATCH_ODB=$(PATCH_START) PATCH_SYNTH=$(ECO_SYNTH_NETLIST) PATCH_ENDPOINTS=eco/changed_endpoints.txt \
-	  PATCH_LIBS="$(PATCH_LIBS)" PATCH_OUT=$(PATCH_WORK)/next \
+	  PATCH_LIBS="$(PATCH_LIBS)" PATCH_OUT=$(PATCH_WORK)/next PATCH_JOBS=$(PATCH_JOBS) \
 	  openroad -python -exit flow/sqm_top_eco/patch.py > $(PATCH_WORK)/patch.log 2>&1 \
 	  || { tail -5 $(PATCH_WORK)/patch.log; exit 1; }
 	grep '^ECO patch' $(PATCH_WORK)/patch.log
