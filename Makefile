@@ -25,10 +25,13 @@ bench:
 	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_port.bench
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_top.bench
 
-# What CI runs of the function group: the bench, coverage and the mutants
+# What CI runs of the function group: the bench, coverage and the mutants, of release 1.0's levels
+# and of release 1.1's top
 function:
 	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_port.function
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_top.function
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/sqm_top_eco.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_top_eco.function
 
 # Constraints and taps before routing: the partition on its CI placement, the top on its netlist
 early: early-port early-top

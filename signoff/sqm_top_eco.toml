@@ -137,5 +137,5 @@ reason = "the write port and its data share one clock. fifo_wclk is the partitio
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are decoded on word addresses and none is wider than 16 bits, so paddr[1:0] and pwdata[31:16] carry nothing"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are decoded on word addresses and none reaches above bit 27 (FEED_HOLD's SLOW limit is bits 27 to 16), so paddr[1:0] and pwdata[31:28] carry nothing"
