@@ -347,50 +347,55 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    output logic             ram_ce,
    output logic             ram_we,
    output logic [7:0]       ram_addr,
-@@ -86,6 +94,7 @@
+@@ -86,6 +94,8 @@
    logic [1:0] pop_next;
    logic [1:0] pop_disabled_port;
    logic       pop_disabled;
 +  logic [1:0] order_wait;
++  logic [1:0] returning;
  
    assign pop_allow = slot_phase & ~fill_pending & ~fill_active & ~enable_rise;
  
-@@ -98,7 +107,9 @@
+@@ -98,7 +108,9 @@
      .part_bound_valid(part_bound_valid),
      .part_bound_ts(part_bound_ts),
      .verdict_ready(verdict_ready),
-+    .left_out(left_out),
++    .left_out(left_out | returning),
      .pop(pop_next),
 +    .order_wait(order_wait),
      .disabled(pop_disabled_port)
    );
  
-@@ -108,6 +119,34 @@
+@@ -108,6 +120,38 @@
      pop_disabled <= |(pop_next & pop_disabled_port);
    end
  
 +  // Feed-order timeout
 +  // Port p holds the other port when that port's head waits only on p's bound, p has no head and
 +  // nothing in the pipeline, and p's bound stands still. Only one port of a feed can hold the other.
++  // The condition is registered before the count, since desc_valid and the bound compare arrive late.
 +  logic [1:0]  holding;
++  logic [1:0]  holding_seen;
 +  logic [11:0] hold_limit;
 +  logic [11:0] hold_count;
 +
 +  assign holding[0] = order_wait[1] & ~desc_valid[0] & ~inflight_valid[0] & ~bound_changed[0];
 +  assign holding[1] = order_wait[0] & ~desc_valid[1] & ~inflight_valid[1] & ~bound_changed[1];
-+  assign hold_limit = (holding[1] ? port_slow[1] : port_slow[0]) ? feed_hold_slow : feed_hold_fast;
++  assign hold_limit = (holding_seen[1] ? port_slow[1] : port_slow[0]) ? feed_hold_slow : feed_hold_fast;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
++      holding_seen <= '0;
 +      hold_count <= '0;
 +      feed_timeout <= '0;
 +    end else begin
++      holding_seen <= holding;
 +      feed_timeout <= '0;
-+      if (holding == '0 || hold_limit == '0) begin
++      if (holding_seen == '0 || hold_limit == '0) begin
 +        hold_count <= '0;
 +      end else if (hold_count == hold_limit - 12'd1) begin
 +        hold_count <= '0;
-+        feed_timeout <= holding;
++        feed_timeout <= holding_seen;
 +      end else begin
 +        hold_count <= hold_count + 12'd1;
 +      end
@@ -400,7 +405,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    // Capture of the popped head
    // The head is taken only if it is still valid in the pop cycle, the same rule the
    // partition applies to desc_pop.
-@@ -163,9 +202,21 @@
+@@ -163,9 +207,33 @@
    assign check_long = ~check_high_same & ~(check_high_next & ~check_slot_above);
    assign check_same_word = check_high_same & (check_seq[13:6] == top_seq[13:6]);
  
@@ -411,8 +416,20 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
 +  logic [1:0]  late_test;
 +  logic        check_older;
 +  logic        order_late;
++  logic        granted_seen;
++  logic [47:0] granted_ts_seen;
 +
-+  assign check_older = granted_valid & ($signed(check_ts - granted_ts) < 0);
++  // The newest granted timestamp comes from the east end of the block, so each engine keeps a
++  // copy a cycle old. A returning port's head therefore waits two cycles instead of one.
++  always_ff @(posedge clk) begin
++    if (rst) granted_seen <= 1'b0;
++    else granted_seen <= granted_valid;
++    granted_ts_seen <= granted_ts;
++    if (rst) returning <= '0;
++    else returning <= left_out;
++  end
++
++  assign check_older = granted_seen & ($signed(check_ts - granted_ts_seen) < 0);
 +  assign order_late = late_test[check_port] & check_older & ~check_disabled;
 +
    logic        resolve_valid;
@@ -422,7 +439,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    logic        resolve_mismatch;
    logic        resolve_behind;
    logic        resolve_far;
-@@ -182,7 +233,8 @@
+@@ -182,7 +250,8 @@
      if (rst) resolve_valid <= 1'b0;
      else resolve_valid <= check_valid;
      resolve_port <= check_port;
@@ -432,7 +449,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
      resolve_mismatch <= check_mismatch;
      resolve_behind <= check_behind;
      resolve_far <= check_far;
-@@ -240,6 +292,17 @@
+@@ -240,6 +309,17 @@
    assign cat_bit_test = is_touch & ~resolve_stale & resolve_behind;
  
    always_ff @(posedge clk) begin
@@ -450,7 +467,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
      if (rst | fill_start) begin
        started <= 1'b0;
      end else if (is_start) begin
-@@ -324,9 +387,9 @@
+@@ -324,9 +404,9 @@
      read_slot <= op_slot;
      read_pass <= cat_pass;
      read_bit_test <= cat_bit_test;
