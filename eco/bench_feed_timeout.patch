@@ -1,5 +1,8 @@
 Release 1.1 bench: the feed-order timeout cases (eco/tb/feed_timeout_cases.svh), FEED_HOLD and
 FEED_TIMEOUTS in the register checks, the late verdict in the model, and runs chained as +test=A+B.
+It also adds cases for rules that release 1.0's bench left unchecked: MERGE_HOLD counting
+consecutive cycles and at its smallest value, a counter read that waits for the previous
+acknowledge to fall, the bank fill after a feed enable and the gap count's carry between its halves.
 make eco-source applies it with patch -p1 to copies of tb/ and model/ in build/eco/src.
 
 diff -ruN a/model/sqm_model.sv b/model/sqm_model.sv
@@ -235,7 +238,40 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
        core_rst_n = 1'b0;
        #(length_ns);
        core_rst_n = 1'b1;
-@@ -2026,6 +2086,7 @@
+@@ -1641,6 +1701,10 @@
+       step(3, h + 6);
+       step(3, h + 3, 2);
+ 
++      // Feed 3: three jumps of 625 words, so that the gap count carries from its low half into its high half
++      for (int i = 1; i <= 3; i++)
++        step(3, h + 6 + 32'(40000 * i));
++
+       for (int f = 0; f < FEEDS; f++) begin
+         last_number[f] = step_seq[f][$];
+         run_steps(f, $realtime + 20.0 + 5.3 * f, 40.0);
+@@ -1727,6 +1791,21 @@
+       end
+       check_feed0("behind H across a block boundary", 700);
+       expect_case("behind H across a block boundary", first_id, leaving, 5, 5, 0, 0);
++
++      // Feed 2 disabled and enabled again between two runs of the same numbers. The fill clears every
++      // bank word, so the second run passes as the first did.
++      for (int round = 0; round < 2; round++) begin
++        bit [31:0] words [8] = '{32'd2, 32'd20, 32'd64, 32'd100, 32'd128, 32'd160, 32'd191, 32'd250};
++        configure(8'hFF, 4'hB, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
++        configure(8'hFF, 4'hF, shadow_id[0], shadow_id[1], shadow_id[2], shadow_id[3]);
++        wait_status_clear(32'hF00, "fill after a feed enable");
++        first_id = sent.size();
++        foreach (words[i])
++          step(2, 32'h0040_0000 + words[i] * 64 + 32'd5);
++        run_steps(2, $realtime + 20.0, 40.0);
++        checkpoint($sformatf("the same numbers after a feed enable, round %0d", round), 300);
++        check_numbers_once("the same numbers after a feed enable", first_id, 2);
++      end
+     endtask
+ 
+     // Core reset alone: in mid-traffic, in each cycle of a frame's way across, under an in-order run
+@@ -2026,6 +2105,7 @@
        apb_expect(REG_PORT_ENABLE, 32'hFF, {tag, ": PORT_ENABLE"});
        apb_expect(REG_FEED_ENABLE, 32'hF, {tag, ": FEED_ENABLE"});
        apb_expect(REG_MERGE_HOLD, 32'd2048, {tag, ": MERGE_HOLD"});
@@ -243,7 +279,61 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
        for (int f = 0; f < FEEDS; f++)
          apb_expect(REG_FEED_ID + 12'(4 * f), 32'(f), {tag, ": FEED_ID"});
        apb_expect(REG_STAT_SEL, 32'h0, {tag, ": STAT_SEL"});
-@@ -2190,6 +2251,7 @@
+@@ -2151,9 +2231,53 @@
+           fail($sformatf("port 2 bytes_ok read after a withdrawn frames_ok read is %0d, model %0d..%0d", value,
+                          u_model.state.port_low[2][1], u_model.state.port_high[2][1]));
+       end
++
++      // Port 7's rx clock stops four edges into a read, after its partition copied the counter and before
++      // it saw the request fall. The next read has to wait for the clock, since the first one's
++      // acknowledge is still up.
++      rx_clock_stop[7] = 1'b1;
++      #50.0;
++      apb_write(REG_STAT_SEL, 32'h0000_0070);
++      #200.0;
++      rx_edges(7, 4);
++      wait_status_clear(32'h8, "counter read of port 7 across four rx edges");
++      u_model.state.port_ranges();
++      apb_read(REG_STAT_VALUE, value);
++      if (longint'(value) < u_model.state.port_low[7][0] || longint'(value) > u_model.state.port_high[7][0])
++        fail($sformatf("port 7 frames_ok read across four rx edges is %0d, model %0d..%0d", value,
++                       u_model.state.port_low[7][0], u_model.state.port_high[7][0]));
++      apb_write(REG_STAT_SEL, 32'h0000_0071);
++      #300.0;
++      apb_read(REG_STATUS, status);
++      if (!status[3])
++        fail("a counter read of port 7 finished while its rx clock was stopped");
++      rx_clock_stop[7] = 1'b0;
++      wait_status_clear(32'h8, "counter read of port 7 after its clock returned");
++      apb_read(REG_STAT_VALUE, value);
++      if (longint'(value) < u_model.state.port_low[7][1] || longint'(value) > u_model.state.port_high[7][1])
++        fail($sformatf("port 7 bytes_ok read after its clock returned is %0d, model %0d..%0d", value,
++                       u_model.state.port_low[7][1], u_model.state.port_high[7][1]));
+       checkpoint("withdrawn counter reads", 300);
+     endtask
+ 
++    // Count rising edges of port p's selected rx clock, then stop it high
++    task rx_edges(int p, int count);
++      bit last;
++      bit now;
++      int seen;
++      rx_clock_stop[p] = 1'b0;
++      last = rx_rate[p] ? rx_slow_clk[p] : rx_fast_clk[p];
++      seen = 0;
++      while (seen < count) begin
++        #0.05;
++        now = rx_rate[p] ? rx_slow_clk[p] : rx_fast_clk[p];
++        if (now && !last)
++          seen++;
++        last = now;
++      end
++      rx_clock_stop[p] = 1'b1;
++    endtask
++
+     // Every reset together at its minimum length, from a random state
+     task test_resets_together();
+       real t;
+@@ -2190,6 +2314,7 @@
          counter_bases_to_zero();
          for (int p = 0; p < PORTS; p++) begin
            expected_timeouts[p] = 0;
@@ -251,7 +341,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
            rx_rst_n[p] = 1'b0;
            rx_rate[p] = 1'b0;
          end
-@@ -2298,6 +2360,7 @@
+@@ -2298,6 +2423,7 @@
        counter_bases_to_zero();
        for (int p = 0; p < PORTS; p++) begin
          expected_timeouts[p] = 0;
@@ -259,7 +349,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
          rx_rst_n[p] = 1'b0;
          rx_rate[p] = 1'b0;
        end
-@@ -2401,7 +2464,9 @@
+@@ -2401,7 +2527,9 @@
          check_numbers_once("maximum frames on both paths", first_id, f);
  
        // Two 1,028-byte frames fill a FIFO's 128 entries exactly while port 3's older frame, stalled in
@@ -270,7 +360,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
        first_id = sent.size();
        t = $realtime + 20.0;
        frame = send_number(3, next_number[3], 256, t);
-@@ -2420,6 +2485,7 @@
+@@ -2420,6 +2548,7 @@
          if (p != 3 && port_frames_since(first_id, p, 1'b1) != 2)
            fail($sformatf("port %0d delivered %0d of the two frames that fill its FIFO", p,
                           port_frames_since(first_id, p, 1'b1)));
@@ -278,7 +368,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
  
        // Egress held while six ports run at line rate: FIFO-full drops
        first_id = sent.size();
-@@ -2442,7 +2508,9 @@
+@@ -2442,7 +2571,9 @@
        if (dropped == 0)
          fail("holding the egress caused no FIFO drop");
  
@@ -289,7 +379,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
        first_id = sent.size();
        t = $realtime + 20.0;
        frame = send_number(4, next_number[0], 256, t, FATE_CAPACITY);
-@@ -2456,6 +2524,7 @@
+@@ -2456,6 +2587,7 @@
        note($sformatf("port 0 descriptor-full drops: %0d", value));
        if (value == 0)
          fail("a stalled partner frame caused no descriptor-full drop on port 0");
@@ -297,7 +387,60 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      endtask
  
      // Time order of the merge: a maximum frame against minimum frames, and a stopped PCS clock
-@@ -2846,6 +2915,8 @@
+@@ -2464,6 +2596,7 @@
+       real end_ns;
+       real wait_ns;
+       tx_frame frame;
++      tx_frame path_b;
+       bit [31:0] value;
+       int count;
+       int big_ports [3] = '{0, 1, 3};
+@@ -2555,6 +2688,44 @@
+         next_number[3]++;
+         checkpoint($sformatf("stopped clock, MERGE_HOLD %0d", round ? 300 : 2048), 300);
+       end
++
++      // Port 6 stopped holds a passed head of feed 0 for about 600 cycles, port 1's rx reset ends and
++      // its unbounded key takes the merge's oldest place for a few cycles, and port 6 holds it again
++      // for 600. MERGE_HOLD counts consecutive cycles, so at 1,000 port 6 is never left out.
++      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3), 16'd1000);
++      rx_clock_stop[6] = 1'b1;
++      #50.0;
++      frame = send_number(0, next_number[0], 64, $realtime + 20.0);
++      path_b = send_number(4, next_number[0], 64, $realtime + 22.0);
++      next_number[0]++;
++      while (frame.eop_ns < 0.0)
++        #1.0;
++      #(frame.eop_ns + 625.0 * core_period - $realtime);
++      rx_reset_now(1, 24.0);
++      #(600.0 * core_period);
++      rx_clock_stop[6] = 1'b0;
++      quiesce(300);
++      frame = send_number(2, next_number[2], 64, $realtime + 10.0);
++      frame = send_number(6, next_number[2], 64, $realtime + 12.0);
++      next_number[2]++;
++      checkpoint("port 6 holding the merge twice, MERGE_HOLD 1000", 300);
++
++      // MERGE_HOLD 1: port 6 stopped is left out only once a passed head waits on it, and that counts
++      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3), 16'd1);
++      rx_clock_stop[6] = 1'b1;
++      #500.0;
++      frame = send_number(0, next_number[0], 64, $realtime + 20.0);
++      path_b = send_number(4, next_number[0], 64, $realtime + 22.0);
++      next_number[0]++;
++      expected_timeouts[6]++;
++      quiesce(300);
++      rx_clock_stop[6] = 1'b0;
++      #200.0;
++      frame = send_number(2, next_number[2], 64, $realtime + 10.0);
++      frame = send_number(6, next_number[2], 64, $realtime + 12.0);
++      next_number[2]++;
++      checkpoint("port 6 stopped, MERGE_HOLD 1", 300);
++      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
+     endtask
+ 
+     // Cases of the second review: copies in order behind a full verdict queue, drops behind a waiting
+@@ -2846,6 +3017,8 @@
        end
      endtask
  
@@ -306,7 +449,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
    endclass
  
    sqm_bench bench = new;
-@@ -2983,18 +3054,36 @@
+@@ -2983,18 +3156,36 @@
                   apb_paddr, apb_pready, apb_prdata, presetn);
        end
  
@@ -352,7 +495,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      fork
        begin
          #(limit_ns);
-@@ -3004,28 +3093,32 @@
+@@ -3004,28 +3195,32 @@
        end
      join_none
  
