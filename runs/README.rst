@@ -289,6 +289,26 @@ unless a row says otherwise.
      - 0
      - 0 (router, before and after both ECO passes, one session each)
      - 401.8 x 200.9 um, placement as M5's; core_clk 481.0 to 556.8 ps, skew 75.9 ps at SS
+   * - E1
+     - sqm_top
+     - release 1.1's ECO on M7's final top: the first netlist patch placed, clocked and routed
+       again, stopped in detailed routing
+     - -251.3 ps before detailed routing (SS, fast; copied merge hold compare)
+     - not read
+     - not read
+     - 0
+     - 92,688 (router, after its first pass)
+     - 6,163 cells added, 9,280 removed (7,216 fill), none moved
+   * - E2
+     - sqm_top
+     - the same with the patch that reuses release 1.0's logic by proved function, stopped in
+       detailed routing
+     - -185.9 ps before detailed routing (SS, fast; desc_valid into the feed counter)
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 4,888 cells added, 6,628 removed (5,849 fill), none moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -322,6 +342,8 @@ Runs that decided something have a record:
   routing, and what was found about the routing ECO's DRT-1231 stop.
 - ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5, M6 and M7,
   the clean build whose figures the README gives.
+- ``release_1_1.rst``: release 1.1's ECO, its netlist patch, runs E1 and E2, the partition's
+  release run and checksums, and the side-by-side own checks.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 

@@ -1,0 +1,132 @@
+Release 1.1: the feed-order timeout as a functional ECO (runs E1 to E3)
+=======================================================================
+
+Release 1.1 adds the feed-order timeout of the plan (sections Feed-order timeout and Late test) to
+release 1.0's routed top. The RTL change is eco/rtl_feed_timeout.patch, applied to a copy of rtl/ by
+``make eco-source``. The partition is not touched, and its release 1.0 views are used as they are.
+Every run below started from release 1.0's final top database of run M7 (e109aee), built again on this
+machine from committed files, with the partition at 8 threads and the top at 12.
+
+Partition
+---------
+
+``signoff run signoff/sqm_port.toml --release`` on M7's partition gave SIGNOFF PASS, 28 passed, in
+1,078 s at 4 jobs (record 17 of 17, setup +57.7 ps, hold +3.1 ps). The ECO reads the partition's GDS,
+LEF and Liberty unchanged. Their checksums equal those in the hand-off manifest of run M7:
+
+.. code-block:: text
+
+   78025bd980c782d66319668e407c6c17cee88f43f441b14155de4fffdc3c88b6  sqm_port.lef
+   54946aae252f35850b848978fd4ee685c59c73a1642d9f979aebe323bee495ed  sqm_port_slow.lib
+   055f344f21e5e21f4fb8fc9f46b06f6b5df5fdf82ff4ca2b06f205891df23bbd  sqm_port_typical.lib
+   2c6ca5b979d6118e35585efe362b832dca9ab53b80efd3a0dc2baa22e552d3b7  sqm_port_fast.lib
+   1e3fadfd8191365b83ba117f6678734b5f7e7a31b191e9b189941f425730ecce  sqm_port GDS (eco/6_final.gds)
+
+Netlist patch
+-------------
+
+``make eco-synth`` synthesizes the patched RTL with the top's own flow settings. The unchanged RTL
+synthesized this way gives release 1.0's netlist again (the same file but for source comments).
+``make eco-patch`` lists the endpoints whose next state changed (457 new registers and 197 changed
+ones in the first RTL), copies their cones from the new synthesis into a copy of release 1.0's
+database, and proves the patched netlist equal to the new synthesis in the functional mode. The
+proof fails on a patch with one gate swapped (``make eco-patch-bad``).
+
+The first patch copied every cone whole. ABC had restructured the merge hold compare of fifo_read,
+so its copy ran as a new chain of AND3 gates from u_apb.merge_hold to all eight hold counters. The
+second patch first looks for a net of release 1.0 with the same function of the same leaves (random
+simulation, then a proof of each match) and uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Patch
+     - structural reuse only
+     - reuse by proved function
+   * - cells added (flops)
+     - 5,400 (457)
+     - 4,852 (457)
+   * - release 1.0 cells removed
+     - 2,064
+     - 779
+   * - cells from u_apb.merge_hold to the hold counters (copied)
+     - 377 (360)
+     - 376 (142)
+
+Layout runs
+-----------
+
+E1 placed the first patch. New cells go beside their unit with every release 1.0 cell locked (none
+moved), and fill cells are taken out only under them. New core_clk flops hang on new leaves of a new
+branch per column, padded towards the column median, and make clock-tree on the placed ECO at SS and
+FF gates the routing (finding E3). E2 placed the second patch. Both stopped in detailed routing: E1
+when its session ended, E2 by hand once its worst paths had been read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - E1 (first patch)
+     - E2 (function reuse)
+   * - cells added, removed (fill), moved
+     - 6,163; 9,280 (7,216); 0
+     - 4,888; 6,628 (5,849); 0
+   * - nets routed again
+     - 9,230
+     - 7,159
+   * - core_clk at SS, every sink (limit 560 ps, 100 ps)
+     - 481.0 to 557.8 ps, 76.8 ps
+     - 481.0 to 557.7 ps, 76.7 ps
+   * - the 421 new core_clk flops at SS
+     - 486.2 to 533.2 ps
+     - 484.7 to 540.4 ps (median of the rest 516.4 ps)
+   * - core_clk at FF
+     - 288.8 to 371.3 ps, 82.6 ps
+     - 288.8 to 371.3 ps, 82.5 ps
+   * - scan chains 16 to 19 (flops)
+     - 5,998, 6,265, 6,072, 262
+     - not counted
+   * - setup WNS at SS: loaded, repaired, before detailed routing
+     - -1,354.3, -261.4, -251.3 ps
+     - -1,057.1, -168.1, -185.9 ps
+   * - detailed routing
+     - 92,688 markers after the first pass, stopped
+     - stopped in the first pass
+
+The clock gate failed once on E1's first placement (a new flop at 560.3 ps, u_apb.u_rate_sync) and
+passed once the new leaves were padded 15 ps below the median. The latest sink is still a release 1.0
+flop, 1.0 ps later than in release 1.0.
+
+E2's worst path started at u_port[4].u_partition/desc_valid, which arrives 691 ps into the cycle,
+went through the feed order's bound compare into the feed counter's hold condition, and then through
+the choice of the rate's limit and the counter compare into u_tas[0].u_engine.hold_count[7]:
+
+.. code-block:: text
+
+     7   11.7   98.4  347.8  691.4 ^ u_port[4].u_partition/desc_valid (sqm_port)
+     ...
+     1   16.3  297.5  135.3 1483.1 ^ eco_3271/Y (AOI211x1_ASAP7_75t_L)
+     ...
+                45.3    2.4 1652.4 ^ u_tas[0].u_engine.hold_count[7]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                            -185.9   slack (VIOLATED)
+
+The RTL was changed for it (commit 25687ae). The hold condition is registered before the count, and
+each engine keeps a copy of the newest granted timestamp a cycle old, since the late test's compare
+in the check stage read it from the east end of the block. A returning port's head waits two cycles
+instead of one, which keeps the late test behind every grant decided without the port. All twelve
+bench runs and the stopped-clock run pass on it. E3 builds the ECO again from that RTL.
+
+Side-by-side checks
+-------------------
+
+With a scratch folder per run, ``make flat-timing`` and ``make clock-tree`` ran side by side on
+M7's sign-off netlist and parasitics (fast mode, SS) and both passed with release 1.0's figures
+(flat setup +14.6 ps and hold +12.5 ps, core_clk 481.0 to 556.8 ps).
+
+What was not run
+----------------
+
+No ECO run has reached the end of detailed routing, so there is no GDS, no sign-off run of
+signoff/sqm_top_eco.toml, and none of the own checks on the ECO's final netlist.

@@ -16,14 +16,22 @@ records and report excerpts are in [runs/](runs/).
 
 ## Status
 
+Release 1.0 is signed off. Release 1.1, which adds the feed-order timeout (FEED_HOLD) as a functional
+ECO on release 1.0's routed top, has its specification, RTL, model and bench, and its ECO flow has
+placed the design and passed the clock gate, but no ECO run has finished routing yet, so release 1.1
+is **not signed off** (below, and runs/release_1_1.rst).
+
+### Release 1.0
+
 **Release 1.0 is commit e109aee, built by run M7** (`make signoff`'s steps from a clean checkout,
 runs/make_signoff.rst). Both levels pass `signoff run --release`: sqm_port **SIGNOFF PASS**, 28
 checks, and sqm_top **SIGNOFF PASS**, 30 checks, each against its recorded figures (the top's
 recorded by the run before its release run, since signoff refuses `--record` in a release run). Of
 the project's own checks on M7 all pass but one, which stands on the pending list:
 `mode-switch-timed` (618.6 ps against 620 ps). The records and excerpts of M7 were committed after
-e109aee; of the files that build the design, only the Makefile changed since, by its `release`
-target.
+e109aee. Since then the Makefile pins each level's thread count (the partition at 8 and the top at
+12, as M7 ran them), so that `make signoff` rebuilds release 1.0's layouts as released; a clean build
+at those counts gave M7's figures again. `make signoff` still builds and signs off release 1.0.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -57,6 +65,31 @@ target.
 Figures marked as estimates rest on the RAMs' typical-only Liberty views, which the sign-off
 timing derates, or on the RAMs' specified power.
 
+### Release 1.1 (not signed off)
+
+The feed-order timeout of doc/plan.rst (sections Feed-order timeout, Late test, FEED_HOLD windows,
+Loss per event) removes release 1.0's limitation K1. Its RTL is the patch eco/rtl_feed_timeout.patch
+on release 1.0's rtl/ (tas_engine with tas_pop_select, fifo_read, merge_tree, apb_regs, and their
+wiring in sqm_top). The partition's RTL and layout do not change.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| FEED_HOLD windows and reset values | in the window | 466 to 512 cycles (FAST), 1,158 to 1,297 (SLOW); reset 496 and 1,232 | doc/plan.rst, confirmed by the feed_timeout runs, ddbbe81 |
+| loss per event, other port at line rate with 64-byte frames | as stated | none at the reset values and at the window tops; 2 frames at 550 (FAST) and 1,390 (SLOW) | feed_timeout runs, ddbbe81 |
+| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | ddbbe81 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw), 26/30 and 18/20 (`--seed 2`) | ddbbe81 (RTL before 25687ae) |
+| model of the feed order | no error; a broken rule fails | 601,888 states, no error; four broken copies fail | `make model`, e8ef681 |
+| whole-top stopped-clock run, zero delay | the other port's numbers all leave | 184 of 184 on release 1.1's RTL; release 1.0's netlist loses 98 (fails, as it must) | `make stopped-clock-top-rtl`, `stopped-clock-top-1-0`, 25687ae |
+| netlist patch proved against the new synthesis | equal | proved; fails on one swapped gate | `make eco-patch`, `eco-patch-bad`, e0e1dde |
+| release 1.0 cells moved by the ECO | none outside the exceptions | none (E1, E2) | runs E1, E2 |
+| core_clk at SS with the new flops | 560 ps, 100 ps | 481.0 to 557.7 ps, 76.7 ps; new flops 484.7 to 540.4 ps | clock gate of run E2 (placed, estimated parasitics) |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
+| setup slack of the ECO top | 0 or more | -185.9 ps before detailed routing (E2, since changed in the RTL) | run E2 |
+| sign-off verdict, sqm_top_eco | SIGNOFF PASS | not run: no routed ECO yet | |
+
+Run E3 builds the ECO again on the RTL of 25687ae, whose hold condition and granted timestamp are
+registered for the paths that E2 missed.
+
 ## What is closed and what is open
 
 Closed: the specification, the protocol models, the RTL (frozen at ac5438c, with two fixes that
@@ -86,8 +119,23 @@ Open (`signoff/pending` and the records):
   its cause in the router was not found, and the flow still allows up to three routing sessions.
 - The partition is about two thirds of the requirements' 19,000 cells even at the largest
   descriptor depth, and the top five times its 17,000 (doc/plan.rst, Cell counts and outline).
-- The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a
-  reset stalls its feed's other port (doc/design_review.rst, known limitations).
+- Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
+  feed's other port (doc/design_review.rst, K1). Release 1.1 closes it in the RTL, the model and the
+  bench, but its ECO layout is open: runs E1 and E2 placed and clocked it within the limits and were
+  stopped in detailed routing (E1's first pass left 92,688 markers, E2 missed setup by 185.9 ps before
+  routing), and the run on the retimed RTL (E3) has not finished. There is no sign-off run of
+  signoff/sqm_top_eco.toml, no GDS, and none of the own checks (flat-timing, clock-tree on the routed
+  ECO, floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) on an ECO netlist.
+- signoff/sqm_top_eco.frozen.toml holds the exceptions of the placed ECO (E2); it must be written
+  again from the routed ECO, whose repair resizes cells.
+- Six mutants of the `--seed 2` draw survive the release 1.1 bench: an equivalent one in the feed
+  order's compare, two the interface makes unreachable (a counter select, the word delay's reset),
+  a fill that starts two cycles early into a bank that ends the same, and two that only a timed or
+  scan netlist run could show (a scan clock mux and a rate mux's slow clock). A hand-made mutant that
+  drops the "nothing in the pipeline" term of the feed count is caught by no test, since it shows only
+  with a limit of about 5 cycles.
+- After a timeout, a returning port's frame with the same timestamp as the last granted one leaves after
+  it even when its port is lower (doc/interface.rst, Egress); the bench has no case that hits it.
 
 ## Tools
 
@@ -102,7 +150,8 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and on release 1.1's top (signoff/sqm_top_eco.toml, on the patched copy of the sources),
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
@@ -122,6 +171,17 @@ ran the steps of that time side by side from a clean checkout in 4 h 30 min, and
 runs/make_signoff.rst). `make release` then runs `signoff run --release` on both built levels;
 a change that moves the figures is recorded (`SIGNOFF_RECORD=--record`) and committed first.
 
+Release 1.1, after `make signoff` (it starts from release 1.0's final top and its sign-off
+extraction):
+
+    make signoff-eco
+
+It patches and synthesizes the RTL, patches release 1.0's routed top (`eco-patch`), places, clocks,
+routes and streams the ECO (`eco-top-11`), runs `signoff run signoff/sqm_top_eco.toml` and then the
+own checks on the ECO top, the whole-top stopped-clock run on the ECO netlist, and the same run on
+release 1.0's netlist, which must fail. `make release-eco` runs the release bars on the partition and
+the ECO top.
+
 Other targets:
 
 | Target | What it does |
@@ -137,6 +197,12 @@ Other targets:
 | `make mode-switch-timed` | the same on the routed partition with its SDF at SS and FF |
 | `make mode-switch-top` | ten rate switches of all eight ports on the top's netlist with eight partition netlists, zero delay (about 21 minutes) |
 | `make mode-switch-top-bad`, `make mode-switch-top-count-bad` | the same bench on a broken rate mux, and on a top netlist whose egress drops a sequence number bit, each of which must fail |
+| `make eco-source` | the copies of rtl/, tb/ and model/ with the release 1.1 patches in build/eco/src |
+| `make eco-synth`, `make eco-patch`, `make eco-patch-bad` | synthesis of the patched RTL, the patch of release 1.0's routed top with its proof, and the proof failing on a broken patch |
+| `make eco-top-11`, `make eco11-place-bad` | the ECO's placement, clock gate, routing and GDS; the placement stage failing on a moved release 1.0 cell |
+| `make stopped-clock-top`, `make stopped-clock-top-1-0`, `make stopped-clock-top-rtl` | the whole-top stopped-clock run on the ECO netlist, on release 1.0's netlist (must fail) and on the RTL |
+| `make feed-timeout-on-1-0` | the feed_timeout cases on release 1.0's RTL, where the stopped-clock cases must fail |
+| `make model-feed-timeout`, `make model-feed-timeout-bad` | the feed-order model, and its broken copies that must fail |
 | `make assertions`, `make assertions-bad` | the test-and-set engine's latency assertions with their figures, and each on a planted fault |
 
 `build/` holds every generated file and is never committed.
