@@ -730,8 +730,8 @@ descriptor head appears. A port that is already left out is not counted again, a
 passed verdict head is never left out. A merge timeout sets the same flag, so a port that the merge
 has left out is also left out of its feed.
 
-A left-out port's descriptor head is not popped, nor in the cycle after p comes back. The head
-itself brings p back in the next cycle, so it waits two cycles, and the wait keeps the late test
+A left-out port's descriptor head is not popped, nor in the two cycles after p comes back. The head
+itself brings p back in the next cycle, so it waits three cycles, and the wait keeps the late test
 below behind every grant that was decided without p. The condition above is registered before it
 reaches the counter, because desc_valid and the bound compare arrive late in the cycle, so every
 count runs one cycle behind the cycles that it counts.
@@ -741,8 +741,9 @@ Late test
 
 While p is left out of its feed or of the merge, frames of other ports younger than p's next frame
 can be granted. The merge therefore keeps the timestamp of the newest frame that it granted (G,
-registered at the grant) and whether it has granted any frame since the core reset. G is made at the
-east end of the block, so each engine tests against a copy that is one cycle old. Each port has a
+loaded from the registered grant a cycle after it) and whether it has granted any frame since the
+core reset. G is made at the east end of the block, so each engine tests against a copy that is one
+cycle older. Each port has a
 late flag, which is set in every cycle in which the port is left out.
 
 A descriptor of port p whose late flag is set is tested against G in the engine's check stage. When
@@ -1015,9 +1016,9 @@ egress-idle condition of the merge timeout. It checks timestamp order but not th
 ports, which a timeout can break (section Late test).
 
 The late test has no cycle to spare in the RTL. When a head appears in cycle h, the last grant decided
-without the port is registered in h+2, is in G from h+3 and in the engine's copy from h+4, which is
+without the port is registered in h+2, is in G from h+4 and in the engine's copy from h+5, which is
 the earliest cycle in which the head can be in the check stage, since a returning port's head waits
-two cycles. Another register in the merge tree, or the compare one stage earlier, would let a frame
+three cycles. Another register in the merge tree, or the compare one stage earlier, would let a frame
 out of order.
 
 Checks seen to fail

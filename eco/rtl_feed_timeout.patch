@@ -223,15 +223,17 @@ diff -ruN a/rtl/merge_tree.sv b/rtl/merge_tree.sv
  );
  
    typedef struct packed {
-@@ -167,6 +169,13 @@
+@@ -167,6 +169,15 @@
      end
    end
  
 +  // Newest granted timestamp, for the late test of a port that was left out
++  // It is loaded from the registered grant a cycle later, which keeps the grant decision off its
++  // 48 enables.
 +  always_ff @(posedge clk) begin
 +    if (rst) granted_valid <= 1'b0;
-+    else if (grant_go) granted_valid <= 1'b1;
-+    if (grant_go) granted_ts <= winner.ts;
++    else if (frame_valid) granted_valid <= 1'b1;
++    if (frame_valid) granted_ts <= frame_ts;
 +  end
 +
    // Granted frame
@@ -347,26 +349,27 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    output logic             ram_ce,
    output logic             ram_we,
    output logic [7:0]       ram_addr,
-@@ -86,6 +94,8 @@
+@@ -86,6 +94,9 @@
    logic [1:0] pop_next;
    logic [1:0] pop_disabled_port;
    logic       pop_disabled;
 +  logic [1:0] order_wait;
 +  logic [1:0] returning;
++  logic [1:0] returned;
  
    assign pop_allow = slot_phase & ~fill_pending & ~fill_active & ~enable_rise;
  
-@@ -98,7 +108,9 @@
+@@ -98,7 +109,9 @@
      .part_bound_valid(part_bound_valid),
      .part_bound_ts(part_bound_ts),
      .verdict_ready(verdict_ready),
-+    .left_out(left_out | returning),
++    .left_out(left_out | returning | returned),
      .pop(pop_next),
 +    .order_wait(order_wait),
      .disabled(pop_disabled_port)
    );
  
-@@ -108,6 +120,38 @@
+@@ -108,6 +121,38 @@
      pop_disabled <= |(pop_next & pop_disabled_port);
    end
  
@@ -405,7 +408,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    // Capture of the popped head
    // The head is taken only if it is still valid in the pop cycle, the same rule the
    // partition applies to desc_pop.
-@@ -163,9 +207,33 @@
+@@ -163,9 +208,39 @@
    assign check_long = ~check_high_same & ~(check_high_next & ~check_slot_above);
    assign check_same_word = check_high_same & (check_seq[13:6] == top_seq[13:6]);
  
@@ -419,14 +422,20 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
 +  logic        granted_seen;
 +  logic [47:0] granted_ts_seen;
 +
-+  // The newest granted timestamp comes from the east end of the block, so each engine keeps a
-+  // copy a cycle old. A returning port's head therefore waits two cycles instead of one.
++  // The newest granted timestamp comes from the east end of the block two cycles after the grant,
++  // and each engine keeps a copy a cycle older still. A returning port's head therefore waits
++  // three cycles, so that every grant decided without the port is in the copy by its check stage.
 +  always_ff @(posedge clk) begin
 +    if (rst) granted_seen <= 1'b0;
 +    else granted_seen <= granted_valid;
 +    granted_ts_seen <= granted_ts;
-+    if (rst) returning <= '0;
-+    else returning <= left_out;
++    if (rst) begin
++      returning <= '0;
++      returned <= '0;
++    end else begin
++      returning <= left_out;
++      returned <= returning;
++    end
 +  end
 +
 +  assign check_older = granted_seen & ($signed(check_ts - granted_ts_seen) < 0);
@@ -439,7 +448,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
    logic        resolve_mismatch;
    logic        resolve_behind;
    logic        resolve_far;
-@@ -182,7 +250,8 @@
+@@ -182,7 +257,8 @@
      if (rst) resolve_valid <= 1'b0;
      else resolve_valid <= check_valid;
      resolve_port <= check_port;
@@ -449,7 +458,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
      resolve_mismatch <= check_mismatch;
      resolve_behind <= check_behind;
      resolve_far <= check_far;
-@@ -240,6 +309,17 @@
+@@ -240,6 +316,17 @@
    assign cat_bit_test = is_touch & ~resolve_stale & resolve_behind;
  
    always_ff @(posedge clk) begin
@@ -467,7 +476,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
      if (rst | fill_start) begin
        started <= 1'b0;
      end else if (is_start) begin
-@@ -324,9 +404,9 @@
+@@ -324,9 +411,9 @@
      read_slot <= op_slot;
      read_pass <= cat_pass;
      read_bit_test <= cat_bit_test;
