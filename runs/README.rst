@@ -309,6 +309,25 @@ unless a row says otherwise.
      - 0
      - not reached
      - 4,888 cells added, 6,628 removed (5,849 fill), none moved
+   * - E3
+     - sqm_top
+     - the ECO from the RTL with the feed counter's hold condition registered, stopped before
+       detailed routing
+     - -83.2 ps before detailed routing (SS, fast; the grant into u_merge.granted_ts)
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 4,635 cells added, 6,499 removed, none moved
+   * - E4
+     - sqm_top
+     - the ECO from the RTL with G loaded from the registered grant (c4f2907)
+     - -126.2 ps before detailed routing (SS, fast; a reused incrementer driving far new gates)
+     - not read
+     - not read
+     - 0
+     - see runs/release_1_1.rst
+     - 4,232 cells added, 5,861 removed, none moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -343,7 +362,7 @@ Runs that decided something have a record:
 - ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5, M6 and M7,
   the clean build whose figures the README gives.
 - ``release_1_1.rst``: release 1.1's ECO, its netlist patch, runs E1 and E2, the partition's
-  release run and checksums, and the side-by-side own checks.
+  release run and checksums, runs E3 and E4, and the side-by-side own checks.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 

@@ -95,6 +95,8 @@ when its session ended, E2 by hand once its worst paths had been read.
      - 92,688 markers after the first pass, stopped
      - stopped in the first pass
 
+E3 and E4 below follow the RTL changes that E2 and E3 called for.
+
 The clock gate failed once on E1's first placement (a new flop at 560.3 ps, u_apb.u_rate_sync) and
 passed once the new leaves were padded 15 ps below the median. The latest sink is still a release 1.0
 flop, 1.0 ps later than in release 1.0.
@@ -116,7 +118,33 @@ The RTL was changed for it (commit 25687ae). The hold condition is registered be
 each engine keeps a copy of the newest granted timestamp a cycle old, since the late test's compare
 in the check stage read it from the east end of the block. A returning port's head waits two cycles
 instead of one, which keeps the late test behind every grant decided without the port. All twelve
-bench runs and the stopped-clock run pass on it. E3 builds the ECO again from that RTL.
+bench runs and the stopped-clock run pass on it.
+
+E3 built the ECO again from that RTL (4,595 cells added with 522 registers, the patch proved; 4,635
+placed, 6,499 removed, none moved; core_clk 481.0 to 557.9 ps at SS with the 486 new flops at 485.7 to
+531.0 ps). Setup read -83.2 ps before detailed routing, now at u_merge.granted_ts, whose 48 enables
+came from the grant decision itself. The four engines' copies of G had been merged into one register
+by synthesis, as equal registers are. The next RTL (c4f2907) loads G from the registered grant a
+cycle later and holds a returning head three cycles. E3 was stopped for it.
+
+E4 built that RTL (4,191 cells added with 530 registers, the patch proved; 4,232 placed, 5,861
+removed, none moved, 6,175 nets routed again; core_clk 481.0 to 557.8 ps and 76.9 ps at SS, 287.7 to
+371.4 ps and 83.7 ps at FF, the 494 new flops at 486.1 to 526.3 ps at SS). Setup read -275.5 ps after
+the repair and -126.2 ps before detailed routing, on release 1.0's own incrementer of a merge hold
+counter (u_fifo_read[7].u_reader.hold_count), whose nets now carry about 20 fF each:
+
+.. code-block:: text
+
+     7   20.8  201.0  149.0  666.3 v u_fifo_read[7].u_reader.hold_count[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+     4   20.6   74.7  113.8  780.2 v _116908_/Y (OR3x4_ASAP7_75t_L)
+     ...
+     1   20.9  144.8  141.1 1540.0 ^ eco_1293/Y (AND3x2_ASAP7_75t_L)
+               181.0   38.8 1578.8 ^ u_fifo_read[7].u_reader.hold_count[15]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+The patch reuses those nets for the new next-state logic, but the new gates are placed between
+their pins and their unit's centre, so the old nets now reach new loads tens of microns away. The
+next step is to place each new gate at its own pins and to buffer a reused net for far loads; the
+netlist and the clock tree are not the problem.
 
 Side-by-side checks
 -------------------
@@ -128,5 +156,5 @@ M7's sign-off netlist and parasitics (fast mode, SS) and both passed with releas
 What was not run
 ----------------
 
-No ECO run has reached the end of detailed routing, so there is no GDS, no sign-off run of
-signoff/sqm_top_eco.toml, and none of the own checks on the ECO's final netlist.
+No ECO run has reached the end of detailed routing with timing met, so there is no sign-off run of
+signoff/sqm_top_eco.toml and none of the own checks on an ECO's final netlist.
