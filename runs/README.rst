@@ -328,6 +328,15 @@ unless a row says otherwise.
      - 0
      - see runs/release_1_1.rst
      - 4,232 cells added, 5,861 removed, none moved
+   * - E5
+     - sqm_top
+     - E4 with new gates placed nearer their pins (c4f2907 and the placement change)
+     - -102.6 ps before detailed routing (SS, fast; release 1.0's pop path, copied)
+     - not read
+     - not read
+     - 0
+     - not read
+     - 4,236 cells added, 6,124 removed, none moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the

@@ -146,6 +146,15 @@ their pins and their unit's centre, so the old nets now reach new loads tens of 
 next step is to place each new gate at its own pins and to buffer a reused net for far loads; the
 netlist and the clock tree are not the problem.
 
+E5 placed the same patch with the unit's centroid counting as one pin instead of three
+(flow/sqm_top_eco/layout_place.tcl). Setup at load went from -1,005.6 to -657.7 ps, and after the
+repair to -175.4 ps; it read -102.6 ps before detailed routing, now on release 1.0's pop path
+(u_port[0].u_partition/desc_valid into u_tas[0].u_engine.pop_disabled), whose cone the patch copies
+because the pop select now waits for a returning port, and -59.5 ps on a merge timeout event
+(u_fifo_read[3].u_reader.timeout_event). core_clk read 481.0 to 556.8 ps at SS with the 494 new flops
+at 487.5 to 544.1 ps. 4,236 cells added, 6,124 removed, none moved, 6,222 nets routed again. E5's
+detailed routing was left running when this record was written.
+
 Side-by-side checks
 -------------------
 

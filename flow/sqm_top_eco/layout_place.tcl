@@ -115,7 +115,9 @@ foreach group [lsort -unique [dict values $new_cells]] {
 # centroid. New neighbours count half, and the unit's centroid as three pins: with new cells
 # alone pulling each other, the first placement of the patch drew its cones together at the die's
 # middle (tas_engine 0's new cells at a median x of 146 um against its unit's 46 um), and their
-# paths missed setup by 250 ps after repair.
+# paths missed setup by 250 ps after repair. Once the patch reused release 1.0's nets by function,
+# that pull left new gates tens of microns from the old nets that they load (run E4: a hold counter's
+# incrementer at 20 fF a net, -126 ps), so the unit's centroid now counts as one pin.
 # Clock, scan and tie nets and nets of more than 24 terminals pull nothing.
 proc pulling_nets {inst} {
   set nets {}
@@ -137,7 +139,7 @@ proc pulling_nets {inst} {
   return $nets
 }
 
-set unit_weight 3.0
+set unit_weight 1.0
 set new_weight 0.5
 set places [dict create]
 dict for {name group} $new_cells {

@@ -84,13 +84,13 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 | cells added, removed, moved; nets routed again | moved: none outside the exceptions | 4,232 added (530 flops), 5,861 removed (779 or fewer by the patch, the rest fill), none moved; 6,175 nets | run E4, c4f2907 |
 | core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 557.8 ps, 76.9 ps, new flops 486.1 to 526.3 ps; FF 287.7 to 371.4 ps, 83.7 ps | clock gate of run E4, c4f2907 |
 | sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
-| setup slack of the ECO top | 0 or more | -126.2 ps at SS before detailed routing (E2 -185.9, E3 -83.2 ps) | run E4, c4f2907 |
+| setup slack of the ECO top | 0 or more | -102.6 ps at SS before detailed routing (E2 -185.9, E3 -83.2, E4 -126.2 ps) | run E5 |
 | sign-off verdict, sqm_top_eco | SIGNOFF PASS | not run: no routed ECO yet | |
 
 Runs E2 to E4 each missed setup before detailed routing, and each miss led to the next change: the
 patch's reuse of release 1.0's logic by function (E2), the feed counter's hold condition registered
-(E3), G loaded from the registered grant (E4). E4's miss is placement, not logic: the new gates sit
-away from the release 1.0 nets that the patch reuses (runs/release_1_1.rst).
+(E3), G loaded from the registered grant (E4), new gates placed nearer their pins (E5). E5's miss is
+on release 1.0's pop path, whose cone the patch copies (runs/release_1_1.rst).
 
 ## What is closed and what is open
 
@@ -124,8 +124,8 @@ Open (`signoff/pending` and the records):
 - Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
   feed's other port (doc/design_review.rst, K1). Release 1.1 closes it in the RTL, the model and the
   bench, but its ECO layout is open: runs E1 to E4 placed and clocked it within the limits, with no
-  release 1.0 cell moved, but missed setup before detailed routing (E4: -126.2 ps, new gates placed
-  away from the reused nets), and no run has routed to the end (E1's first pass left 92,688 markers). There is no sign-off run of
+  release 1.0 cell moved, but missed setup before detailed routing (E5: -102.6 ps on the copied pop
+  path), and no run has routed to the end (E1's first pass left 92,688 markers). There is no sign-off run of
   signoff/sqm_top_eco.toml, no GDS, and none of the own checks (flat-timing, clock-tree on the routed
   ECO, floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) on an ECO netlist.
 - signoff/sqm_top_eco.frozen.toml holds the exceptions of a placed ECO (E2); it must be written
