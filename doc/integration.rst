@@ -250,8 +250,10 @@ Known limitations
   cycle, not a switch; runs/mode_switch_timed.rst). The receiving FIFO macros' own pulse-width
   limits are not modelled in their typical views.
 - The sign-off DRC deck ran on 173 of the top's 861 windows; the other 688 were not run.
-- The test-and-set engine has no MERGE_HOLD timeout, so a port whose PCS clock stops without a
-  reset stalls its feed's other port (doc/design_review.rst).
+- Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
+  feed's other port until software disables the port or holds it in reset (doc/design_review.rst,
+  K1). Release 1.1 adds the timeout and the FEED_HOLD and FEED_TIMEOUTS registers, but its layout
+  is not signed off, and these notes and the hand-off views describe release 1.0.
 
 The top's scan-out port nets carry repeaters every 90 um or less from the scan-out gates to the
 ports on the west edge, and hold cells sit in front of the APB input registers, the scan-out
