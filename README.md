@@ -76,8 +76,8 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 |---|---|---|---|
 | FEED_HOLD windows and reset values | in the window | 466 to 512 cycles (FAST), 1,158 to 1,297 (SLOW); reset 496 and 1,232 | doc/plan.rst, confirmed by the feed_timeout runs, ddbbe81 |
 | loss per event, other port at line rate with 64-byte frames | as stated | none at the reset values and at the window tops; 2 frames at 550 (FAST) and 1,390 (SLOW) | feed_timeout runs, ddbbe81 |
-| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | ddbbe81 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw), 26/30 and 18/20 (`--seed 2`) | ddbbe81 (RTL before 25687ae) |
+| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | CI on a1be637 (RTL of c4f2907) |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw, CI on a1be637); 26/30 and 18/20 (`--seed 2`, on ddbbe81's RTL) | a1be637 |
 | model of the feed order | no error; a broken rule fails | 601,888 states, no error; four broken copies fail | `make model`, e8ef681 |
 | whole-top stopped-clock run, zero delay | the other port's numbers all leave | 184 of 184 on release 1.1's RTL; release 1.0's netlist loses 98 (fails, as it must) | `make stopped-clock-top-rtl`, `stopped-clock-top-1-0`, 25687ae |
 | netlist patch proved against the new synthesis | equal | proved; fails on one swapped gate | `make eco-patch`, `eco-patch-bad`, e0e1dde |
@@ -158,7 +158,8 @@ the CI flow (synthesis and global placement of `sqm_port`, failing on an unconst
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 6 jobs and an empty HOME, it took 1,660 s (commit a255792).
+clean checkout with 6 jobs and an empty HOME, it took 1,975 s on commit a1be637, with an ECO
+routing run of 12 threads beside it (1,660 s on a255792, before release 1.1's top was added).
 
 Sign-off, outside CI (hours):
 
