@@ -152,8 +152,20 @@ repair to -175.4 ps; it read -102.6 ps before detailed routing, now on release 1
 (u_port[0].u_partition/desc_valid into u_tas[0].u_engine.pop_disabled), whose cone the patch copies
 because the pop select now waits for a returning port, and -59.5 ps on a merge timeout event
 (u_fifo_read[3].u_reader.timeout_event). core_clk read 481.0 to 556.8 ps at SS with the 494 new flops
-at 487.5 to 544.1 ps. 4,236 cells added, 6,124 removed, none moved, 6,222 nets routed again. E5's
-detailed routing was left running when this record was written.
+at 487.5 to 544.1 ps. 4,236 cells added, 6,124 removed, none moved, 6,222 nets routed again.
+
+E5's detailed routing at 12 threads left 93,051 markers after its first pass (16 min) and 13,836 after
+its second (14 min). Its third pass stopped on a pin without an access point, on release 1.0's flop
+u_tas[1].u_engine.u_disabled.count[21] (SE), which the routing stage answers with a second session:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 93051.
+   [INFO DRT-0199]   Number of violations = 13836.
+   [ERROR DRT-1231] Pin u_tas\[1\].u_engine.u_disabled.count\[21\]$_SDFF_PP0_/SE does not have access point
+   [ERROR FLW-0946] Detailed routing stopped on 1 pins without access: the session runs again
+
+The second session was running when this record was written.
 
 Side-by-side checks
 -------------------
