@@ -165,7 +165,13 @@ u_tas[1].u_engine.u_disabled.count[21] (SE), which the routing stage answers wit
    [ERROR DRT-1231] Pin u_tas\[1\].u_engine.u_disabled.count\[21\]$_SDFF_PP0_/SE does not have access point
    [ERROR FLW-0946] Detailed routing stopped on 1 pins without access: the session runs again
 
-The second session was running when this record was written.
+The second session took the same course (93,051 and 13,815 markers after its first two passes) and
+stopped in its third pass on another release 1.0 flop's SE pin,
+u_fifo_read[6].u_reader.key_ts[33]. Both flops have new cells placed against them, so the likely
+cause is pin access blocked by the ECO's legalization rather than routing. The third and last
+session was running when this record was written. The hold repair of that stage also put three
+HB4xp67 cells on each of u_apb.write_data_q[16] to [27] (-103 to -110 ps), the APB data bits that
+FEED_HOLD now reads, as release 1.0 has on bits 15 to 0.
 
 Side-by-side checks
 -------------------
