@@ -2,7 +2,9 @@ Release 1.1 bench: the feed-order timeout cases (eco/tb/feed_timeout_cases.svh),
 FEED_TIMEOUTS in the register checks, the late verdict in the model, and runs chained as +test=A+B.
 It also adds cases for rules that release 1.0's bench left unchecked: MERGE_HOLD counting
 consecutive cycles and at its smallest value, a counter read that waits for the previous
-acknowledge to fall, the bank fill after a feed enable and the gap count's carry between its halves.
+acknowledge to fall, the bank fill after a feed enable, the gap count's carry between its halves,
+and merge timeouts at MERGE_HOLD 16,400 (ports 3 and 6, the second with FEED_HOLD 0), whose
+count passes bit 14.
 make eco-source applies it with patch -p1 to copies of tb/ and model/ in build/eco/src.
 
 diff -ruN a/model/sqm_model.sv b/model/sqm_model.sv
@@ -395,9 +397,59 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
        bit [31:0] value;
        int count;
        int big_ports [3] = '{0, 1, 3};
-@@ -2555,6 +2688,44 @@
+@@ -2532,11 +2665,13 @@
+       set_rates(8'h00);
+       checkpoint("maximum against minimum frames", 300, 8'h5F, 16'h8181);
+ 
+-      // Port 3 clock stopped: the merge leaves it out after MERGE_HOLD cycles
+-      for (int round = 0; round < 2; round++) begin
++      // Port 3 clock stopped: the merge leaves it out after MERGE_HOLD cycles. The third round's
++      // 16,400 takes the count past bit 14 before the timeout.
++      for (int round = 0; round < 3; round++) begin
+         real stopped;
+         if (round)
+-          configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3), 16'd300);
++          configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3),
++                    round == 1 ? 16'd300 : 16'd16400);
+         t = $realtime + 20.0;
+         for (int f = 0; f < 3; f++) begin
+           feed_stream(f, 2'b11, work_id[f], next_number[f], 1, round ? 4 : 8, 64, 200, t + 2.3 * f, 0.15, 1.3,
+@@ -2547,14 +2682,75 @@
+         rx_clock_stop[3] = 1'b1;
+         stopped = $realtime;
+         expected_timeouts[3]++;
+-        #(round ? 900.0 : 2800.0);
++        #(round == 2 ? 18500.0 : round ? 900.0 : 2800.0);
+         rx_clock_stop[3] = 1'b0;
+         quiesce(300);
+         note($sformatf("port 3 clock stopped for %0.0f ns", $realtime - stopped));
+         frame = send_number(3, next_number[3], 64, $realtime + 10.0);
          next_number[3]++;
-         checkpoint($sformatf("stopped clock, MERGE_HOLD %0d", round ? 300 : 2048), 300);
+-        checkpoint($sformatf("stopped clock, MERGE_HOLD %0d", round ? 300 : 2048), 300);
++        checkpoint($sformatf("stopped clock, MERGE_HOLD %0d", round == 2 ? 16400 : round ? 300 : 2048), 300);
++      end
++
++      // Port 6 clock stopped with the feed-order timeout off (FEED_HOLD 0), so that only the merge
++      // leaves it out, after 16,400 cycles, while port 2 carries feed 2's numbers alone
++      begin
++        real stopped;
++        set_feed_hold(0, 0);
++        t = $realtime + 20.0;
++        for (int f = 0; f < 3; f++) begin
++          feed_stream(f, 2'b11, work_id[f], next_number[f], 1, 4, 64, 200, t + 2.3 * f, 0.15, 1.3,
++                      FATE_CERTAIN, end_ns);
++          next_number[f] += 4;
++        end
++        #300.0;
++        rx_clock_stop[6] = 1'b1;
++        stopped = $realtime;
++        expected_timeouts[6]++;
++        #18500.0;
++        rx_clock_stop[6] = 1'b0;
++        quiesce(300);
++        note($sformatf("port 6 clock stopped for %0.0f ns", $realtime - stopped));
++        checkpoint("port 6 stopped, MERGE_HOLD 16400, FEED_HOLD 0", 300);
++        set_feed_hold(496, 1232);
        end
 +
 +      // Port 6 stopped holds a passed head of feed 0 for about 600 cycles, port 1's rx reset ends and
@@ -440,7 +492,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      endtask
  
      // Cases of the second review: copies in order behind a full verdict queue, drops behind a waiting
-@@ -2846,6 +3017,8 @@
+@@ -2846,6 +3042,8 @@
        end
      endtask
  
@@ -449,7 +501,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
    endclass
  
    sqm_bench bench = new;
-@@ -2983,18 +3156,36 @@
+@@ -2983,18 +3181,37 @@
                   apb_paddr, apb_pready, apb_prdata, presetn);
        end
  
@@ -462,6 +514,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
 +      "resets_together", "review_cases", "rx_resets": return 50000.0;
 +      "core_reset", "window": return 40000.0 + 40.0 * bench.r1_count;
 +      "feed_timeout": return 400000.0;
++      "merge_order": return 100000.0;
 +      default: return 40000.0;
 +    endcase
 +  endfunction
@@ -495,7 +548,7 @@ diff -ruN a/tb/sqm_tb.sv b/tb/sqm_tb.sv
      fork
        begin
          #(limit_ns);
-@@ -3004,28 +3195,32 @@
+@@ -3004,28 +3221,32 @@
        end
      join_none
  

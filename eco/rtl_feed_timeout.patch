@@ -172,26 +172,68 @@ diff -ruN a/rtl/fifo_read.sv b/rtl/fifo_read.sv
    always_ff @(posedge clk) begin
      last_ts <= raw_ts;
      if (rst) begin
-@@ -247,11 +255,17 @@
+@@ -242,25 +250,47 @@
+ 
+   assign bound_changed = (raw_valid != last_valid) | (raw_unbounded != last_unbounded) | (raw_ts != last_ts);
+ 
++  // The next state is formed apart from the reset and kept as nets in synthesis, so that the
++  // core reset, which reaches every reader late, meets only the last gate before each register.
++  (* keep *) logic        timed_out_next;
++  (* keep *) logic [15:0] hold_count_next;
++  (* keep *) logic        timeout_event_next;
++  (* keep *) logic        feed_event_next;
++
++  always_comb begin
++    timed_out_next = timed_out;
++    hold_count_next = hold_count;
++    timeout_event_next = 1'b0;
++    feed_event_next = 1'b0;
++    if (bound_changed || raw_eligible || desc_valid) begin
++      timed_out_next = 1'b0;
++      hold_count_next = '0;
++    end else if (feed_timeout && !timed_out) begin
++      timed_out_next = 1'b1;
++      hold_count_next = '0;
++      feed_event_next = 1'b1;
++    end else if (!blocker || timed_out || merge_hold == '0) begin
++      hold_count_next = '0;
++    end else if (hold_count == merge_hold - 16'd1) begin
++      timed_out_next = 1'b1;
++      hold_count_next = '0;
++      timeout_event_next = 1'b1;
++    end else begin
++      hold_count_next = hold_count + 16'd1;
++    end
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
        timed_out <= 1'b0;
        hold_count <= '0;
        timeout_event <= 1'b0;
 +      feed_event <= 1'b0;
      end else begin
-       timeout_event <= 1'b0;
+-      timeout_event <= 1'b0;
 -      if (bound_changed || raw_eligible) begin
-+      feed_event <= 1'b0;
-+      if (bound_changed || raw_eligible || desc_valid) begin
-         timed_out <= 1'b0;
-         hold_count <= '0;
-+      end else if (feed_timeout && !timed_out) begin
-+        timed_out <= 1'b1;
-+        hold_count <= '0;
-+        feed_event <= 1'b1;
-       end else if (!blocker || timed_out || merge_hold == '0) begin
-         hold_count <= '0;
-       end else if (hold_count == merge_hold - 16'd1) begin
-@@ -273,6 +287,17 @@
+-        timed_out <= 1'b0;
+-        hold_count <= '0;
+-      end else if (!blocker || timed_out || merge_hold == '0) begin
+-        hold_count <= '0;
+-      end else if (hold_count == merge_hold - 16'd1) begin
+-        timed_out <= 1'b1;
+-        hold_count <= '0;
+-        timeout_event <= 1'b1;
+-      end else begin
+-        hold_count <= hold_count + 16'd1;
+-      end
++      timed_out <= timed_out_next;
++      hold_count <= hold_count_next;
++      timeout_event <= timeout_event_next;
++      feed_event <= feed_event_next;
+     end
+   end
+ 
+@@ -273,6 +303,17 @@
      end
    end
  
@@ -491,7 +533,7 @@ diff -ruN a/rtl/tas_engine.sv b/rtl/tas_engine.sv
 diff -ruN a/rtl/tas_pop_select.sv b/rtl/tas_pop_select.sv
 --- a/rtl/tas_pop_select.sv
 +++ b/rtl/tas_pop_select.sv
-@@ -8,7 +8,9 @@
+@@ -8,17 +8,18 @@
    input  logic [1:0]       part_bound_valid,
    input  logic [1:0][47:0] part_bound_ts,
    input  logic [1:0]       verdict_ready,
@@ -501,7 +543,20 @@ diff -ruN a/rtl/tas_pop_select.sv b/rtl/tas_pop_select.sv
    output logic [1:0]       disabled
  );
  
-@@ -28,13 +30,21 @@
+   logic [47:0] bound_a;
+   logic [47:0] bound_b;
+-  logic        b_older;
++  (* keep *) logic b_older;
+   logic        ordered;
+-  logic        ready_a;
+-  logic        ready_b;
+-  logic        take_a;
++  (* keep *) logic [3:0] decide_b_older;
++  (* keep *) logic [3:0] decide_a_older;
+ 
+   // Bound of each port
+   assign bound_a = desc_valid[0] ? desc_ts[0] : part_bound_ts[0];
+@@ -28,17 +29,35 @@
    // valid head and its bound is then that head. Ties go to port A.
    assign b_older = $signed(bound_b - bound_a) < 0;
  
@@ -517,14 +572,33 @@ diff -ruN a/rtl/tas_pop_select.sv b/rtl/tas_pop_select.sv
  
 -  assign ready_a = desc_valid[0] & verdict_ready[0] & (~ordered | ((desc_valid[1] | part_bound_valid[1]) & ~b_older));
 -  assign ready_b = desc_valid[1] & verdict_ready[1] & (~ordered | ((desc_valid[0] | part_bound_valid[0]) & b_older));
-+  assign ready_a = desc_valid[0] & verdict_ready[0] & ~left_out[0]
-+                 & (~ordered | ((desc_valid[1] | part_bound_valid[1]) & ~b_older));
-+  assign ready_b = desc_valid[1] & verdict_ready[1] & ~left_out[1]
-+                 & (~ordered | ((desc_valid[0] | part_bound_valid[0]) & b_older));
+-
+-  // Both ready only when unordered, and then both heads are valid
+-  assign take_a = ready_a & (~ready_b | ~b_older);
+-  assign pop[0] = allow & take_a;
+-  assign pop[1] = allow & ready_b & ~take_a;
++  // The decision for a given compare result, as {order_wait, pop}
++  function automatic logic [3:0] decide(input logic older);
++    logic ready_a;
++    logic ready_b;
++    logic take_a;
++    ready_a = desc_valid[0] & verdict_ready[0] & ~left_out[0]
++            & (~ordered | ((desc_valid[1] | part_bound_valid[1]) & ~older));
++    ready_b = desc_valid[1] & verdict_ready[1] & ~left_out[1]
++            & (~ordered | ((desc_valid[0] | part_bound_valid[0]) & older));
++    // Both ready only when unordered, and then both heads are valid
++    take_a = ready_a & (~ready_b | ~older);
++    // Heads that wait only on the other port's bound
++    decide[2] = desc_valid[0] & verdict_ready[0] & ordered & ~((desc_valid[1] | part_bound_valid[1]) & ~older);
++    decide[3] = desc_valid[1] & verdict_ready[1] & ordered & ~((desc_valid[0] | part_bound_valid[0]) & older);
++    decide[0] = allow & take_a;
++    decide[1] = allow & ready_b & ~take_a;
++  endfunction
 +
-+  // Heads that wait only on the other port's bound
-+  assign order_wait[0] = desc_valid[0] & verdict_ready[0] & ordered & ~((desc_valid[1] | part_bound_valid[1]) & ~b_older);
-+  assign order_wait[1] = desc_valid[1] & verdict_ready[1] & ordered & ~((desc_valid[0] | part_bound_valid[0]) & b_older);
++  // The compare settles last: both decisions are formed without it, kept apart in synthesis, and
++  // the compare picks one, so that it meets a single select on its way to the pop registers.
++  assign decide_b_older = decide(1'b1);
++  assign decide_a_older = decide(1'b0);
++  assign {order_wait, pop} = b_older ? decide_b_older : decide_a_older;
  
-   // Both ready only when unordered, and then both heads are valid
-   assign take_a = ready_a & (~ready_b | ~b_older);
+ endmodule
