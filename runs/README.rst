@@ -335,7 +335,7 @@ unless a row says otherwise.
      - not read
      - not read
      - 0
-     - not read
+     - 93,051 after the first pass; each of three sessions stopped in its third pass by DRT-1231
      - 4,236 cells added, 6,124 removed, none moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops

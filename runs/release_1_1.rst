@@ -169,7 +169,8 @@ The second session took the same course (93,051 and 13,815 markers after its fir
 stopped in its third pass on another release 1.0 flop's SE pin,
 u_fifo_read[6].u_reader.key_ts[33]. Both flops have new cells placed against them, so the likely
 cause is pin access blocked by the ECO's legalization rather than routing. The third and last
-session was running when this record was written. The hold repair of that stage also put three
+session stopped the same way in its third pass (9,551 markers at 80 %), on the D pin of
+u_tas[1].u_engine.u_gap.term_high[9], so the stage failed after its three sessions. The hold repair of that stage also put three
 HB4xp67 cells on each of u_apb.write_data_q[16] to [27] (-103 to -110 ps), the APB data bits that
 FEED_HOLD now reads, as release 1.0 has on bits 15 to 0.
 

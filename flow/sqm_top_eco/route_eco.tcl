@@ -172,7 +172,39 @@ dict for {name net} $dirty {
 }
 global_route -end_incremental
 stage "[dict size $dirty] nets to route again ($access_nets from pins without access), $destroyed wires removed, global routing done"
+
+# Detailed routing from the guides of every net
+# Global routing is incremental: only the nets above get new guides, and the rest keep release
+# 1.0's. Detailed routing over release 1.0's wires stopped in three sessions of run E5, each in
+# its third pass, with DRT-1231 on a pin of a release 1.0 flop next to new cells whose net had
+# kept its wires (a different pin each time, 93,051 markers after the first pass). Release 1.0's
+# own routing from its guides reached no marker in 43 minutes. So every signal and clock wire goes
+# here, the guides stay, and the router lays each net again along its guide; placement, pins and
+# the power grid are untouched.
+set route_all [expr {![info exists ::env(ECO_ROUTE_ALL)] || $::env(ECO_ROUTE_ALL) ne "0"}]
+set destroyed_all 0
+if {$route_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed_all
+    }
+  }
+  stage "every net routed again from its guide: $destroyed_all more wires removed"
+}
 stage "before detailed routing: setup [worst max] ps, hold [worst min] ps (release extraction, new nets estimated)"
+if {[catch {format "Before detailed routing: %d setup endpoints under 0 ps (total %.1f ps), %d hold endpoints" \
+  [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::endpoint_violation_count min]} counts]} {
+  utl::warn FLW 951 "Endpoint counts not read: $counts"
+} else {
+  utl::info FLW 950 $counts
+}
+report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 
@@ -231,16 +263,16 @@ set compare [eco_compare $start_places]
 foreach kind {added removed resized moved} {
   eco_write_list $::env(ECO_OUT)/cells_$kind.txt "cells $kind against release 1.0, from route_eco.tcl" [dict get $compare $kind]
 }
-eco_write_list $::env(ECO_OUT)/nets_rerouted.txt "nets routed again, from route_eco.tcl" [dict keys $dirty]
+eco_write_list $::env(ECO_OUT)/nets_rerouted.txt "nets whose pins or cells changed (with route_all every net was routed again from its guide), from route_eco.tcl" [dict keys $dirty]
 set moved {}
 foreach name [dict get $compare moved] {
   if {[[$block findInst $name] getMaster] ne "NULL" && [lindex [dict get $start_places $name] 0] eq [[[$block findInst $name] getMaster] getName]} {
     lappend moved $name
   }
 }
-puts [format "ECO route: cells added %d, removed %d, resized %d, moved %d (%d of them neither new nor resized); nets routed again %d; hold cells %d" \
+puts [format "ECO route: cells added %d, removed %d, resized %d, moved %d (%d of them neither new nor resized); nets with changed pins %d; wires laid again %d; hold cells %d" \
   [llength [dict get $compare added]] [llength [dict get $compare removed]] [llength [dict get $compare resized]] \
-  [llength [dict get $compare moved]] [llength $moved] [dict size $dirty] $hold_cells]
+  [llength [dict get $compare moved]] [llength $moved] [dict size $dirty] [expr {$destroyed + $destroyed_all}] $hold_cells]
 if {[llength $moved]} {
   utl::error FLW 949 "[llength $moved] unchanged cells of release 1.0 moved, first [lindex $moved 0]"
 }
