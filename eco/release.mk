@@ -37,3 +37,11 @@ scan-shift-eco four-state-eco mode-switch-top-eco:
 
 stopped-clock-top-eco:
 	$(MAKE) --no-print-directory stopped-clock-top $(ECO_NETLIST_VARS)
+
+# Layout picture of the routed ECO top for runs/, from the ECO's DEF
+.PHONY: picture-eco
+picture-eco:
+	klayout -zz -r flow/picture.py -rd source=$(ECO_TOP_FINAL)/6_final.def \
+	  -rd lefs="$(PICTURE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(PORT_VIEWS)/sqm_port.lef" \
+	  -rd out=runs/sqm_top_eco_routed.png -rd width=1600

@@ -52,6 +52,54 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# 0. New flops with far loads
+# A new flop drives its loads from an x1 cell, and the repair below does not size registers. In
+# run E6 the worst paths started at u_tas[0].u_engine.granted_ts_seen, the copy of the newest
+# granted timestamp that synthesis shares among the four engines, whose QN carried 35.6 fF with
+# 455 ps of slew at SS into the late test's compare of the farthest engine. A new flop whose QN
+# net spans more than ECO_FLOP_SPAN um (half perimeter of its pins) takes the x3 of its flavour,
+# two sites wider, which the legalization below places with the other new cells.
+set flop_span [expr {[info exists ::env(ECO_FLOP_SPAN)] ? $::env(ECO_FLOP_SPAN) : 50.0}]
+set flops_sized {}
+if {$flop_span > 0} {
+  set dbu [eco_dbu]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name]} {
+      continue
+    }
+    if {![regexp {^SDFHx1_ASAP7_75t_([LR])$} [[$inst getMaster] getName] -> flavour]} {
+      continue
+    }
+    set out [$inst findITerm QN]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[$out getNet] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+      + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+    if {$span <= $flop_span} {
+      continue
+    }
+    set bigger [$db findMaster SDFHx3_ASAP7_75t_$flavour]
+    if {$bigger eq "NULL"} {
+      utl::error FLW 952 "SDFHx3_ASAP7_75t_$flavour is not in the libraries"
+    }
+    $inst swapMaster $bigger
+    lappend flops_sized [format "%s (%.0f um)" $name $span]
+  }
+  foreach line $flops_sized {
+    utl::info FLW 953 "New flop sized to x3: $line"
+  }
+}
+stage "[llength $flops_sized] new flops sized to x3 (QN nets over $flop_span um): setup [worst max] ps"
+
 # 1. Setup
 # Only endpoints under zero at SS: release 1.0 meets setup by 14.6 ps, so each of them lies on a
 # path that the ECO made. Buffer removal stays off, since it would take out cells of release 1.0.
@@ -194,7 +242,25 @@ if {$route_all} {
       incr destroyed_all
     }
   }
-  stage "every net routed again from its guide: $destroyed_all more wires removed"
+  stage "every net routed again: $destroyed_all more wires removed"
+
+  # A fresh global route of every net, with release 1.0's settings
+  # The incremental global route gave the ECO's 4,924 new nets 2,002 guides on M6 (release 1.0's
+  # 104,119 other nets have 5,092 there), since M2 to M5 around the new cells were taken by release
+  # 1.0's routes. Run E6's detailed routing then kept 900 to 1,100 markers, most of them M6 shorts
+  # and V6 cut spacing, from its 16th to its 22nd pass, and was stopped. With every wire gone, one
+  # global route spreads all nets again, as release 1.0's did (flow/sqm_top/route_prep.tcl and
+  # GLOBAL_ROUTE_ARGS): 25% held back on each layer, 10% on M4 and 5% on M6, and the router's
+  # access points first.
+  if {![info exists ::env(ECO_GLOBAL_ROUTE_ALL)] || $::env(ECO_GLOBAL_ROUTE_ALL) ne "0"} {
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M4 0.10
+    set_global_routing_layer_adjustment M6 0.05
+    pin_access
+    global_route -congestion_iterations 10 -verbose -allow_congestion \
+      -congestion_report_file $::env(ECO_OUT)/congestion.rpt
+    stage "every net routed again globally"
+  }
 }
 stage "before detailed routing: setup [worst max] ps, hold [worst min] ps (release extraction, new nets estimated)"
 if {[catch {format "Before detailed routing: %d setup endpoints under 0 ps (total %.1f ps), %d hold endpoints" \
@@ -207,6 +273,13 @@ if {[catch {format "Before detailed routing: %d setup endpoints under 0 ps (tota
 report_checks -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 2 -format full_clock_expanded -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -fields {fanout cap slew} -digits 1
+
+# The database before detailed routing, for a look at the guides and a restart of the router
+write_db $::env(ECO_OUT)/eco11_before_drt.odb
+if {[info exists ::env(ECO_STOP_BEFORE_DRT)] && $::env(ECO_STOP_BEFORE_DRT) eq "1"} {
+  stage "stopped before detailed routing, as asked (ECO_STOP_BEFORE_DRT)"
+  exit
+}
 
 # 6. Detailed routing
 # DRT-1231 (a pin without an access point) can stop the router on a net that kept its wires. A
