@@ -337,6 +337,16 @@ unless a row says otherwise.
      - 0
      - 93,051 after the first pass; each of three sessions stopped in its third pass by DRT-1231
      - 4,236 cells added, 6,124 removed, none moved
+   * - E6
+     - sqm_top
+     - the RTL with the pop decision picked by the compare and the merge-hold next state kept
+       apart from the reset (124e3b7); every net routed again from its guide
+     - -46.2 ps before detailed routing (SS, fast; the shared copy of G into the late test)
+     - not read
+     - not read
+     - 0
+     - 111,293 after the first pass, 893 after the 21st, mostly M6 shorts; stopped
+     - 4,546 cells added, 6,575 removed, none moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -371,7 +381,7 @@ Runs that decided something have a record:
 - ``make_signoff.rst`` also holds M4, the trials T13 and T14 on its placement, M5, M6 and M7,
   the clean build whose figures the README gives.
 - ``release_1_1.rst``: release 1.1's ECO, its netlist patch, runs E1 and E2, the partition's
-  release run and checksums, runs E3 and E4, and the side-by-side own checks.
+  release run and checksums, runs E3 to E7, and the side-by-side own checks.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 

@@ -1,4 +1,4 @@
-Release 1.1: the feed-order timeout as a functional ECO (runs E1 to E3)
+Release 1.1: the feed-order timeout as a functional ECO (runs E1 to E7)
 =======================================================================
 
 Release 1.1 adds the feed-order timeout of the plan (sections Feed-order timeout and Late test) to
@@ -173,6 +173,79 @@ session stopped the same way in its third pass (9,551 markers at 80 %), on the D
 u_tas[1].u_engine.u_gap.term_high[9], so the stage failed after its three sessions. The hold repair of that stage also put three
 HB4xp67 cells on each of u_apb.write_data_q[16] to [27] (-103 to -110 ps), the APB data bits that
 FEED_HOLD now reads, as release 1.0 has on bits 15 to 0.
+
+Run E6: the pop and timeout paths restructured, every net routed again
+------------------------------------------------------------------------
+
+E5's two worst paths were logic depth, not placement. On the pop path the late input is the
+48-bit bound compare (b_older, about 1,050 ps into the cycle at SS), and the new synthesis put
+eight gates between it and u_tas[0].u_engine.pop_disabled. On the merge timeout event the core
+reset, which reaches every reader about 820 ps into the cycle through release 1.0's reset
+buffers, entered six gates before the register. The RTL (commit 124e3b7) changes the structure,
+not the function:
+
+- tas_pop_select forms the decision {order_wait, pop} for both values of the compare, as a
+  function of the compare result, keeps both results and the compare as nets in synthesis
+  (``(* keep *)``), and lets the compare pick one. The compare then meets one select before the
+  pop registers.
+- fifo_read forms the next state of timed_out, hold_count, timeout_event and feed_event apart from
+  the reset, kept as nets, so that the reset meets only the last gate.
+
+The changed endpoints came out the same as for c4f2907 (the list did not change), which shows that
+the function is the same. The bench passes (33 items), coverage stays at 100 %, and the mutants
+were 27/30 and 18/20 on the new draw. The control survivor was new: bit 14 of
+u_fifo_read[6]'s hold count stuck at 0, which only a MERGE_HOLD above 16,384 shows. The bench
+gained two merge timeouts at MERGE_HOLD 16,400, on port 3 and on port 6 (the second with
+FEED_HOLD 0, so that only the merge leaves the port out), and the mutants then read 27/30 and 19/20.
+The four survivors left are release 1.0's top draw's own (runs/excerpts/sqm_top_m5_signoff_verdict.txt):
+the pipeline-idle term of u_tas[2], the disabled counter's increment of u_tas[1], the rate control's
+apply_last of port 4 and the time bound's reset term of port 2. No test was added for them here.
+
+The patch added 4,502 cells (530 registers) and was proved equal to the new synthesis. E6 placed
+4,546 cells, removed 6,575 and moved none. core_clk read 481.0 to 556.8 ps at SS, with the 494 new
+flops at 481.7 to 534.0 ps, and 289.0 to 368.0 ps at FF, with the new flops at 284.9 to 329.2 ps.
+Setup was -833.7 ps at load, -121.5 ps after the repair and -46.2 ps before detailed routing, at 4
+endpoints (total -123.4 ps), against E5's -102.6 ps. All four are the late test's
+resolve_disabled and resolve_order_late registers of engines 3 and 0. Their paths start at
+u_tas[0].u_engine.granted_ts_seen, the copy of G that synthesis shares among the four engines,
+whose x1 QN drove 35.6 fF with 455 ps of slew at SS:
+
+.. code-block:: text
+
+                28.4    0.7  516.1 ^ u_tas[0].u_engine.granted_ts_seen[37]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     2   35.6  454.7  235.9  752.0 ^ u_tas[0].u_engine.granted_ts_seen[37]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     ...
+                30.3    1.4 1511.8 ^ u_tas[3].u_engine.resolve_disabled$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                              -46.2   slack (VIOLATED)
+
+E6's routing stage removed every wire after the incremental global route and routed every net
+again from its guide, since E5's sessions over release 1.0's wires had all stopped on DRT-1231. No
+pin lost its access point, but the routing did not converge. It left 111,293 markers after the first
+pass (release 1.0's own first pass: 31,653), then 24,083, 13,818, 7,206, 4,357, 3,758, 3,323, 3,179,
+2,727, 1,994, 1,838, 1,379, 1,230, 1,135, 1,038, 887, 838, 1,126, 988, 925 and 893. The passes took
+10 to 13 minutes each near the end. From the tenth pass on, nearly all markers were M6 shorts and
+V6 cut spacing:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1379.
+   Viol/Layer          M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      1      0      7      0    128      0
+   Metal Spacing        2      0      5      0      7      0     46
+   Short                0      0      1      1   1076      3     40
+
+The run was stopped in its 22nd pass, after about 2 hours 50 minutes of detailed routing. A count of the global
+routing guides in the database saved before detailed routing (a session of the same stage stopped
+there) shows the cause. The 4,924 new nets have 2,002 guides on M6, while release 1.0's other
+104,119 nets have 5,092 there. Release 1.0's routes already fill M2 to M5 around the new cells, so
+the incremental global route lifted the new nets to M6, between M6's power straps, where the
+detailed router could not fit them.
+
+The same stopped session tried the next change, with the new flops whose QN net spans more than
+50 um sized to x3 (222 flops, two sites wider each). Setup before detailed routing read +0.3 ps,
+with no endpoint under 0 ps (1,164 hold endpoints under 0 ps in the stage's own session, a figure
+that release 1.0's routing ECO printed as well: -127.2 ps, on paths into and out of the partitions,
+which its sign-off run does not show).
 
 Side-by-side checks
 -------------------

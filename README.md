@@ -18,8 +18,9 @@ records and report excerpts are in [runs/](runs/).
 
 Release 1.0 is signed off. Release 1.1, which adds the feed-order timeout (FEED_HOLD) as a functional
 ECO on release 1.0's routed top, has its specification, RTL, model and bench, and its ECO flow has
-placed the design and passed the clock gate, but no ECO run has finished routing yet, so release 1.1
-is **not signed off** (below, and runs/release_1_1.rst).
+placed the design, passed the clock gate and met setup before detailed routing (+0.3 ps, E7's
+settings), but no ECO run has finished detailed routing yet, so release 1.1 is **not signed off**
+(below, and runs/release_1_1.rst).
 
 ### Release 1.0
 
@@ -76,21 +77,26 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 |---|---|---|---|
 | FEED_HOLD windows and reset values | in the window | 466 to 512 cycles (FAST), 1,158 to 1,297 (SLOW); reset 496 and 1,232 | doc/plan.rst, confirmed by the feed_timeout runs, ddbbe81 |
 | loss per event, other port at line rate with 64-byte frames | as stated | none at the reset values and at the window tops; 2 frames at 550 (FAST) and 1,390 (SLOW) | feed_timeout runs, ddbbe81 |
-| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | CI on a1be637 (RTL of c4f2907) |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw, CI on a1be637); 26/30 and 18/20 (`--seed 2`, on ddbbe81's RTL) | a1be637 |
+| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | `signoff run --only ...,bench` on 124e3b7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw, on 124e3b7's RTL and bench); 26/30 and 18/20 (`--seed 2`, on ddbbe81's RTL) | 124e3b7 |
 | model of the feed order | no error; a broken rule fails | 601,888 states, no error; four broken copies fail | `make model`, e8ef681 |
 | whole-top stopped-clock run, zero delay | the other port's numbers all leave | 184 of 184 on release 1.1's RTL; release 1.0's netlist loses 98 (fails, as it must) | `make stopped-clock-top-rtl`, `stopped-clock-top-1-0`, 25687ae |
 | netlist patch proved against the new synthesis | equal | proved; fails on one swapped gate | `make eco-patch`, `eco-patch-bad`, e0e1dde |
-| cells added, removed, moved; nets routed again | moved: none outside the exceptions | 4,232 added (530 flops), 5,861 removed (779 or fewer by the patch, the rest fill), none moved; 6,175 nets | run E4, c4f2907 |
-| core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 557.8 ps, 76.9 ps, new flops 486.1 to 526.3 ps; FF 287.7 to 371.4 ps, 83.7 ps | clock gate of run E4, c4f2907 |
+| cells added, removed, moved; nets routed again | moved: none outside the exceptions | 4,546 added (530 flops), 6,575 removed (965 by the patch, the rest fill), none moved; every net laid again (6,613 with changed pins) | run E6, 124e3b7 |
+| core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 556.8 ps, new flops 481.7 to 534.0 ps; FF 289.0 to 368.0 ps, new flops 284.9 to 329.2 ps | clock gate of run E6, 124e3b7 |
 | sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
-| setup slack of the ECO top | 0 or more | -102.6 ps at SS before detailed routing (E2 -185.9, E3 -83.2, E4 -126.2 ps) | run E5 |
+| setup slack of the ECO top | 0 or more | +0.3 ps at SS before detailed routing, with 222 new flops sized to x3 (E6 -46.2, E5 -102.6, E4 -126.2 ps) | E7's settings on E6's placement (stopped before detailed routing), d242961 |
+| detailed routing of the ECO top | no marker | not reached: E6 stopped after 21 passes at 893 markers, mostly M6 shorts | runs E6, E7 |
 | sign-off verdict, sqm_top_eco | SIGNOFF PASS | not run: no routed ECO yet | |
 
 Runs E2 to E4 each missed setup before detailed routing, and each miss led to the next change: the
 patch's reuse of release 1.0's logic by function (E2), the feed counter's hold condition registered
-(E3), G loaded from the registered grant (E4), new gates placed nearer their pins (E5). E5's miss is
-on release 1.0's pop path, whose cone the patch copies (runs/release_1_1.rst).
+(E3), G loaded from the registered grant (E4), new gates placed nearer their pins (E5), the pop
+decision picked by the compare and the reset kept off the merge-hold logic (E6), new flops with far
+loads sized up (E7). E5's sessions of detailed routing over release 1.0's wires each stopped on
+DRT-1231, so from E6 on every wire is laid again. E6's incremental global route put the new nets on
+M6, where detailed routing did not converge, so E7 routes every net globally again with release
+1.0's settings (runs/release_1_1.rst).
 
 ## What is closed and what is open
 
@@ -123,9 +129,10 @@ Open (`signoff/pending` and the records):
   descriptor depth, and the top five times its 17,000 (doc/plan.rst, Cell counts and outline).
 - Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
   feed's other port (doc/design_review.rst, K1). Release 1.1 closes it in the RTL, the model and the
-  bench, but its ECO layout is open: runs E1 to E4 placed and clocked it within the limits, with no
-  release 1.0 cell moved, but missed setup before detailed routing (E5: -102.6 ps on the copied pop
-  path), and no run has routed to the end (E1's first pass left 92,688 markers). There is no sign-off run of
+  bench, but its ECO layout is open: runs E1 to E6 placed and clocked it within the limits, with no
+  release 1.0 cell moved; setup before detailed routing is met with E7's settings (+0.3 ps), but no
+  run has routed to the end (E5: DRT-1231 in each of three sessions; E6: 893 markers, mostly M6
+  shorts, after 21 passes, stopped). There is no sign-off run of
   signoff/sqm_top_eco.toml, no GDS, and none of the own checks (flat-timing, clock-tree on the routed
   ECO, floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) on an ECO netlist.
 - signoff/sqm_top_eco.frozen.toml holds the exceptions of a placed ECO (E2); it must be written
@@ -158,7 +165,7 @@ the CI flow (synthesis and global placement of `sqm_port`, failing on an unconst
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 6 jobs and an empty HOME, it took 1,975 s on commit a1be637, with an ECO
+clean checkout with 6 jobs and an empty HOME, it took 1,927 s on commit d242961, with an ECO
 routing run of 12 threads beside it (1,660 s on a255792, before release 1.1's top was added).
 
 Sign-off, outside CI (hours):
@@ -203,6 +210,7 @@ Other targets:
 | `make eco-source` | the copies of rtl/, tb/ and model/ with the release 1.1 patches in build/eco/src |
 | `make eco-synth`, `make eco-patch`, `make eco-patch-bad` | synthesis of the patched RTL, the patch of release 1.0's routed top with its proof, and the proof failing on a broken patch |
 | `make eco-top-11`, `make eco11-place-bad` | the ECO's placement, clock gate, routing and GDS; the placement stage failing on a moved release 1.0 cell |
+| `make picture-eco` | the layout picture of the routed ECO top in runs/ |
 | `make stopped-clock-top`, `make stopped-clock-top-1-0`, `make stopped-clock-top-rtl` | the whole-top stopped-clock run on the ECO netlist, on release 1.0's netlist (must fail) and on the RTL |
 | `make feed-timeout-on-1-0` | the feed_timeout cases on release 1.0's RTL, where the stopped-clock cases must fail |
 | `make model-feed-timeout`, `make model-feed-timeout-bad` | the feed-order model, and its broken copies that must fail |
