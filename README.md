@@ -18,9 +18,8 @@ records and report excerpts are in [runs/](runs/).
 
 Release 1.0 is signed off. Release 1.1, which adds the feed-order timeout (FEED_HOLD) as a functional
 ECO on release 1.0's routed top, has its specification, RTL, model and bench, and its ECO flow has
-placed the design, passed the clock gate and met setup before detailed routing (+0.3 ps, E7's
-settings), but no ECO run has finished detailed routing yet, so release 1.1 is **not signed off**
-(below, and runs/release_1_1.rst).
+placed the design and passed the clock gate, but no ECO run has finished detailed routing yet, so
+release 1.1 is **not signed off** (below, and runs/release_1_1.rst).
 
 ### Release 1.0
 
@@ -85,7 +84,7 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 | cells added, removed, moved; nets routed again | moved: none outside the exceptions | 4,546 added (530 flops), 6,575 removed (965 by the patch, the rest fill), none moved; every net laid again (6,613 with changed pins) | run E6, 124e3b7 |
 | core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 556.8 ps, new flops 481.7 to 534.0 ps; FF 289.0 to 368.0 ps, new flops 284.9 to 329.2 ps | clock gate of run E6, 124e3b7 |
 | sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
-| setup slack of the ECO top | 0 or more | +0.3 ps at SS before detailed routing, with 222 new flops sized to x3 (E6 -46.2, E5 -102.6, E4 -126.2 ps) | E7's settings on E6's placement (stopped before detailed routing), d242961 |
+| setup slack of the ECO top | 0 or more | before detailed routing at SS: +0.3 ps with 222 new flops sized to x3 on the incremental global route's estimates (a session stopped there), then -166.5 ps at 83 endpoints on E7's fresh global route of every net (E6 -46.2, E5 -102.6, E4 -126.2 ps); no routed figure | E6's placement, d242961 (run E7) |
 | detailed routing of the ECO top | no marker | not reached: E6 stopped after 21 passes at 893 markers, mostly M6 shorts | runs E6, E7 |
 | sign-off verdict, sqm_top_eco | SIGNOFF PASS | not run: no routed ECO yet | |
 
@@ -130,8 +129,8 @@ Open (`signoff/pending` and the records):
 - Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
   feed's other port (doc/design_review.rst, K1). Release 1.1 closes it in the RTL, the model and the
   bench, but its ECO layout is open: runs E1 to E6 placed and clocked it within the limits, with no
-  release 1.0 cell moved; setup before detailed routing is met with E7's settings (+0.3 ps), but no
-  run has routed to the end (E5: DRT-1231 in each of three sessions; E6: 893 markers, mostly M6
+  release 1.0 cell moved; setup before detailed routing met with new flops sized up (+0.3 ps) but
+  read -166.5 ps after E7's fresh global route, and no run has routed to the end (E5: DRT-1231 in each of three sessions; E6: 893 markers, mostly M6
   shorts, after 21 passes, stopped). There is no sign-off run of
   signoff/sqm_top_eco.toml, no GDS, and none of the own checks (flat-timing, clock-tree on the routed
   ECO, floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) on an ECO netlist.
