@@ -347,6 +347,17 @@ unless a row says otherwise.
      - 0
      - 111,293 after the first pass, 893 after the 21st, mostly M6 shorts; stopped
      - 4,546 cells added, 6,575 removed, none moved
+   * - E7
+     - sqm_top
+     - E6's placement; new flops with far loads sized to x3, every net routed globally again with
+       release 1.0's settings, then detailed routing (d242961)
+     - +0.2 ps after the repair, -166.5 ps at 83 endpoints on the global route's estimates;
+       routed: see the sign-off run in runs/release_1_1.rst
+     - see runs/release_1_1.rst
+     - see runs/release_1_1.rst
+     - 0
+     - 0 (router, 13 passes, 54.5 min)
+     - 4,924 logic cells added, 965 removed by the patch, 1,974 resized, 44 of those moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -387,6 +398,6 @@ Runs that decided something have a record:
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
 ``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),
-``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2) and ``sqm_top_routed.png`` (M5),
+``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7, written by ``make picture-eco``) and ``sqm_top_routed.png`` (M5),
 the last three written by ``make pictures``. ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote: the partition's from P5, the top's from M7.

@@ -247,6 +247,39 @@ with no endpoint under 0 ps (1,164 hold endpoints under 0 ps in the stage's own 
 that release 1.0's routing ECO printed as well: -127.2 ps, on paths into and out of the partitions,
 which its sign-off run does not show).
 
+Run E7: flops sized, every net routed globally again, routed to the end
+------------------------------------------------------------------------
+
+E7 (commit d242961) starts from E6's placement and clock gate, which did not change. The routing
+stage sized the 222 new flops whose QN net spans more than 50 um to x3 (setup at load -833.7 ps,
+-660.6 ps after the sizing, +0.2 ps after the repair), put 131 hold cells at 106 endpoints,
+repaired slew and legalized the new and resized cells with 197,331 cells locked. After the
+incremental global route of the 7,065 nets with changed pins, it removed every wire (103,516) and
+routed every net globally again with release 1.0's settings (``pin_access`` first, 25 % held back a
+layer, 10 % on M4 and 5 % on M6, ten congestion rounds). That took 22 minutes and left 172 overflows
+(release 1.0's own global route also ended with overflows and ``-allow_congestion``). New nets then
+had few M6 guides, and the stage's estimates read -166.5 ps of setup at 83 endpoints before
+detailed routing. Those estimates come from the global route for every net, which release 1.0's
+own flow also read as worse than its routed result.
+
+Detailed routing converged in 54.5 minutes at 12 threads (peak 37.7 GB), against release 1.0's 43
+minutes:
+
+.. code-block:: text
+
+   markers after each pass: 40,692  8,220  6,057  832  274  153  100  20  15  15  5  5  0
+   [INFO FLW-0940] ECO route, 5304 s: detailed routing done, 0 violations
+   ECO route: cells added 9805, removed 5581, resized 1974, moved 44 (0 of them neither new nor resized);
+   nets with changed pins 7065; wires laid again 103516; hold cells 131
+
+Of the 9,805 cells added, 4,881 are fill and decap put back after routing, and 4,924 are logic: the
+patch's 4,546 placed cells with the hold cells and the repair's buffers. Of the 5,581 removed, 965 are
+the patch's dead logic and 4,616 fill. The repair resized 1,974 of release 1.0's cells on the ECO's
+paths. 44 of them moved when they were legalized again, and no other cell of release 1.0 moved. The
+stage took 89 minutes in all (5,366 s), and the GDS was streamed after it. make eco11-frozen wrote
+signoff/sqm_top_eco.frozen.toml from these lists: 965 removed, 2,018 resized or moved and the fill.
+The layout picture is ``sqm_top_eco_routed.png``.
+
 Side-by-side checks
 -------------------
 
