@@ -357,7 +357,7 @@ unless a row says otherwise.
      - see runs/release_1_1.rst
      - 0
      - 0 (router, 13 passes, 54.5 min)
-     - 4,924 logic cells added, 965 removed by the patch, 1,974 resized, 44 of those moved
+     - 4,924 logic cells added, 965 removed by the patch, 367 resized, 44 of those moved
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the

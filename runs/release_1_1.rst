@@ -274,11 +274,69 @@ minutes:
 
 Of the 9,805 cells added, 4,881 are fill and decap put back after routing, and 4,924 are logic: the
 patch's 4,546 placed cells with the hold cells and the repair's buffers. Of the 5,581 removed, 965 are
-the patch's dead logic and 4,616 fill. The repair resized 1,974 of release 1.0's cells on the ECO's
-paths. 44 of them moved when they were legalized again, and no other cell of release 1.0 moved. The
+the patch's dead logic and 4,616 fill. The stage's list of 1,974 resized cells holds 1,651 fill cells
+put back with another fill master and 323 of release 1.0's logic cells that the repair resized in
+place; 44 more were resized and moved when they were legalized again, and no other cell of release
+1.0 moved. The
 stage took 89 minutes in all (5,366 s), and the GDS was streamed after it. make eco11-frozen wrote
-signoff/sqm_top_eco.frozen.toml from these lists: 965 removed, 2,018 resized or moved and the fill.
+signoff/sqm_top_eco.frozen.toml from these lists, first with every removed, resized and moved name
+(see the sign-off run below for why that list was cut down).
 The layout picture is ``sqm_top_eco_routed.png``.
+
+E7's sign-off run
+~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sqm_top_eco.toml -j 8 --record`` on E7 (commit 782a51f) fails. The items read
+before this record was written:
+
+.. code-block:: text
+
+   PASS  size, placement, grid, structure, bench (33), design, equiv (6 of 6), crossings (17 of 17),
+         coverage, parasitics, corners (14 of 14), power (21 of 21), lvs (7 of 7)
+   FAIL  frozen       5 of 6 items passed
+         fail listed: 1975 frozen.except names that match no change: FILLER_*, FILLER_265_4813, ...
+   FAIL  electrical   1 of 19 items passed
+         fail slew/fast/SS: 797 pins over; worst eco_2288/C 1.538 ns (at most 0.32)
+         fail capacitance/fast/SS: 8 pins over; worst clone24481/Y 158.4 fF (at most 92.16)
+   FAIL  slack        49 of 63 items passed
+         fail setup/fast/SS: -0.69425 ns, u_core_reset_sync.stages[1]$_DFF_PN1_/QN to
+              u_tas[3].u_engine.holding_seen[1]$_SDFF_PP0_/D; 3259 of 40713 endpoints miss
+         fail hold/fast/FF: -0.0749 ns, u_tas[1].u_engine.check_disabled$_DFF_P_/QN to
+              u_tas[1].u_engine.resolve_order_late$_DFF_P_/D; 67 of 40617 endpoints miss
+         fail setup/fast/TT: -0.11441 ns; hold/fast/SS: -0.062095 ns (22 endpoints)
+
+The equivalence check proves the routed netlist against the new RTL's synthesis, so the patch and
+the repair keep the function. The timing and electrical misses have one cause. The setup repair
+cloned release 1.0's core reset OR gate (clone24481, OR2x2) onto 84 loads across the block
+(158.4 fF, 1.30 ns of slew at SS), and the reset synchronizer's x1 flop now drives 75 fF:
+
+.. code-block:: text
+
+     9   75.1137    0.9339    0.4518    0.9747 ^ u_core_reset_sync.stages[1]$_DFF_PN1_/QN (DFFASRHQNx1_ASAP7_75t_L)
+    84  158.4041    1.2985    0.5893    1.5640 ^ clone24481/Y (OR2x2_ASAP7_75t_R)
+     1    4.1770    0.0991    0.5278    2.0917 ^ eco_3960/Y (AND4x1_ASAP7_75t_R)
+                                        2.1784   data arrival time
+                                       -0.6943   slack (VIOLATED)
+
+The stage's own timing did not see it: it reads release 1.0's extraction for the old nets and has no
+parasitics for nets that the repair itself makes, so a clone's long net counts as no load. Its
+slew repair ran on the same figures. The hold misses at FF are on the ECO's own late-test paths
+(check_disabled into resolve_order_late, whose hold cell the stage skipped for lack of setup slack).
+The next run estimates the parasitics of every net from the global route before the repairs, as
+release 1.0's flow does after global routing, and leaves gate cloning off.
+
+The [frozen] miss is in the exception list. The placement keep counts removed cells and cells at
+another place, but neither a cell resized in place nor fill, and it refuses an exception that
+matches no change. ``make eco11-frozen`` now names only the 965 removed cells and the 44 moved ones
+(flow/sqm_top_eco/layout_frozen.py); ``signoff run --only lock,frozen`` on E7 with that list is
+recorded below if it finished before the landing.
+
+The own checks on E7's netlist (zero delay, not affected by the timing misses): stopped-clock-top
+passes (184 of 184 numbers, FEED_TIMEOUTS[0] = 1, none lost), four-state passes (76 control outputs,
+1,876 cycles, no unknown), and scan-shift passed the partition's chains and was checking the top's
+20 chains (16 to 18 now 6,015, 6,337 and 6,056 flops, 19 with 262) when this was written.
+mode-switch-top was running. flat-timing, clock-tree and floorplan-targets read the sign-off
+run's extraction and were not run.
 
 Side-by-side checks
 -------------------

@@ -18,8 +18,9 @@ records and report excerpts are in [runs/](runs/).
 
 Release 1.0 is signed off. Release 1.1, which adds the feed-order timeout (FEED_HOLD) as a functional
 ECO on release 1.0's routed top, has its specification, RTL, model and bench, and its ECO flow has
-placed, clocked and routed it to the end with no marker (run E7, commit d242961), but release 1.1
-has no sign-off verdict yet, so it is **not signed off** (below, and runs/release_1_1.rst).
+placed, clocked and routed it to the end with no marker (run E7, commit d242961). E7's sign-off run
+fails on timing, slew and its [frozen] exception list, so release 1.1 is **not signed off** (below,
+and runs/release_1_1.rst).
 
 ### Release 1.0
 
@@ -81,12 +82,13 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 | model of the feed order | no error; a broken rule fails | 601,888 states, no error; four broken copies fail | `make model`, e8ef681 |
 | whole-top stopped-clock run, zero delay | the other port's numbers all leave | 184 of 184 on release 1.1's RTL; release 1.0's netlist loses 98 (fails, as it must) | `make stopped-clock-top-rtl`, `stopped-clock-top-1-0`, 25687ae |
 | netlist patch proved against the new synthesis | equal | proved; fails on one swapped gate | `make eco-patch`, `eco-patch-bad`, e0e1dde |
-| cells added, removed, resized, moved; nets routed again | moved: none outside the exceptions | 4,924 logic cells added (530 flops, 131 hold cells), 965 removed by the patch and 4,616 fill under new cells; 1,974 of release 1.0's cells resized, 44 of them moved, no other moved; every net laid again (7,065 with changed pins) | run E7, d242961 |
+| cells added, removed, resized, moved; nets routed again | moved: none outside the exceptions | 4,924 logic cells added (530 flops, 131 hold cells), 965 removed by the patch and 4,616 fill under new cells; 367 of release 1.0's logic cells resized, 44 of them moved, no other moved (and 1,651 fill cells put back with another fill master); every net laid again (7,065 with changed pins) | run E7, d242961 |
 | core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 556.8 ps, new flops 481.7 to 534.0 ps; FF 289.0 to 368.0 ps, new flops 284.9 to 329.2 ps | clock gate of run E6, 124e3b7 |
 | sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
 | setup slack of the ECO top | 0 or more | before detailed routing at SS: +0.3 ps with 222 new flops sized to x3 on the incremental global route's estimates (a session stopped there), then -166.5 ps at 83 endpoints on E7's fresh global route of every net (E6 -46.2, E5 -102.6, E4 -126.2 ps); no routed figure | E6's placement, d242961 (run E7) |
 | detailed routing of the ECO top | no marker | 0 markers after 13 passes (54.5 min at 12 threads); E6 had stopped after 21 passes at 893, mostly M6 shorts | run E7, d242961 |
-| sign-off verdict, sqm_top_eco | SIGNOFF PASS | not run: no routed ECO yet | |
+| sign-off verdict, sqm_top_eco | SIGNOFF PASS | FAIL: setup -694.3 ps at SS (3,259 endpoints) and hold -74.9 ps at FF (67), 797 slew and 8 capacitance pins over, all from a cloned core reset gate on 84 loads and the late-test hold; [frozen] named unchanged cells; equiv, lvs, crossings, power, bench, coverage pass | run E7, 782a51f |
+| own checks on the ECO netlist (zero delay) | pass | stopped-clock-top 184 of 184 numbers, FEED_TIMEOUTS[0] = 1; four-state pass; scan-shift and mode-switch-top not finished; flat-timing, clock-tree, floorplan-targets not run | run E7 |
 
 Runs E2 to E4 each missed setup before detailed routing, and each miss led to the next change: the
 patch's reuse of release 1.0's logic by function (E2), the feed counter's hold condition registered
@@ -131,13 +133,18 @@ Open (`signoff/pending` and the records):
   bench, but its ECO layout is open: runs E1 to E6 placed and clocked it within the limits, with no
   release 1.0 cell moved outside the exceptions, and E7 routed it to the end with no marker (E5:
   DRT-1231 in each of three sessions; E6: 893 markers, mostly M6 shorts, after 21 passes, stopped).
-  E7's sign-off run of signoff/sqm_top_eco.toml was started after this landing; until its verdict is
-  recorded, release 1.1 has no sign-off figure, and none of the own checks (flat-timing, clock-tree
-  on the routed ECO, floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top)
-  has run on an ECO netlist.
-- signoff/sqm_top_eco.frozen.toml now holds E7's exceptions (965 cells removed by the patch, 2,018
-  resized or moved by the repair, the fill under new cells), written by `make eco11-frozen`. The
-  repair resized 1,974 of release 1.0's cells, more than a late fix would usually touch.
+  E7's sign-off run fails: the setup repair cloned the core reset's OR gate onto 84 loads (158 fF,
+  1.3 ns of slew), which the stage's own timing, reading release 1.0's extraction, did not see
+  (setup -694.3 ps at SS, 797 slew pins over), and the late test's check_disabled to
+  resolve_order_late misses hold by 74.9 ps at FF. The next run estimates every net's parasitics
+  from the global route before repairing, without gate cloning, and then needs a sign-off run,
+  its record and release runs, and the own checks that read its extraction (flat-timing,
+  clock-tree, floorplan-targets).
+- signoff/sqm_top_eco.frozen.toml holds E7's exceptions as sign-off's placement keep counts them: the
+  965 cells that the patch removed and the 44 resized cells that legalization moved. The 323 cells
+  resized in place and the fill are not named, since the keep does not count them and refuses an
+  exception that matches no change (E7's sign-off run failed [frozen] on the first list, which named
+  them); `make eco11-frozen` writes the list.
 - Six mutants of the `--seed 2` draw survive the release 1.1 bench: an equivalent one in the feed
   order's compare, two the interface makes unreachable (a counter select, the word delay's reset),
   a fill that starts two cycles early into a bank that ends the same, and two that only a timed or
