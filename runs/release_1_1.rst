@@ -328,8 +328,8 @@ release 1.0's flow does after global routing, and leaves gate cloning off.
 The [frozen] miss is in the exception list. The placement keep counts removed cells and cells at
 another place, but neither a cell resized in place nor fill, and it refuses an exception that
 matches no change. ``make eco11-frozen`` now names only the 965 removed cells and the 44 moved ones
-(flow/sqm_top_eco/layout_frozen.py); ``signoff run --only lock,frozen`` on E7 with that list is
-recorded below if it finished before the landing.
+(flow/sqm_top_eco/layout_frozen.py). ``signoff run --only lock,frozen`` on E7 with that list passes:
+``PASS  frozen  6 of 6 items passed`` (frozen.except allows 1009 changes).
 
 The own checks on E7's netlist (zero delay, not affected by the timing misses): stopped-clock-top
 passes (184 of 184 numbers, FEED_TIMEOUTS[0] = 1, none lost), four-state passes (76 control outputs,

@@ -87,7 +87,7 @@ wiring in sqm_top). The partition's RTL and layout do not change.
 | sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
 | setup slack of the ECO top | 0 or more | before detailed routing at SS: +0.3 ps with 222 new flops sized to x3 on the incremental global route's estimates (a session stopped there), then -166.5 ps at 83 endpoints on E7's fresh global route of every net (E6 -46.2, E5 -102.6, E4 -126.2 ps); no routed figure | E6's placement, d242961 (run E7) |
 | detailed routing of the ECO top | no marker | 0 markers after 13 passes (54.5 min at 12 threads); E6 had stopped after 21 passes at 893, mostly M6 shorts | run E7, d242961 |
-| sign-off verdict, sqm_top_eco | SIGNOFF PASS | FAIL: setup -694.3 ps at SS (3,259 endpoints) and hold -74.9 ps at FF (67), 797 slew and 8 capacitance pins over, all from a cloned core reset gate on 84 loads and the late-test hold; [frozen] named unchanged cells; equiv, lvs, crossings, power, bench, coverage pass | run E7, 782a51f |
+| sign-off verdict, sqm_top_eco | SIGNOFF PASS | FAIL: setup -694.3 ps at SS (3,259 endpoints) and hold -74.9 ps at FF (67), 797 slew and 8 capacitance pins over, all from a cloned core reset gate on 84 loads and the late-test hold; [frozen] named unchanged cells (passes with the list cut down, `--only lock,frozen`, cdb66f5); equiv, lvs, crossings, power, bench, coverage pass | run E7, 782a51f |
 | own checks on the ECO netlist (zero delay) | pass | stopped-clock-top 184 of 184 numbers, FEED_TIMEOUTS[0] = 1; four-state pass; scan-shift and mode-switch-top not finished; flat-timing, clock-tree, floorplan-targets not run | run E7 |
 
 Runs E2 to E4 each missed setup before detailed routing, and each miss led to the next change: the
