@@ -103,7 +103,7 @@ stage "[llength $flops_sized] new flops sized to x3 (QN nets over $flop_span um)
 # 1. Setup
 # Only endpoints under zero at SS: release 1.0 meets setup by 14.6 ps, so each of them lies on a
 # path that the ECO made. Buffer removal stays off, since it would take out cells of release 1.0.
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning -verbose
 stage "setup repaired: setup [worst max] ps"
 
 # 2. Hold, in every mode
@@ -260,9 +260,39 @@ if {$route_all} {
     global_route -congestion_iterations 10 -verbose -allow_congestion \
       -congestion_report_file $::env(ECO_OUT)/congestion.rpt
     stage "every net routed again globally"
+
+    # Repair on the global route's parasitics
+    # Until here the session reads release 1.0's extraction, and a net that the repair makes has no
+    # parasitics at all. In run E7 the setup repair cloned the core reset's OR gate onto 84 loads
+    # across the block, which the session saw as no load and sign-off as 158 fF and 1.3 ns of slew
+    # (setup -694.3 ps at SS, 797 slew pins over). So every net's parasitics are estimated from
+    # its global route here, as release 1.0's flow does after global routing, slew and setup are
+    # repaired again without gate cloning, and the new and resized cells are legalized with every
+    # other cell locked.
+    if {![info exists ::env(ECO_GRT_REPAIR)] || $::env(ECO_GRT_REPAIR) ne "0"} {
+      global_route -start_incremental
+      estimate_parasitics -global_routing
+      stage "on the global route's parasitics: setup [worst max] ps, hold [worst min] ps"
+      repair_design
+      repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+      stage "repaired on the global route's parasitics: setup [worst max] ps, hold [worst min] ps"
+      set compare [eco_compare $start_places]
+      set targets {}
+      foreach name [concat [dict get $compare added] [dict get $compare resized]] {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+          lappend targets [eco_center $inst]
+        }
+      }
+      lassign [eco_legalize_new $start_places $targets] locked cleared lost
+      check_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      stage "legalized again with $locked cells locked ($cleared spacers cleared, $lost lost), global route mended"
+    }
   }
 }
-stage "before detailed routing: setup [worst max] ps, hold [worst min] ps (release extraction, new nets estimated)"
+stage "before detailed routing: setup [worst max] ps, hold [worst min] ps (the session's parasitics: the global route's, or release extraction and estimates)"
 if {[catch {format "Before detailed routing: %d setup endpoints under 0 ps (total %.1f ps), %d hold endpoints" \
   [sta::endpoint_violation_count max] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::endpoint_violation_count min]} counts]} {
