@@ -25,13 +25,10 @@ bench:
 	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_port.bench
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/sqm_top.bench
 
-# What CI runs of the function group: the bench, coverage and the mutants, of release 1.0's levels
-# and of release 1.1's top
+# What CI runs of the function group: the bench, coverage and the mutants of both levels
 function:
 	$(SIGNOFF) run signoff/sqm_port.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_port.function
 	$(SIGNOFF) run signoff/sqm_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_top.function
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/sqm_top_eco.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/sqm_top_eco.function
 
 # Constraints and taps before routing: the partition on its CI placement, the top on its netlist
 early: early-port early-top
@@ -53,12 +50,7 @@ early-top: synth-top-early
 -include tests/tas_checks.mk
 -include flow/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
--include flow/sqm_top_eco/patch.mk
--include eco/tests/stopped_clock_top.mk
--include flow/sqm_top_eco/layout.mk
--include eco/release.mk
--include tests/feed_timeout.mk
+-include tests/stopped_clock_top.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.

@@ -73,23 +73,25 @@
       "model/sqm_model.sv",
       "tb/sqm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port[0].u_partition",
     "plusargs": [
       "+test=workload",
-      "+test=ab_lossless",
+      "+test=ab_lossless+fifo_limits",
       "+test=sizes_errors",
       "+test=window",
-      "+test=fifo_limits",
       "+test=rx_resets",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset+rate_switch",
       "+test=resets_together",
-      "+test=rate_switch",
       "+test=merge_order",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=feed_timeout +rate=fast",
+      "+test=feed_timeout +rate=slow"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,6 +59,7 @@ module sqm_model;
     int seen;
     int verdict;
     bit ready;
+    bit late;
   endclass
 
   class merger_model;
@@ -170,6 +171,7 @@ module sqm_model;
       frame.seen = 0;
       frame.verdict = V_PENDING;
       frame.ready = 0;
+      frame.late = 0;
       frame.feed_id = 0;
       frame.seq = 0;
       if (rx_err)
@@ -201,6 +203,11 @@ module sqm_model;
     // A frame that reached the test-and-set before a configuration change
     function void set_ready(int id);
       frames[id].ready = 1;
+    endfunction
+
+    // A descriptor that the late test drops after a timeout: counted as late, the window untouched
+    function void set_late(int id);
+      frames[id].late = 1;
     endfunction
 
     function void note_output(int id);
@@ -316,6 +323,8 @@ module sqm_model;
       end
       if (!port_enable[frame.port] || !feed_enable[f])
         frame.verdict = V_DISABLED;
+      else if (frame.late)
+        frame.verdict = V_LATE;
       else if (frame.feed_id != feed_id[f])
         frame.verdict = V_MISMATCH;
       else

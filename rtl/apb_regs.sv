@@ -24,6 +24,9 @@ module apb_regs (
   output logic [3:0]            feed_enable,
   output logic [3:0][15:0]      feed_id,
   output logic [15:0]           merge_hold,
+  output logic [11:0]           feed_hold_fast,
+  output logic [11:0]           feed_hold_slow,
+  output logic [7:0]            port_slow,
 
   output logic [3:0]            stat_sel,
   output logic [7:0]            stat_req,
@@ -32,6 +35,7 @@ module apb_regs (
 
   input  logic [3:0][5:0][31:0] feed_counters,
   input  logic [7:0][31:0]      merge_timeouts,
+  input  logic [7:0][15:0]      feed_timeouts,
   input  logic [31:0]           egress_frames,
   input  logic [3:0]            fill_busy
 );
@@ -40,6 +44,8 @@ module apb_regs (
   localparam logic [7:0] PORT_ENABLE_RESET = 8'hFF;
   localparam logic [3:0] FEED_ENABLE_RESET = 4'hF;
   localparam logic [15:0] MERGE_HOLD_RESET = 16'd2048;
+  localparam logic [11:0] FEED_HOLD_FAST_RESET = 12'd496;
+  localparam logic [11:0] FEED_HOLD_SLOW_RESET = 12'd1232;
   localparam logic [63:0] FEED_ID_RESET = {16'd3, 16'd2, 16'd1, 16'd0};
 
   // Register addresses
@@ -54,6 +60,7 @@ module apb_regs (
   localparam logic [11:0] ADDRESS_FEED_ID_1 = 12'h024;
   localparam logic [11:0] ADDRESS_FEED_ID_2 = 12'h028;
   localparam logic [11:0] ADDRESS_FEED_ID_3 = 12'h02C;
+  localparam logic [11:0] ADDRESS_FEED_HOLD = 12'h030;
   localparam logic [11:0] ADDRESS_STAT_SEL = 12'h040;
   localparam logic [11:0] ADDRESS_STAT_VALUE = 12'h044;
   localparam logic [11:0] ADDRESS_EGRESS_FRAMES = 12'h240;
@@ -181,6 +188,8 @@ module apb_regs (
   logic [7:0]       port_enable_shadow;
   logic [3:0]       feed_enable_shadow;
   logic [15:0]      merge_hold_shadow;
+  logic [11:0]      feed_hold_fast_shadow;
+  logic [11:0]      feed_hold_slow_shadow;
   logic [3:0][15:0] feed_id_shadow;
   logic [6:0]       counter_select;
 
@@ -199,12 +208,18 @@ module apb_regs (
       port_enable_shadow <= PORT_ENABLE_RESET;
       feed_enable_shadow <= FEED_ENABLE_RESET;
       merge_hold_shadow <= MERGE_HOLD_RESET;
+      feed_hold_fast_shadow <= FEED_HOLD_FAST_RESET;
+      feed_hold_slow_shadow <= FEED_HOLD_SLOW_RESET;
       feed_id_shadow <= FEED_ID_RESET;
     end else if (write_access && !apply_busy) begin
       case (register_address)
         ADDRESS_PORT_ENABLE: port_enable_shadow <= write_data_q[7:0];
         ADDRESS_FEED_ENABLE: feed_enable_shadow <= write_data_q[3:0];
         ADDRESS_MERGE_HOLD: merge_hold_shadow <= write_data_q[15:0];
+        ADDRESS_FEED_HOLD: begin
+          feed_hold_fast_shadow <= write_data_q[11:0];
+          feed_hold_slow_shadow <= write_data_q[27:16];
+        end
         ADDRESS_FEED_ID_0: feed_id_shadow[0] <= write_data_q[15:0];
         ADDRESS_FEED_ID_1: feed_id_shadow[1] <= write_data_q[15:0];
         ADDRESS_FEED_ID_2: feed_id_shadow[2] <= write_data_q[15:0];
@@ -269,6 +284,7 @@ module apb_regs (
   // Read decode
   logic [5:0][31:0]      snapshot_feed [4];
   logic [7:0][31:0]      snapshot_timeouts;
+  logic [7:0][15:0]      snapshot_feed_timeouts;
   logic [31:0]           snapshot_egress;
   logic [31:0]           read_value;
   logic                  read_mapped;
@@ -295,15 +311,19 @@ module apb_regs (
       ADDRESS_FEED_ID_1: read_value = {16'd0, feed_id_shadow[1]};
       ADDRESS_FEED_ID_2: read_value = {16'd0, feed_id_shadow[2]};
       ADDRESS_FEED_ID_3: read_value = {16'd0, feed_id_shadow[3]};
+      ADDRESS_FEED_HOLD: read_value = {4'd0, feed_hold_slow_shadow, 4'd0, feed_hold_fast_shadow};
       ADDRESS_STAT_SEL: read_value = {25'd0, counter_select};
       ADDRESS_STAT_VALUE: read_value = counter_value;
       ADDRESS_EGRESS_FRAMES: read_value = snapshot_readable ? snapshot_egress : 32'd0;
       default: begin
-        // FEED_CNT at 0x100 to 0x17F (six counters in each 32-byte group), MERGE_TIMEOUTS at 0x200 to 0x21F
+        // FEED_CNT at 0x100 to 0x17F (six counters in each 32-byte group), MERGE_TIMEOUTS at 0x200 to 0x21F,
+        // FEED_TIMEOUTS at 0x220 to 0x23F
         if (register_address[11:7] == 5'b00010 && counter_index < 3'd6) begin
           read_value = snapshot_readable ? snapshot_feed[feed_index][counter_index] : 32'd0;
         end else if (register_address[11:5] == 7'b0010000) begin
           read_value = snapshot_readable ? snapshot_timeouts[port_index] : 32'd0;
+        end else if (register_address[11:5] == 7'b0010001) begin
+          read_value = snapshot_readable ? {16'd0, snapshot_feed_timeouts[port_index]} : 32'd0;
         end else begin
           read_mapped = 1'b0;
         end
@@ -361,17 +381,30 @@ module apb_regs (
       port_enable <= PORT_ENABLE_RESET;
       feed_enable <= FEED_ENABLE_RESET;
       merge_hold <= MERGE_HOLD_RESET;
+      feed_hold_fast <= FEED_HOLD_FAST_RESET;
+      feed_hold_slow <= FEED_HOLD_SLOW_RESET;
       feed_id <= FEED_ID_RESET;
     end else if (apply_request_sync && !apply_ack) begin
       apply_ack <= 1'b1;
       port_enable <= port_enable_shadow;
       feed_enable <= feed_enable_shadow;
       merge_hold <= merge_hold_shadow;
+      feed_hold_fast <= feed_hold_fast_shadow;
+      feed_hold_slow <= feed_hold_slow_shadow;
       feed_id <= feed_id_shadow;
     end else if (!apply_request_sync) begin
       apply_ack <= 1'b0;
     end
   end
+
+  // Rate of each port for the feed-order timeout
+  // RATE_SEL changes only with traffic stopped on the port, so a plain synchronizer serves.
+  bit_sync #(.WIDTH(8)) u_rate_sync (
+    .clk(core_clk),
+    .rst(core_rst),
+    .d(rate_select),
+    .q(port_slow)
+  );
 
   // Counter snapshot
   logic snapshot_capture;
@@ -396,6 +429,7 @@ module apb_regs (
       snapshot_feed[2] <= feed_counters[2];
       snapshot_feed[3] <= feed_counters[3];
       snapshot_timeouts <= merge_timeouts;
+      snapshot_feed_timeouts <= feed_timeouts;
       snapshot_egress <= egress_frames;
     end
   end

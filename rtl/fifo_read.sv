@@ -41,7 +41,12 @@ module fifo_read #(
   output logic [6:0]  fifo_raddr,
   output logic [7:0]  fifo_rptr_gray,
 
-  output logic [31:0] merge_timeouts
+  output logic [31:0] merge_timeouts,
+
+  input  logic        feed_timeout,
+  output logic        left_out,
+  output logic        bound_moved,
+  output logic [15:0] feed_timeouts
 );
 
   localparam int COUNT_WIDTH = $clog2(VERDICT_DEPTH + 1);
@@ -94,6 +99,7 @@ module fifo_read #(
   logic                           bound_changed;
   logic                           timed_out;
   logic                           timeout_event;
+  logic                           feed_event;
   logic [15:0]                    hold_count;
 
   // Release
@@ -228,7 +234,9 @@ module fifo_read #(
 
   // Hold timeout
   // The change is taken from the registered bound one cycle late, which keeps the grant out of
-  // this compare. A port with a passed head is never timed out.
+  // this compare. A port with a passed head is never timed out, and a descriptor head brings a
+  // port back even when it carries the stale bound's timestamp. The feed's timeout leaves the
+  // port out through the same flag.
   always_ff @(posedge clk) begin
     last_ts <= raw_ts;
     if (rst) begin
@@ -242,25 +250,47 @@ module fifo_read #(
 
   assign bound_changed = (raw_valid != last_valid) | (raw_unbounded != last_unbounded) | (raw_ts != last_ts);
 
+  // The next state is formed apart from the reset and kept as nets in synthesis, so that the
+  // core reset, which reaches every reader late, meets only the last gate before each register.
+  (* keep *) logic        timed_out_next;
+  (* keep *) logic [15:0] hold_count_next;
+  (* keep *) logic        timeout_event_next;
+  (* keep *) logic        feed_event_next;
+
+  always_comb begin
+    timed_out_next = timed_out;
+    hold_count_next = hold_count;
+    timeout_event_next = 1'b0;
+    feed_event_next = 1'b0;
+    if (bound_changed || raw_eligible || desc_valid) begin
+      timed_out_next = 1'b0;
+      hold_count_next = '0;
+    end else if (feed_timeout && !timed_out) begin
+      timed_out_next = 1'b1;
+      hold_count_next = '0;
+      feed_event_next = 1'b1;
+    end else if (!blocker || timed_out || merge_hold == '0) begin
+      hold_count_next = '0;
+    end else if (hold_count == merge_hold - 16'd1) begin
+      timed_out_next = 1'b1;
+      hold_count_next = '0;
+      timeout_event_next = 1'b1;
+    end else begin
+      hold_count_next = hold_count + 16'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       timed_out <= 1'b0;
       hold_count <= '0;
       timeout_event <= 1'b0;
+      feed_event <= 1'b0;
     end else begin
-      timeout_event <= 1'b0;
-      if (bound_changed || raw_eligible) begin
-        timed_out <= 1'b0;
-        hold_count <= '0;
-      end else if (!blocker || timed_out || merge_hold == '0) begin
-        hold_count <= '0;
-      end else if (hold_count == merge_hold - 16'd1) begin
-        timed_out <= 1'b1;
-        hold_count <= '0;
-        timeout_event <= 1'b1;
-      end else begin
-        hold_count <= hold_count + 16'd1;
-      end
+      timed_out <= timed_out_next;
+      hold_count <= hold_count_next;
+      timeout_event <= timeout_event_next;
+      feed_event <= feed_event_next;
     end
   end
 
@@ -272,6 +302,17 @@ module fifo_read #(
       merge_timeouts <= merge_timeouts + 32'd1;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      feed_timeouts <= '0;
+    end else if (feed_event) begin
+      feed_timeouts <= feed_timeouts + 16'd1;
+    end
+  end
+
+  assign left_out = timed_out;
+  assign bound_moved = bound_changed;
 
   // Entry reads
   assign fifo_ren = read_valid;

@@ -22,7 +22,9 @@ module merge_tree (
   output logic [6:0]       frame_addr,
   output logic [10:0]      frame_len,
   input  logic             frame_ready,
-  input  logic             egress_idle
+  input  logic             egress_idle,
+  output logic             granted_valid,
+  output logic [47:0]      granted_ts
 );
 
   typedef struct packed {
@@ -165,6 +167,15 @@ module merge_tree (
       frame_valid <= grant_go;
       expect_epoch <= grant_go ? expect_epoch ^ winner_onehot : expect_epoch;
     end
+  end
+
+  // Newest granted timestamp, for the late test of a port that was left out
+  // It is loaded from the registered grant a cycle later, which keeps the grant decision off its
+  // 48 enables.
+  always_ff @(posedge clk) begin
+    if (rst) granted_valid <= 1'b0;
+    else if (frame_valid) granted_valid <= 1'b1;
+    if (frame_valid) granted_ts <= frame_ts;
   end
 
   // Granted frame

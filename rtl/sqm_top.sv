@@ -210,6 +210,15 @@ module sqm_top (
   logic [7:0][31:0]       stat_value;
   logic [3:0][5:0][31:0]  feed_counters;
   logic [7:0][31:0]       merge_timeouts;
+  logic [11:0]            feed_hold_fast;
+  logic [11:0]            feed_hold_slow;
+  logic [7:0]             port_slow;
+  logic [7:0][15:0]       feed_timeouts;
+  logic [7:0]             left_out;
+  logic [7:0]             bound_moved;
+  logic [7:0]             feed_timeout;
+  logic                   granted_valid;
+  logic [47:0]            granted_ts;
   logic [31:0]            egress_frames;
   logic [3:0]             fill_busy;
 
@@ -232,12 +241,16 @@ module sqm_top (
     .feed_enable(feed_enable),
     .feed_id(feed_id),
     .merge_hold(merge_hold),
+    .feed_hold_fast(feed_hold_fast),
+    .feed_hold_slow(feed_hold_slow),
+    .port_slow(port_slow),
     .stat_sel(stat_sel),
     .stat_req(stat_req),
     .stat_ack(stat_ack),
     .stat_value(stat_value),
     .feed_counters(feed_counters),
     .merge_timeouts(merge_timeouts),
+    .feed_timeouts(feed_timeouts),
     .egress_frames(egress_frames),
     .fill_busy(fill_busy)
   );
@@ -346,6 +359,7 @@ module sqm_top (
     logic [1:0][10:0] len;
     logic [1:0]       busy_valid;
     logic [1:0][47:0] busy_ts;
+    logic [1:0]       timeout;
 
     // Frames are contiguous in each FIFO, so fifo_read tracks the addresses itself
     // verilator lint_off UNUSEDSIGNAL
@@ -382,6 +396,14 @@ module sqm_top (
       .cnt_gap(feed_counters[f][3]),
       .cnt_mismatch(feed_counters[f][4]),
       .cnt_disabled(feed_counters[f][5]),
+      .feed_hold_fast(feed_hold_fast),
+      .feed_hold_slow(feed_hold_slow),
+      .port_slow({port_slow[f + 4], port_slow[f]}),
+      .left_out({left_out[f + 4], left_out[f]}),
+      .bound_changed({bound_moved[f + 4], bound_moved[f]}),
+      .feed_timeout(timeout),
+      .granted_valid(granted_valid),
+      .granted_ts(granted_ts),
       .ram_ce(bank_ce[f]),
       .ram_we(bank_we[f]),
       .ram_addr(bank_addr[f]),
@@ -403,6 +425,8 @@ module sqm_top (
     assign inflight_valid[f + 4] = busy_valid[1];
     assign inflight_ts[f] = busy_ts[0];
     assign inflight_ts[f + 4] = busy_ts[1];
+    assign feed_timeout[f] = timeout[0];
+    assign feed_timeout[f + 4] = timeout[1];
   end
 
   for (genvar f = 0; f < 4; f++) begin : u_bitmap
@@ -463,7 +487,11 @@ module sqm_top (
       .fifo_ren(fifo_ren[p]),
       .fifo_raddr(fifo_raddr[p]),
       .fifo_rptr_gray(fifo_rptr_gray[p]),
-      .merge_timeouts(merge_timeouts[p])
+      .merge_timeouts(merge_timeouts[p]),
+      .feed_timeout(feed_timeout[p]),
+      .left_out(left_out[p]),
+      .bound_moved(bound_moved[p]),
+      .feed_timeouts(feed_timeouts[p])
     );
   end
 
@@ -500,7 +528,9 @@ module sqm_top (
     .frame_addr(frame_addr),
     .frame_len(frame_len),
     .frame_ready(frame_ready),
-    .egress_idle(issue_idle)
+    .egress_idle(issue_idle),
+    .granted_valid(granted_valid),
+    .granted_ts(granted_ts)
   );
 
   read_spine u_spine (

@@ -33,6 +33,14 @@ module tas_engine (
   output logic [31:0]      cnt_gap,
   output logic [31:0]      cnt_mismatch,
   output logic [31:0]      cnt_disabled,
+  input  logic [11:0]      feed_hold_fast,
+  input  logic [11:0]      feed_hold_slow,
+  input  logic [1:0]       port_slow,
+  input  logic [1:0]       left_out,
+  input  logic [1:0]       bound_changed,
+  output logic [1:0]       feed_timeout,
+  input  logic             granted_valid,
+  input  logic [47:0]      granted_ts,
   output logic             ram_ce,
   output logic             ram_we,
   output logic [7:0]       ram_addr,
@@ -86,6 +94,9 @@ module tas_engine (
   logic [1:0] pop_next;
   logic [1:0] pop_disabled_port;
   logic       pop_disabled;
+  logic [1:0] order_wait;
+  logic [1:0] returning;
+  logic [1:0] returned;
 
   assign pop_allow = slot_phase & ~fill_pending & ~fill_active & ~enable_rise;
 
@@ -98,7 +109,9 @@ module tas_engine (
     .part_bound_valid(part_bound_valid),
     .part_bound_ts(part_bound_ts),
     .verdict_ready(verdict_ready),
+    .left_out(left_out | returning | returned),
     .pop(pop_next),
+    .order_wait(order_wait),
     .disabled(pop_disabled_port)
   );
 
@@ -106,6 +119,38 @@ module tas_engine (
     if (rst) desc_pop <= 2'b00;
     else desc_pop <= pop_next;
     pop_disabled <= |(pop_next & pop_disabled_port);
+  end
+
+  // Feed-order timeout
+  // Port p holds the other port when that port's head waits only on p's bound, p has no head and
+  // nothing in the pipeline, and p's bound stands still. Only one port of a feed can hold the other.
+  // The condition is registered before the count, since desc_valid and the bound compare arrive late.
+  logic [1:0]  holding;
+  logic [1:0]  holding_seen;
+  logic [11:0] hold_limit;
+  logic [11:0] hold_count;
+
+  assign holding[0] = order_wait[1] & ~desc_valid[0] & ~inflight_valid[0] & ~bound_changed[0];
+  assign holding[1] = order_wait[0] & ~desc_valid[1] & ~inflight_valid[1] & ~bound_changed[1];
+  assign hold_limit = (holding_seen[1] ? port_slow[1] : port_slow[0]) ? feed_hold_slow : feed_hold_fast;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      holding_seen <= '0;
+      hold_count <= '0;
+      feed_timeout <= '0;
+    end else begin
+      holding_seen <= holding;
+      feed_timeout <= '0;
+      if (holding_seen == '0 || hold_limit == '0) begin
+        hold_count <= '0;
+      end else if (hold_count == hold_limit - 12'd1) begin
+        hold_count <= '0;
+        feed_timeout <= holding_seen;
+      end else begin
+        hold_count <= hold_count + 12'd1;
+      end
+    end
   end
 
   // Capture of the popped head
@@ -163,9 +208,39 @@ module tas_engine (
   assign check_long = ~check_high_same & ~(check_high_next & ~check_slot_above);
   assign check_same_word = check_high_same & (check_seq[13:6] == top_seq[13:6]);
 
+  // Late test
+  // After a port was left out, its descriptors older than the newest granted frame are dropped as
+  // late, up to its first one that is not older. They are marked disabled from here on so that
+  // they neither touch the bank nor move the window, and counted as late.
+  logic [1:0]  late_test;
+  logic        check_older;
+  logic        order_late;
+  logic        granted_seen;
+  logic [47:0] granted_ts_seen;
+
+  // The newest granted timestamp comes from the east end of the block two cycles after the grant,
+  // and each engine keeps a copy a cycle older still. A returning port's head therefore waits
+  // three cycles, so that every grant decided without the port is in the copy by its check stage.
+  always_ff @(posedge clk) begin
+    if (rst) granted_seen <= 1'b0;
+    else granted_seen <= granted_valid;
+    granted_ts_seen <= granted_ts;
+    if (rst) begin
+      returning <= '0;
+      returned <= '0;
+    end else begin
+      returning <= left_out;
+      returned <= returning;
+    end
+  end
+
+  assign check_older = granted_seen & ($signed(check_ts - granted_ts_seen) < 0);
+  assign order_late = late_test[check_port] & check_older & ~check_disabled;
+
   logic        resolve_valid;
   logic        resolve_port;
   logic        resolve_disabled;
+  logic        resolve_order_late;
   logic        resolve_mismatch;
   logic        resolve_behind;
   logic        resolve_far;
@@ -182,7 +257,8 @@ module tas_engine (
     if (rst) resolve_valid <= 1'b0;
     else resolve_valid <= check_valid;
     resolve_port <= check_port;
-    resolve_disabled <= check_disabled;
+    resolve_disabled <= check_disabled | order_late;
+    resolve_order_late <= order_late;
     resolve_mismatch <= check_mismatch;
     resolve_behind <= check_behind;
     resolve_far <= check_far;
@@ -238,6 +314,17 @@ module tas_engine (
 
   assign cat_pass = is_start | is_jump | (is_touch & (resolve_stale | ~resolve_behind));
   assign cat_bit_test = is_touch & ~resolve_stale & resolve_behind;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst) begin
+        late_test[p] <= 1'b0;
+      end else begin
+        late_test[p] <= left_out[p]
+                      | (late_test[p] & ~(resolve_valid & (resolve_port == 1'(p)) & ~resolve_order_late));
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | fill_start) begin
@@ -324,9 +411,9 @@ module tas_engine (
     read_slot <= op_slot;
     read_pass <= cat_pass;
     read_bit_test <= cat_bit_test;
-    read_late <= is_late;
+    read_late <= is_late | resolve_order_late;
     read_mismatch <= resolve_valid & ~resolve_disabled & resolve_mismatch;
-    read_disabled <= resolve_disabled;
+    read_disabled <= resolve_disabled & ~resolve_order_late;
     read_ts <= resolve_ts;
     read_addr <= resolve_addr;
     read_len <= resolve_len;

@@ -76,8 +76,8 @@ reason = "four-phase requests and acknowledges of APPLY_CORE, SNAPSHOT and the c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.port_enable_shadow", "u_apb.feed_enable_shadow", "u_apb.merge_hold_shadow", "u_apb.feed_id_shadow"]
-to = ["u_apb.port_enable", "u_apb.feed_enable", "u_apb.merge_hold", "u_apb.feed_id"]
+from = ["u_apb.port_enable_shadow", "u_apb.feed_enable_shadow", "u_apb.merge_hold_shadow", "u_apb.feed_id_shadow", "u_apb.feed_hold_fast_shadow", "u_apb.feed_hold_slow_shadow"]
+to = ["u_apb.port_enable", "u_apb.feed_enable", "u_apb.merge_hold", "u_apb.feed_id", "u_apb.feed_hold_fast", "u_apb.feed_hold_slow"]
 reason = "shadows that do not move while the APPLY_CORE request is high, copied on the synchronized request"
 
 [[crossing]]
@@ -94,9 +94,15 @@ reason = "partition counter value, held on core_clk until the next read, loaded 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.snapshot_feed", "u_apb.snapshot_timeouts", "u_apb.snapshot_egress"]
+from = ["u_apb.snapshot_feed", "u_apb.snapshot_timeouts", "u_apb.snapshot_feed_timeouts", "u_apb.snapshot_egress"]
 to = ["u_apb.apb_prdata"]
 reason = "snapshot registers change only while a snapshot is busy, and the read select follows the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.rate_sel"]
+to = ["u_apb.u_rate_sync.meta"]
+reason = "RATE_SEL into core_clk for the feed-order timeout's choice of limit; it changes only with traffic stopped on the port, so each bit is synchronized on its own"
 
 [[crossing]]
 scheme = "other"
@@ -118,5 +124,5 @@ reason = "the write port and its data share one clock. fifo_wclk is the partitio
 
 [[allow]]
 what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "registers are decoded on word addresses and none is wider than 16 bits, so paddr[1:0] and pwdata[31:16] carry nothing"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are decoded on word addresses and none reaches above bit 27 (FEED_HOLD's SLOW limit is bits 27 to 16), so paddr[1:0] and pwdata[31:28] carry nothing"

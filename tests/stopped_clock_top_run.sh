@@ -21,11 +21,11 @@ else
   top_netlist=$(realpath -m "$2")
   work=$(realpath -m "$3")
 fi
-cd "$(dirname "$0")/../.."
+cd "$(dirname "$0")/.."
 seed=${STOPPED_CLOCK_TOP_SEED:-1}
 stop_ns=${STOPPED_CLOCK_TOP_STOP_NS:-3000}
 limit=${STOPPED_CLOCK_TOP_TIMEOUT:-3600}
-bench=eco/tb/stopped_clock_top_tb.sv
+bench=tb/stopped_clock_top_tb.sv
 for tool in vvp python3 timeout; do
   command -v $tool > /dev/null || { echo "stopped-clock-top: $tool is not on PATH"; exit 1; }
 done
