@@ -445,14 +445,22 @@ module apb_regs (
   counter_state_t counter_state;
   logic [2:0]     counter_port;
   logic           counter_cancel;
+  logic [4:0]     counter_drain;
 
-  // A request that falls before the partition has answered was withdrawn by presetn. We finish the partition
-  // handshake anyway and return to idle without an ack, so a later request never gets the old value.
+  // A request that falls before the partition has answered was withdrawn by presetn. stat_req then
+  // falls at once, since a partition in rx reset or with its rx clock stopped may never answer, and
+  // a later read of any port starts once the partition has dropped stat_ack and 32 core_clk cycles
+  // have passed: by then an acknowledge that was on its way back from a running rx side (at most
+  // five rx cycles and five core_clk cycles at SLOW) has fallen again, and the partition takes a
+  // new request only once its old acknowledge is seen low. A request withdrawn after the answer
+  // finishes the handshake. Neither returns to idle with an ack, so a later request never gets the
+  // old value.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       counter_state <= COUNTER_IDLE;
       counter_port <= 3'd0;
       counter_cancel <= 1'b0;
+      counter_drain <= 5'd0;
       counter_ack <= 1'b0;
       stat_sel <= 4'd0;
       stat_req <= 8'd0;
@@ -469,9 +477,11 @@ module apb_regs (
         end
         COUNTER_WAIT_ACK: begin
           if (!counter_request_sync) begin
+            counter_state <= COUNTER_WAIT_RELEASE;
             counter_cancel <= 1'b1;
-          end
-          if (stat_ack[counter_port]) begin
+            counter_drain <= 5'd31;
+            stat_req <= 8'd0;
+          end else if (stat_ack[counter_port]) begin
             counter_state <= COUNTER_WAIT_RELEASE;
             stat_req <= 8'd0;
           end
@@ -480,7 +490,9 @@ module apb_regs (
           if (!counter_request_sync) begin
             counter_cancel <= 1'b1;
           end
-          if (!stat_ack[counter_port]) begin
+          if (counter_drain != 5'd0) begin
+            counter_drain <= counter_drain - 5'd1;
+          end else if (!stat_ack[counter_port]) begin
             if (counter_cancel || !counter_request_sync) begin
               counter_state <= COUNTER_IDLE;
             end else begin

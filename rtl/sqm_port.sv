@@ -57,7 +57,9 @@ module sqm_port #(
   // Clocks and resets
   logic rx_clk;
   logic rx_rst;
+  logic rx_rst_async;
   logic core_rst;
+  logic core_rst_async;
   logic rx_rst_seen;
   logic core_rst_seen;
   logic rate_work;
@@ -86,6 +88,7 @@ module sqm_port #(
     .clk(rx_clk),
     .rst_n_async(rx_rst_n),
     .scan_mode(scan_mode),
+    .rst_async(rx_rst_async),
     .rst(rx_rst)
   );
 
@@ -93,21 +96,24 @@ module sqm_port #(
     .clk(core_clk),
     .rst_n_async(core_rst_n),
     .scan_mode(scan_mode),
+    .rst_async(core_rst_async),
     .rst(core_rst)
   );
 
-  // Each side sees the other's reset, including while in its own
+  // Each side sees the other's reset, including while in its own, and the core side sees an rx
+  // reset while the rx clock is stopped: both take the reset's asynchronous assertion. Every flop
+  // of a domain resets on its own registered copy.
   bit_sync u_rx_rst_seen (
     .clk(core_clk),
     .rst(1'b0),
-    .d(rx_rst),
+    .d(rx_rst_async),
     .q(rx_rst_seen)
   );
 
   bit_sync u_core_rst_seen (
     .clk(rx_clk),
     .rst(1'b0),
-    .d(core_rst),
+    .d(core_rst_async),
     .q(core_rst_seen)
   );
 

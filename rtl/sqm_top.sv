@@ -176,6 +176,9 @@ module sqm_top (
     .clk(core_clk_int),
     .rst_n_async(core_rst_n),
     .scan_mode(scan_mode),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_async(),
+    // verilator lint_on PINCONNECTEMPTY
     .rst(core_rst)
   );
 
@@ -183,6 +186,9 @@ module sqm_top (
     .clk(pclk_int),
     .rst_n_async(presetn),
     .scan_mode(scan_mode),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_async(),
+    // verilator lint_on PINCONNECTEMPTY
     .rst(prst)
   );
 

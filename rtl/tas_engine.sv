@@ -97,6 +97,10 @@ module tas_engine (
   logic [1:0] order_wait;
   logic [1:0] returning;
   logic [1:0] returned;
+  logic [1:0] enabling;
+  logic [1:0] enabled;
+  logic [1:0] enabled_last;
+  logic [1:0] pop_hold;
 
   assign pop_allow = slot_phase & ~fill_pending & ~fill_active & ~enable_rise;
 
@@ -109,7 +113,7 @@ module tas_engine (
     .part_bound_valid(part_bound_valid),
     .part_bound_ts(part_bound_ts),
     .verdict_ready(verdict_ready),
-    .left_out(left_out | returning | returned),
+    .left_out(pop_hold),
     .pop(pop_next),
     .order_wait(order_wait),
     .disabled(pop_disabled_port)
@@ -209,9 +213,10 @@ module tas_engine (
   assign check_same_word = check_high_same & (check_seq[13:6] == top_seq[13:6]);
 
   // Late test
-  // After a port was left out, its descriptors older than the newest granted frame are dropped as
-  // late, up to its first one that is not older. They are marked disabled from here on so that
-  // they neither touch the bank nor move the window, and counted as late.
+  // After a port was left out by a timeout or was inactive, its descriptors older than the newest
+  // granted frame are dropped as late, up to its first tested one that is not older. They are
+  // marked disabled from here on so that they neither touch the bank nor move the window, and
+  // counted as late. A head dropped as disabled is not tested and leaves the test armed.
   logic [1:0]  late_test;
   logic        check_older;
   logic        order_late;
@@ -221,6 +226,9 @@ module tas_engine (
   // The newest granted timestamp comes from the east end of the block two cycles after the grant,
   // and each engine keeps a copy a cycle older still. A returning port's head therefore waits
   // three cycles, so that every grant decided without the port is in the copy by its check stage.
+  // An inactive port (disabled, or in rx reset) is out of the merge too, and its bound comes back
+  // a cycle after port_active rises, so its first head after it becomes active waits a cycle
+  // longer. While it is inactive its heads are popped at once and dropped as disabled.
   always_ff @(posedge clk) begin
     if (rst) granted_seen <= 1'b0;
     else granted_seen <= granted_valid;
@@ -228,11 +236,19 @@ module tas_engine (
     if (rst) begin
       returning <= '0;
       returned <= '0;
+      enabling <= '0;
+      enabled <= '0;
+      enabled_last <= '0;
     end else begin
       returning <= left_out;
       returned <= returning;
+      enabling <= ~port_active;
+      enabled <= enabling;
+      enabled_last <= enabled;
     end
   end
+
+  assign pop_hold = left_out | returning | returned | (port_active & (enabling | enabled | enabled_last));
 
   assign check_older = granted_seen & ($signed(check_ts - granted_ts_seen) < 0);
   assign order_late = late_test[check_port] & check_older & ~check_disabled;
@@ -320,8 +336,8 @@ module tas_engine (
       if (rst) begin
         late_test[p] <= 1'b0;
       end else begin
-        late_test[p] <= left_out[p]
-                      | (late_test[p] & ~(resolve_valid & (resolve_port == 1'(p)) & ~resolve_order_late));
+        late_test[p] <= left_out[p] | ~port_active[p]
+                      | (late_test[p] & ~(resolve_valid & (resolve_port == 1'(p)) & ~resolve_disabled));
       end
     end
   end

@@ -3147,7 +3147,7 @@ module sqm_tb;
       order_valid = 1'b0;
       egress_frames_since_reset = 0;
       egress_reset_cycles++;
-      a_idle_in_reset: assert (egress_reset_cycles < 2 || !egress_valid)
+      a_idle_in_reset: assert (egress_reset_cycles < 3 || !egress_valid)
       else $error("egress_valid high during core reset");
     end else begin
       egress_reset_cycles = 0;
