@@ -193,12 +193,13 @@ The specification carries every fix below.
      - feed_timeout (E2: egress held for 10 us with both paths live, no timeout, no loss beyond the
        FIFO limit)
    * - E3
-     - The ECO's new flops land on column 1's nearest leaf, whose latest sink has 3.2 ps of the 560 ps
-       insertion limit left, and push it over.
+     - The new flops, added as an ECO to release 1.0's clock tree, land on column 1's nearest leaf,
+       whose latest sink has 3.2 ps of the 560 ps insertion limit left, and push it over.
      - high
-     - The new flops hang on new leaf buffers from an early branch, padded towards the column's
-       median, and make clock-tree at SS gates the ECO before routing.
-     - make clock-tree on the ECO's placed and routed top, new flops listed
+     - Release 1.1 is built from rtl/ by the normal flow for both levels, so its clock tree is built
+       and balanced with the new flops among every other sink (plan, Clock trees, insertion and
+       skew).
+     - make clock-tree on release 1.1's routed top
    * - E4
      - A stored late timestamp outlives its event. After 2\ :sup:`47` ns every new descriptor of the
        port reads as older and is dropped, so the feed runs on one path for 39 hours.

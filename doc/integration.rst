@@ -3,8 +3,8 @@ Piddock-SQM integration notes
 =============================
 
 Piddock-SQM is delivered as one hard block, sqm_top, with its eight sqm_port partitions inside. Chip
-integration places the block, connects its supply to the M7 straps, and drives it as the interface
-document describes (doc/interface.rst). This page lists what is handed over and what the neighbours
+integration places the block, connects its supply to the M7 straps, and drives it as the
+Piddock-SQM interface describes. This page lists what is handed over and what the neighbours
 must do.
 
 
@@ -121,7 +121,9 @@ Reset and start-up
 ==================
 
 The minimum lengths are 24 ns for each rxP_rst_n, 40 ns for core_rst_n and 50 ns for presetn, with
-every clock running. At power-up the sequence is:
+every clock running. Each reset is taken asynchronously at its pin. It clears the flops of its own
+domain from the second edge of that domain's clock after it falls, and releases them at the third
+edge after it rises. At power-up the sequence is:
 
 1. Assert every reset with all clocks running, and keep them asserted together for at least 40 ns.
 2. Release presetn and write the shadow registers, RATE_SEL first. While core_rst_n and a port's
@@ -131,9 +133,13 @@ every clock running. At power-up the sequence is:
 5. Release the rx resets. Traffic may start once each port has left its hold.
 
 A rate change later is made with that port's traffic stopped: write RATE_SEL, issue APPLY_RATE, and
-wait for STATUS[1] to clear. A port whose PCS clock stops must be held in rx reset until the clock
-runs again, and a port whose clock was stopped during a core reset must be given an rx reset before
-it carries traffic.
+wait for STATUS[1] to clear.
+
+A port whose PCS clock stops must be put into rx reset and held there until the clock runs again.
+The feed-order and merge timeouts keep the other ports' frames flowing until then, but they do not
+replace the reset before a core reset. A port whose PCS clock is stopped must be in rx reset from
+before core_rst_n falls until its clock runs again. Otherwise it misses the core reset, and its old
+frames are sent again after it.
 
 
 Port budgets
@@ -246,14 +252,15 @@ Known limitations
   core_clk meets 560 ps at SS by 3.2 ps only; its latest sink is a bitmap RAM's clock pin
   (``u_bitmap[1]``), and the RAMs' clock pins are timed on their typical view at every corner.
 - With delays annotated, the shortest pulse at the rate mux output is 618.6 ps at SS and 618.8 ps
-  at FF against 620 ps, because the clock path's rising and falling delays differ (every FAST
+  at FF against 620.6 ps, because the clock path's rising and falling delays differ (every FAST
   cycle, not a switch; runs/mode_switch_timed.rst). The receiving FIFO macros' own pulse-width
   limits are not modelled in their typical views.
 - The sign-off DRC deck ran on 173 of the top's 861 windows; the other 688 were not run.
 - Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
-  feed's other port until software disables the port or holds it in reset (doc/design_review.rst,
-  K1). Release 1.1 adds the timeout and the FEED_HOLD and FEED_TIMEOUTS registers, but its layout
-  is not signed off, and these notes and the hand-off views describe release 1.0.
+  feed's other port until software disables the port or holds it in reset (Piddock-SQM design
+  review, Known limitations). Release 1.1 adds the timeout and the FEED_HOLD and FEED_TIMEOUTS
+  registers and is built from rtl/ by the normal flow for both levels. It is not signed off, and the
+  figures and hand-off views on this page are release 1.0's.
 
 The top's scan-out port nets carry repeaters every 90 um or less from the scan-out gates to the
 ports on the west edge, and hold cells sit in front of the APB input registers, the scan-out

@@ -531,10 +531,16 @@ byte 16w + j. egress_keep is all ones except on the EOP word, where it is contig
 64-byte frame, for example, leaves as four words with egress_keep = 0x0FFF on the last. egress_sop is
 high on the first word and egress_eop on the last, and egress_ts and egress_port are the frame's
 timestamp and port on every word. Frames leave in timestamp order across all ports, ties to the
-lower port. After a timeout, a frame of the returning port with the same timestamp as the last
-granted frame can leave after it although its port is lower. In release 1.0 a frame could leave out of
-order after a MERGE_HOLD timeout. From release
-1.1 such a frame is dropped and counted as late instead (plan, section Late test).
+lower port. An inactive port (its PORT_ENABLE bit 0, or in rx reset) bounds the merge only with the
+frames that it has already committed, so younger frames of other ports can leave while it receives,
+and its descriptor heads are popped at once and dropped as disabled. Once it becomes active, its
+frames older than the newest granted frame are dropped and counted as late (feed counter 2), up to
+its first one that is not older. For example, a frame that port 0 is receiving when PORT_ENABLE
+enables it (written and applied), and that is older than frames already sent, is dropped as late and
+never sent out of order. After a timeout or an enable, a frame of the returning port with the same
+timestamp as the last granted frame can leave after it although its port is lower. In release 1.0 a
+frame could leave out of order after a MERGE_HOLD timeout. From release 1.1 such a frame is dropped
+and counted as late instead, for MERGE_HOLD of 6 or more (plan, section Late test).
 
 A word is transferred in a cycle in which egress_valid and egress_ready are both high. Once
 egress_valid is high, it and every data and sideband output hold until the transfer. egress_valid
@@ -544,11 +550,11 @@ egress_valid may be low for any number of cycles.
 
 egress_ready may change in any cycle and may stay low for any time. There is no timeout. While it is
 low, frames wait in their FIFOs, and once those fill, new frames are dropped as fifo_full or
-desc_full. egress_valid, egress_keep, egress_sop, egress_eop and egress_port are 0 during a core
-reset and until the first word is offered, while egress_data and egress_ts have no reset value and
-are meaningful only with egress_valid.
-A core reset ends the stream at once, possibly inside a frame, so the neighbour must treat core_rst_n
-as a reset of the interface. EGRESS_FRAMES counts a frame when its EOP word is transferred.
+desc_full. egress_valid, egress_keep, egress_sop, egress_eop and egress_port are 0 from the second
+core_clk edge of a core reset until the first word is offered, while egress_data and egress_ts have
+no reset value and are meaningful only with egress_valid. A core reset ends the stream at that edge,
+possibly inside a frame, so the neighbour must treat core_rst_n as a reset of the interface.
+EGRESS_FRAMES counts a frame when its EOP word is transferred.
 
 
 Partition interfaces
@@ -593,6 +599,13 @@ stat_value stays stable while stat_ack is high. When stat_req falls, stat_ack fa
 high until then even if an rx reset drops the rx side's acknowledge, and a new request waits until
 the previous stat_ack has fallen. A partition whose rx domain is in reset answers after it leaves
 reset, with the counters at zero. A partition whose rx clock is stopped does not answer.
+
+When presetn withdraws a read, the top drops stat_req at once, even if stat_ack has not risen,
+because a partition in rx reset or with its rx clock stopped may never answer. The top starts its
+next read, of any port, once that partition has dropped stat_ack and 32 core_clk cycles have
+passed. The 32 cycles cover an acknowledge still on its way back from a running rx side at SLOW
+(five rx cycles and five core_clk cycles), and the partition takes a new request only once its old
+acknowledge is seen low.
 
 .. list-table::
    :header-rows: 1
@@ -653,13 +666,12 @@ The registers are APB3, 32 bits wide, at byte addresses. Bits 1 and 0 of apb_pad
 access takes two wait states. The interface registers psel, penable, pwrite, paddr and pwdata at
 the pins, decodes the access from that copy in the second access cycle, and raises apb_pready in the
 third, with apb_prdata and apb_pslverr driven in that cycle only. The APB interface is in reset from
-presetn falling until the second rising pclk edge after it rises, and apb_pready is low throughout.
-An access whose setup phase falls inside the reset, such as one started in the first pclk cycle after
-presetn rises, waits with apb_pready low until the reset has ended and is then answered as usual.
-No write takes
-effect while apb_pready is low. apb_pslverr is 1 on a read or write of an unmapped address. A write
-to a read-only register is ignored without an error, and a read of CMD returns 0. Unused bits read 0
-and ignore writes.
+the second rising pclk edge after presetn falls until the third after it rises, and apb_pready is
+low throughout. An access whose setup phase falls inside the reset, such as one started in the first
+pclk cycle after presetn rises, waits with apb_pready low until the reset has ended and is then
+answered as usual. No write takes effect while apb_pready is low. apb_pslverr is 1 on a read or
+write of an unmapped address. A write to a read-only register is ignored without an error, and a
+read of CMD returns 0. Unused bits read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -825,7 +837,10 @@ until the next snapshot, through a core reset as well. They read 0 while STATUS[
 the first snapshot that completes after presetn.
 
 A STAT_SEL write starts a four-phase handshake into core_clk, which reads the selected counter of the
-selected partition through its counter port. STATUS[3] is set until the value is in STAT_VALUE.
+selected partition through its counter port. STATUS[3] is set until the value is in STAT_VALUE. A
+read of a port held in rx reset, or with its rx clock stopped, waits with STATUS[3] set until the
+port answers or presetn withdraws the read. A withdrawn read does not block later reads of any
+port.
 
 
 Where requests meet
@@ -897,6 +912,9 @@ Where requests meet
        this.
    * - presetn during a SNAPSHOT or a counter read
      - The read is withdrawn. STAT_VALUE returns to 0, and a later read never returns the old value.
+       A counter read that waits on a port in rx reset or with its rx clock stopped is withdrawn in
+       the same way, and the next read of any port starts once that partition has dropped stat_ack
+       and 32 core_clk cycles have passed (section Counter port).
    * - An APPLY_CORE or SNAPSHOT before or during a core reset
      - It completes after the core reset ends.
    * - An APB access in the first cycle after presetn rises

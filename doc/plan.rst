@@ -685,8 +685,10 @@ reaches the port, which does not matter at these lengths.
 
 The bound of a running port stands still for at most one frame, 1,518 bytes at 10 Gb/s (1,214 ns,
 1,139 cycles), plus the crossing. The reset value of 2,048 cycles (2.18 us) therefore trips only on a
-stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a port out in the middle of a
-maximum frame and break the order.
+stopped clock. Values below 1,200 in SLOW or 480 in FAST can time a running port out in the middle
+of a frame, and that frame is then dropped as late if a younger frame was granted meanwhile. Values
+of 1 to 5, shorter than the five cycles from a pop to its verdict, can also let a frame leave out of
+order.
 
 From release 1.1 a port that the merge leaves out also returns when a descriptor head appears, is
 left out of its feed's order as well, and has its late flag set (section Late test).
@@ -740,22 +742,31 @@ Late test
 ---------
 
 While p is left out of its feed or of the merge, frames of other ports younger than p's next frame
-can be granted. The merge therefore keeps the timestamp of the newest frame that it granted (G,
-loaded from the registered grant a cycle after it) and whether it has granted any frame since the
-core reset. G is made at the east end of the block, so each engine tests against a copy that is one
-cycle older. Each port has a
-late flag, which is set in every cycle in which the port is left out.
+can be granted. The same holds while p is inactive (its PORT_ENABLE bit 0, or in rx reset), because
+an inactive port's descriptor heads and partition bound do not count in the merge. The merge
+therefore keeps the timestamp of the newest frame that it granted (G, loaded from the registered
+grant a cycle after it) and whether it has granted any frame since the core reset. G is made at the
+east end of the block, so each engine tests against a copy that is one cycle older. Each port has a
+late flag, which is set in every cycle in which the port is left out or inactive.
 
 A descriptor of port p whose late flag is set is tested against G in the engine's check stage. When
 its timestamp is older than G, it is dropped and counted as late (feed counter 2), and it neither
-touches the bank nor moves the window. A descriptor of a disabled port or feed is counted as disabled
-as before, and one that is both late and mismatched is counted as late. The first descriptor of p that
-is not older than G clears the flag, and so does any descriptor of p dropped as disabled. The flag is
-not set again until p is left out again.
+touches the bank nor moves the window. A descriptor of a disabled port or feed is counted as
+disabled, and one that is both late and mismatched is counted as late. The first tested descriptor
+of p that is not older than G clears the flag. A descriptor dropped as disabled is not tested and
+leaves the flag set. The flag is not set again until p is left out or inactive again.
+
+While p is inactive, its descriptor heads are popped at once and dropped as disabled (feed counter
+5), and its late flag stays set. Once p becomes active, its descriptors older than G are dropped as
+late up to its first tested descriptor that is not older. Its heads are not popped in the three
+cycles after port_active rises, one more than after a timeout, because its bound returns to the
+merge one cycle after port_active rises. For example, when port 0 is enabled (PORT_ENABLE written
+and applied) while it receives a frame that is older than frames that port 1 has already sent, that
+frame is dropped as late and is never sent out of order.
 
 G holds the timestamp alone. A frame of p whose timestamp equals G is therefore not dropped, and it
 leaves after the granted frame even when p is the lower port, which is the one break of the tie order
-that a timeout can cause.
+that a timeout or an enable can cause.
 
 p's descriptors arrive in timestamp order, so no later descriptor of p can be older than the one that
 cleared the flag, and G never outlives the event. Without this end, G would be compared with p's
@@ -1385,12 +1396,12 @@ The windows are therefore 466 to 512 cycles in FAST and 1,158 to 1,297 in SLOW, 
 the plain 21 frame periods (529 and 1,323 cycles) suggest. The reset values are 496 (FAST) and 1,232
 (SLOW), 31 and 74 cycles above the lower ends and 16 and 65 cycles below the upper ends.
 
-A limit of 0 turns the timeout off for that rate, which is release 1.0's behaviour: the other port
-waits until software acts, and MERGE_HOLD frees only the merge. A limit below the window can leave a
-running port out in the middle of a maximum frame. The port comes back with its next bound, its
-frame is then older than what the other port sent meanwhile, and the late test drops it, so a live
-path loses frames. A limit above the window costs the other port frames in every event, as the next
-section states.
+A limit of 0 turns the feed-order timeout off for that rate. The other port then waits until a merge
+timeout leaves p out, which needs a passed head on another port, or until software acts. A limit
+below the window can leave a running port out in the middle of a maximum frame. The port comes back
+with its next bound, its frame is then older than what the other port sent meanwhile, and the late
+test drops it, so a live path loses frames. A limit above the window costs the other port frames in
+every event, as the next section states.
 
 Loss per event
 --------------
@@ -1583,7 +1594,7 @@ Rate mux and scan mux
 Each partition muxes rx_fast_clk and rx_slow_clk glitch-free. Each source has an enable flop on its
 falling edge behind a two-stage synchronizer on that same source, and each enable is cross-coupled
 with the other so that one source stops before the other starts. The output's high and low phases
-therefore always come whole from one source, and the shortest pulse is half a FAST period (0.62 ns).
+therefore always come whole from one source, and the shortest pulse is half a FAST period (620.6 ps).
 A switch takes up to three periods of the old clock and three of the new one, 13 ns between FAST and
 SLOW. The scan mux (scan_mode ? scan_clk : muxed clock) follows, and its output drives every rx
 flop of the partition and fifo_wclk.
@@ -1613,8 +1624,11 @@ handshake or a pointer until the other side has seen it. Each crossing path gets
 maximum delay of one core_clk period (1.0667 ns), the fastest clock. The reason is that the bits of
 a Gray pointer must arrive within one sampling period of each other, and held data must settle
 before the pointer or request that announces it has passed its synchronizer. No crossing gets a
-plain false path. The reset ports drive only the asynchronous input of their reset synchronizers, whose
-release is synchronized.
+plain false path. A reset's asynchronous assertion, through the set arc of its reset synchronizer,
+reaches only the synchronizer stages, their registered copy and the other domain's synchronizer, and
+the same maximum delay bounds that path (section Resets). The registered copy's flop samples a signal
+that rises asynchronously, so it can go metastable. It has the rest of the cycle, less the delay of
+the reset tree, to resolve, which is the slack of its timed path to the flops of its domain.
 
 The descriptor pointers count modulo 2 x DESC_DEPTH in an offset Gray code. Value k is sent as
 gray(k + (2\ :sup:`n` - 2 x DESC_DEPTH) / 2) on n = ceil(log2(2 x DESC_DEPTH)) bits. The code is
@@ -1733,17 +1747,18 @@ Boundary budgets
      - 10 ns
      - 5.7 ns
    * - partition core_clk outputs
-     - 70% (747 ps)
+     - 60% (640 ps)
      - 1.0667 ns
-     - 30%, flop to inner-edge pin, the rest for the top's wire and the pop decision
+     - 40%, flop to inner-edge pin, the rest for the top's wire and the pop decision
    * - partition core_clk inputs
      - 40% (427 ps)
      - 1.0667 ns
      - 60%, for desc_pop into the read pointer and the show-ahead register
    * - partition FIFO write outputs
-     - 40%
+     - 100 ps setup and 100 ps hold at the fifo_wclk pin
      - forwarded rx clock
-     - 60%, flop to pin, the rest for the top's wire and the macro's 50 ps setup
+     - 1,241 - 100 - 37 = 1,104 ps in FAST, flop to pin. The 100 ps cover the macro's 50 ps setup
+       or hold and the top's skew from the fifo_wclk pin to the macros.
 
 Every partition output on core_clk comes straight from a flop near its pin. The top's share covers
 the wire through the band and, for desc_ts, the 48-bit compare of the pop decision. Flat timing across
@@ -1770,10 +1785,23 @@ Resets
 ======
 
 The resets are core_rst_n, presetn and rx0_rst_n to rx7_rst_n. All are active low and asynchronous
-at the pins. Each goes through a reset_sync on its own clock (asynchronous assertion, release after
-two clock edges) and is also synchronized into each domain that must know about it. A reset of one
-domain alone disturbs no other domain. The other side of each crossing shows "not ready" until both
-sides are out of reset, and no port accepts a transfer while the logic behind it is in reset.
+at the pins. Each goes through a reset_sync on its own clock (rx and core_clk in the partition,
+core_clk and pclk at the top) and is also synchronized into each domain that must know about it.
+
+A reset_sync sets its two stages asynchronously and releases them after two clock edges. A third
+flop, without an asynchronous set, registers the output of the second stage, and this registered
+copy drives every synchronous reset of the domain. The assertion therefore lands on one clock edge,
+like the release, and reaches every flop as a timed path, so no two flops take it at different
+edges. Without the register, frame_writer could clear its FIFO address at one edge and its write
+enable at the next, and write into an entry of a committed frame. The flops of a domain are cleared
+from the second clock edge after its reset falls and released at the third edge after it rises. The
+output of the second stage, before the register, feeds only the synchronizers that carry the reset
+into the other domain (in the partition, the rx reset into core_clk and the core reset into the rx
+clock). The core side therefore still sees an rx reset while the rx clock is stopped.
+
+A reset of one domain alone disturbs no other domain. The other side of each crossing shows "not
+ready" until both sides are out of reset, and no port accepts a transfer while the logic behind it
+is in reset.
 
 Crossing pointers are never reset by one domain alone. The rx side zeroes its descriptor write
 pointer and its frame write pointer while it sees the core reset, and holds them during an rx reset
@@ -1802,21 +1830,21 @@ behind up to 7 x 128 entries of other ports, about 1.1 us, plus any merge hold.
      - Domain, time
      - What happens
    * - 1
-     - rx, next edge
+     - rx, second edge after rx_rst_n falls
      - Every rx flop with a reset clears and the writer's hold flag is set. The frame being received
        is lost without being counted. The descriptor write pointer, the frame start pointer and the
        bound request keep their values.
    * - 2
-     - core_clk, 2 to 3 cycles later
+     - core_clk, 2 to 3 cycles after rx_rst_n falls
      - The rx reset is seen. desc_valid falls in the next cycle, and the read pointer follows the
        synchronized write pointer in every cycle, which flushes every unpopped descriptor, the head
        included. flush_done falls, and bound_valid and the staged bound clear. A pop in the cycle in
        which the reset is first seen is still taken and still moves the restart entry.
    * - 3
-     - rx, two edges after rx_rst_n rises
+     - rx, third edge after rx_rst_n rises
      - The rx reset releases. The writer stays held and ignores frames.
    * - 4
-     - core_clk, 2 cycles later
+     - core_clk, 2 to 3 cycles after the second rx edge after the rise
      - The rx reset is no longer seen, and flush_done rises one cycle after.
    * - 5
      - rx, 2 cycles later
@@ -1842,11 +1870,11 @@ core reset alone
 A reset of core_rst_n clears everything on core_clk, at the top and in each partition's core side.
 The working copies return to their reset values (every port and feed enabled, FEED_ID[f] = f,
 MERGE_HOLD 2,048), even if the shadows hold other values, so software applies again after a core
-reset. Every feed refills its bank (257 cycles) and restarts its window. The egress stops at once,
-possibly inside a frame, and every frame still in a FIFO is lost. The feed counters, the merge
-timeouts and the egress frame count return to zero, while the snapshot registers keep the last
-snapshot until the next one. An APPLY_CORE or SNAPSHOT issued before or during the core reset
-completes after it.
+reset. Every feed refills its bank (257 cycles) and restarts its window. The egress stops at the
+second core_clk edge, possibly inside a frame, and every frame still in a FIFO is lost. The feed
+counters, the merge timeouts and the egress frame count return to zero, while the snapshot registers
+keep the last snapshot until the next one. An APPLY_CORE or SNAPSHOT issued before or during the
+core reset completes after it.
 
 .. list-table::
    :header-rows: 1
@@ -1856,17 +1884,17 @@ completes after it.
      - Domain, time
      - What happens
    * - 1
-     - core_clk, next edge
+     - core_clk, second edge after core_rst_n falls
      - The descriptor read pointer, the restart entry, desc_valid, stat_ack, flush_done, the bound
        handshake and bound_valid clear, and the write pointer synchronizer is held at the code of 0.
        The top's fifo_rptr_gray returns to zero.
    * - 2
-     - rx, 2 to 3 cycles later
+     - rx, 2 to 3 cycles after core_rst_n falls
      - The core reset is seen. The writer marks the open frame not_ready and writes no more halves.
        The frame start pointer, the descriptor write pointer and the bound request are zeroed, and
        every frame that starts is dropped as not_ready.
    * - 3
-     - core_clk, two edges after core_rst_n rises
+     - core_clk, third edge after core_rst_n rises
      - The core reset releases, and flush_done rises one cycle later.
    * - 4
      - rx, 2 to 3 cycles later
@@ -1892,7 +1920,7 @@ other side while their own is asserted.
      - Reason
    * - rx reset seen on core_clk (partition)
      - none
-     - shows the rx reset during a core reset
+     - shows the rx reset during a core reset and while the rx clock is stopped
    * - core reset seen on rx (partition)
      - none
      - shows the core reset during an rx reset
@@ -1949,9 +1977,10 @@ Minimum reset lengths
 
 A level seen through a two-stage synchronizer needs up to three periods of the sampling clock (one
 to the first edge and two stages). The slowest rx clock is rx_slow (3.1030 ns), so a crossing into
-an rx domain takes up to 9.3 ns and one into core_clk 3.2 ns. Each reset must last until every
-synchronizer, pipeline and handshake that it must clear has seen it and, where the other side must
-answer, until the answer is back.
+an rx domain takes up to 9.3 ns and one into core_clk 3.2 ns. A domain's own flops take its reset
+at the second edge, up to two periods after the reset falls, and leave it at the third edge after
+the reset rises. Each reset must last until every synchronizer, pipeline and handshake that it must
+clear has seen it and, where the other side must answer, until the answer is back.
 
 .. list-table::
    :header-rows: 1
@@ -1972,22 +2001,29 @@ answer, until the answer is back.
    * - core_rst_n
      - Alone, every rx side must see it on rx_slow (9.3 ns), zero its pointers (3.1 ns), and the
        zeroed pointers must reach core_clk (3.2 ns), 15.6 ns. The partition counter handshake returns
-       to idle in 16.7 ns. Together with an rx reset that changes the rate, the rx clock can pause for
-       the switch (17.3 ns) before the rx side sees the core reset, which gives
-       17.3 + 9.3 + 3.1 + 3.2 = 32.9 ns.
+       to idle in 17.7 ns, counted from the core side's own clear at its second edge (2.1 ns).
+       Together with an rx reset that changes the rate, the rx clock can pause for the switch
+       (17.3 ns) before the rx side sees the core reset, which gives 17.3 + 9.3 + 3.1 + 3.2 =
+       32.9 ns.
      - 32.9 ns
      - 40 ns
    * - presetn
      - Every pclk to core_clk handshake that it interrupts must be idle on both sides before the APB
-       side leaves reset: the request clears on the next pclk edge (10 ns), core_clk sees it (3.2
-       ns), drops its acknowledge (1.1 ns), and the pclk synchronizer sees that (30 ns), 44.3 ns.
-     - 44.3 ns
+       side leaves reset: the request clears at the second pclk edge (20 ns), core_clk sees it (3.2
+       ns), drops its acknowledge (1.1 ns), and the pclk synchronizer sees that (30 ns), 54.3 ns
+       after presetn falls. The APB side leaves reset at the third pclk edge after presetn rises, at
+       least 20 ns later, so presetn itself must cover 34.3 ns.
+     - 34.3 ns
      - 50 ns
 
-The minimum lengths keep about 7 ns, two rx_slow periods, beyond each chain for the spread of the
-reset across the die and the slew at the synchronizer inputs. They assume that every clock runs. A
-port whose PCS clock is stopped during a core reset has not seen it, so that port must be reset with
-its rx_rst_n once its clock runs again, before it carries traffic.
+The minimum lengths keep at least 6.7 ns, about two rx_slow periods, beyond each chain for the
+spread of the reset across the die and the slew at the synchronizer inputs. A reset shorter than its
+minimum is still caught by the asynchronous set, and the registered copy is then high for at least
+two clock edges, but the chains above may not finish.
+
+The minimum lengths assume that every clock runs. A port whose PCS clock is stopped must be in rx
+reset from before core_rst_n falls until its clock runs again. Otherwise it misses the core reset,
+and its old frames are sent again after it.
 
 
 Floorplan
@@ -2148,7 +2184,7 @@ bench with a probe that prints the verdict latency and the same-word access coun
        The rate working copy follows RATE_SEL only while the core and rx resets are both asserted.
    * - rate_switch
      - ten rate switches with both PCS clocks running, on the RTL and on the netlist. No mux output
-       pulse is shorter than 0.62 ns and no frame is lost or repeated.
+       pulse is shorter than 620.6 ps and no frame is lost or repeated.
    * - merge_order
      - a maximum frame on one port against back-to-back minimum frames on others at both rates, with
        three other feeds' maximum frames queued, copies in both path orders, timestamps across the
@@ -2165,13 +2201,11 @@ bench with a probe that prints the verdict latency and the same-word access coun
        (back before and after N+1 is granted, and a merge timeout alone), the limit sits at the top of
        the window, above it and at its bottom, and a core reset returns FEED_HOLD to its reset values.
 
-From release 1.1 the bench of signoff/sqm_top_eco.toml keeps every run above within the twelve runs
-that the sign-off command allows by chaining two pairs in one run each (ab_lossless with fifo_limits,
-apb_reset with rate_switch), and checks FEED_HOLD and FEED_TIMEOUTS at every checkpoint. The two
-fifo_limits cases whose frames stall for 600 and 700 rx cycles inside a frame run with FEED_HOLD at
-0, because in release 1.1 such a stall holds the other port like a stopped clock. ``make
-feed-timeout-on-1-0`` runs the feed_timeout cases on release 1.0's RTL, where every stopped-clock
-case must fail for what the design does.
+The bench of both levels keeps every run above within the twelve runs that the sign-off command
+allows by chaining two pairs in one run each (ab_lossless with fifo_limits, apb_reset with
+rate_switch), and checks FEED_HOLD and FEED_TIMEOUTS at every checkpoint. The two fifo_limits cases
+whose frames stall for 600 and 700 rx cycles inside a frame run with FEED_HOLD at 0, because such a
+stall holds the other port like a stopped clock.
 
 The sign-off command adds mutants from the first landing whose testbench passes, and coverage from
 RTL freeze. The project's own scripts add a scan shift simulation through every chain, a short

@@ -109,8 +109,10 @@ set_output_delay {*}$core -max [expr {$scan_share * $core_period}] [get_ports {s
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[1]}]
 
 # Asynchronous inputs
-# Resets and the rate controls reach only synchronizers. Each is bounded to one core_clk
-# period from the pin and has no hold check, since the synchronizer resolves any arrival.
+# A reset's asynchronous assertion (the set arc of its reset synchronizer) reaches only the
+# synchronizer stages, their registered copy and the other domain's synchronizer, and the rate
+# controls reach only synchronizers. Each path is bounded to one core_clk period from the pin
+# and has no hold check, since the flop that samples it resolves any arrival.
 set async_inputs [get_ports {rx_rst_n core_rst_n rate_sel rate_apply}]
 set_input_delay {*}$core -max 0.0 [get_ports {core_rst_n rate_sel rate_apply}]
 set_input_delay {*}$core -min 0.0 [get_ports {core_rst_n rate_sel rate_apply}]

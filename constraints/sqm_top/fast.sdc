@@ -145,11 +145,13 @@ set_output_delay {*}$apb -max [expr {$port_share * $pclk_period}] [get_ports {sc
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[19]}]
 
 # Asynchronous inputs
-# Resets reach only synchronizers, here and in the partitions. Each is bounded to one
-# core_clk period from the pin and has no hold check, since the synchronizer resolves any
-# arrival. Their input delays name the bare clock: -ignore_clock_latency drops only the
-# capturing clock's latency, so a reference pin's arrival would be taken from the bound (run T7
-# counted its 667 ps at SS against core_rst_n's 1,067 ps, and 1,066 ps in shift).
+# A reset's asynchronous assertion, here and in the partitions, reaches only the stages of its reset
+# synchronizer (through their set arc), their registered copy and the synchronizers that carry it
+# into another domain. Each path is bounded to one core_clk period from the pin and has no hold
+# check, since the flop that samples it resolves any arrival. Their input delays name the bare
+# clock: -ignore_clock_latency drops only the capturing clock's latency, so a reference pin's
+# arrival would be taken from the bound (run T7 counted its 667 ps at SS against core_rst_n's 1,067
+# ps, and 1,066 ps in shift).
 set async_inputs [get_ports {core_rst_n presetn rx*_rst_n}]
 set_input_delay -clock core_clk -max 0.0 [get_ports {core_rst_n rx*_rst_n}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {core_rst_n rx*_rst_n}]
