@@ -17,7 +17,7 @@ module mode_switch_tb;
   localparam realtime CORE_PERIOD = 1066.7;
   localparam realtime FAST_PERIOD = 1241.2;
   localparam realtime SLOW_PERIOD = 3103.0 * 1.0001;
-  localparam realtime MIN_PULSE = 620.0;
+  localparam realtime MIN_PULSE = FAST_PERIOD / 2.0;
 
   // Run shape
   localparam int SWITCHES = 10;
@@ -137,6 +137,13 @@ module mode_switch_tb;
     if (failures <= 20) $display("%0.3f ns error: %s", $realtime / 1000.0, reason);
   endfunction
 
+  // Pulse limit
+  // Edges fall on the 1 fs grid, but the difference of two realtime values can come out slightly
+  // under the exact width. The compare allows half a femtosecond for that, less than one step.
+  function automatic bit short_pulse(input realtime width);
+    return width < MIN_PULSE - 0.0005;
+  endfunction
+
   // Clock generators
   realtime fast_stretch = 0.0;
   realtime slow_stretch = 0.0;
@@ -216,7 +223,7 @@ module mode_switch_tb;
     if (last_edge >= 0.0) begin
       if (!pulse_check) begin
         if (width < powerup_shortest) powerup_shortest = width;
-        if (width < MIN_PULSE) powerup_last_short = $realtime;
+        if (short_pulse(width)) powerup_last_short = $realtime;
       end else begin
         edges++;
         if (width < window_shortest) window_shortest = width;
@@ -232,10 +239,10 @@ module mode_switch_tb;
           shortest_low = width;
           shortest_low_at = $realtime;
         end
-        if (width < MIN_PULSE) begin
+        if (short_pulse(width)) begin
           short_pulses++;
-          if (fifo_wclk === 1'b1) fail($sformatf("low pulse of %0.1f ps on fifo_wclk", width));
-          else fail($sformatf("high pulse of %0.1f ps on fifo_wclk", width));
+          if (fifo_wclk === 1'b1) fail($sformatf("low pulse of %0.3f ps on fifo_wclk, below %0.3f ps", width, MIN_PULSE));
+          else fail($sformatf("high pulse of %0.3f ps on fifo_wclk, below %0.3f ps", width, MIN_PULSE));
         end
       end
     end
@@ -268,10 +275,10 @@ module mode_switch_tb;
         mux_shortest_low = width;
         mux_shortest_low_at = $realtime;
       end
-      if (width < MIN_PULSE) begin
+      if (short_pulse(width)) begin
         mux_short_pulses++;
-        if (mux_clock === 1'b1) fail($sformatf("low pulse of %0.1f ps at the rate mux output", width));
-        else fail($sformatf("high pulse of %0.1f ps at the rate mux output", width));
+        if (mux_clock === 1'b1) fail($sformatf("low pulse of %0.3f ps at the rate mux output, below %0.3f ps", width, MIN_PULSE));
+        else fail($sformatf("high pulse of %0.3f ps at the rate mux output, below %0.3f ps", width, MIN_PULSE));
       end
     end
     mux_last_edge = $realtime;
@@ -608,10 +615,10 @@ module mode_switch_tb;
 
     $display("frames sent %0d (%0d of %0d bytes), descriptors popped %0d, lost %0d, frames_ok %0d",
              frames_sent, long_sent, LONG_LENGTH, frames_popped, lost, frames_ok);
-    $display("fifo_wclk: %0d edges checked, shortest high %0.1f ps at %0.3f ns, shortest low %0.1f ps at %0.3f ns, %0d below %0.0f ps",
+    $display("fifo_wclk: %0d edges checked, shortest high %0.3f ps at %0.3f ns, shortest low %0.3f ps at %0.3f ns, %0d below %0.3f ps",
              edges, shortest_high, shortest_high_at / 1000.0, shortest_low, shortest_low_at / 1000.0,
              short_pulses, MIN_PULSE);
-    $display("rate mux output: %0d edges checked, shortest high %0.1f ps at %0.3f ns, shortest low %0.1f ps at %0.3f ns, %0d below %0.0f ps",
+    $display("rate mux output: %0d edges checked, shortest high %0.3f ps at %0.3f ns, shortest low %0.3f ps at %0.3f ns, %0d below %0.3f ps",
              mux_edges, mux_shortest_high, mux_shortest_high_at / 1000.0, mux_shortest_low,
              mux_shortest_low_at / 1000.0, mux_short_pulses, MIN_PULSE);
     switch_verdict = "none shorter than the steady clock";
@@ -621,7 +628,7 @@ module mode_switch_tb;
              mux_switch_shortest, switch_shortest, mux_steady_shortest, steady_shortest, switch_verdict);
     $display("fifo_wclk rises %0.1f ps after rx_fast_clk", fast_latency);
     $display("errors other than short pulses: %0d", failures - short_pulses - mux_short_pulses);
-    $display("power-up, before the check: shortest pulse %0.1f ps, last pulse below %0.0f ps at %0.3f ns",
+    $display("power-up, before the check: shortest pulse %0.1f ps, last pulse below %0.3f ps at %0.3f ns",
              powerup_shortest, MIN_PULSE, powerup_last_short / 1000.0);
     if (failures == 0) $display("MODE SWITCH PASS");
     else $display("MODE SWITCH FAIL %s (%0d errors)", first_failure, failures);

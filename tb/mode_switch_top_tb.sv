@@ -19,7 +19,6 @@ module mode_switch_top_tb;
   localparam realtime PCLK_PERIOD = 10000.0;
   localparam realtime FAST_PERIOD = 1241.2;
   localparam realtime SLOW_PERIOD = 3103.0 * 1.0001;
-  localparam realtime MIN_PULSE = 620.0;
 
   // Run shape
   localparam int SWITCHES = 10;
@@ -284,6 +283,18 @@ module mode_switch_top_tb;
   realtime fast_stretch [PORTS];
   realtime slow_stretch [PORTS];
 
+  // Pulse limit of each port
+  // A port's limit is half the period of its fast clock, which runs a few ppm off FAST_PERIOD.
+  // That half period is rounded to the 1 fs grid when the clock is made, and the difference of two
+  // realtime values can come out slightly under it, so the compare allows half a femtosecond.
+  function automatic realtime min_pulse(input int p);
+    return fast_period[p] / 2.0;
+  endfunction
+
+  function automatic bit short_pulse(input int p, input realtime width);
+    return width < min_pulse(p) - 0.0005;
+  endfunction
+
   initial begin
     #(317.0);
     forever begin
@@ -362,10 +373,10 @@ module mode_switch_top_tb;
         if (fifo_wclk[p] === 1'b0 && width < shortest_high[p]) shortest_high[p] = width;
         if (fifo_wclk[p] === 1'b1 && width < shortest_low[p]) shortest_low[p] = width;
         if (width < window_shortest[p]) window_shortest[p] = width;
-        if (width < MIN_PULSE) begin
+        if (short_pulse(p, width)) begin
           short_pulses[p]++;
-          if (fifo_wclk[p] === 1'b1) fail($sformatf("port %0d: low pulse of %0.1f ps on fifo_wclk", p, width));
-          else fail($sformatf("port %0d: high pulse of %0.1f ps on fifo_wclk", p, width));
+          if (fifo_wclk[p] === 1'b1) fail($sformatf("port %0d: low pulse of %0.3f ps on fifo_wclk, below %0.3f ps", p, width, min_pulse(p)));
+          else fail($sformatf("port %0d: high pulse of %0.3f ps on fifo_wclk, below %0.3f ps", p, width, min_pulse(p)));
         end
       end
       last_edge[p] = $realtime;
@@ -790,6 +801,8 @@ module mode_switch_top_tb;
     logic [31:0] egress_count;
     realtime     high;
     realtime     low;
+    realtime     lowest_limit;
+    realtime     highest_limit;
     int          all_edges;
     int          all_short;
     logic [47:0] step;
@@ -888,11 +901,15 @@ module mode_switch_top_tb;
     // Figures
     high = 1.0e9;
     low = 1.0e9;
+    lowest_limit = 1.0e9;
+    highest_limit = 0.0;
     all_edges = 0;
     all_short = 0;
     for (int p = 0; p < PORTS; p++) begin
       if (shortest_high[p] < high) high = shortest_high[p];
       if (shortest_low[p] < low) low = shortest_low[p];
+      if (min_pulse(p) < lowest_limit) lowest_limit = min_pulse(p);
+      if (min_pulse(p) > highest_limit) highest_limit = min_pulse(p);
       all_edges += edges[p];
       all_short += short_pulses[p];
     end
@@ -907,8 +924,8 @@ module mode_switch_top_tb;
              numbers_queued(), numbers_out, lost, duplicated, unknown_numbers, wrong_copy);
     $display("egress frames %0d (EGRESS_FRAMES %0d), time order violations %0d, feed order violations %0d, content errors %0d, stalled cycles %0d",
              egress_frames, egress_count, order_violations, seq_order_violations, content_errors, stall_cycles);
-    $display("fifo_wclk: %0d edges checked on eight ports, shortest high %0.1f ps, shortest low %0.1f ps, %0d below %0.0f ps",
-             all_edges, high, low, all_short, MIN_PULSE);
+    $display("fifo_wclk: %0d edges checked on eight ports, shortest high %0.3f ps, shortest low %0.3f ps, %0d below half the port's FAST period (%0.3f to %0.3f ps)",
+             all_edges, high, low, all_short, lowest_limit, highest_limit);
     $display("switches done %0d of %0d, %0.3f us simulated", switches_done, switches, $realtime / 1.0e6);
     if (switches_done != SWITCHES) fail($sformatf("%0d switches run, %0d required", switches_done, SWITCHES));
     if (failures == 0) $display("MODE SWITCH TOP PASS");

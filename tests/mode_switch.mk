@@ -4,7 +4,7 @@ MODE_SWITCH_DIR = $(CURDIR)/build/modesw
 MODE_SWITCH_SYNTH = $(CURDIR)/build/sqm_port/results/asap7/sqm_port/base/1_2_yosys.v
 MODE_SWITCH_NETLIST ?= $(MODE_SWITCH_SYNTH)
 
-.PHONY: mode-switch mode-switch-bad mode-switch-netlist
+.PHONY: mode-switch mode-switch-bad mode-switch-limit-bad mode-switch-netlist
 
 # The synthesized netlist is built through the flow when it is missing. Any other netlist must
 # already exist.
@@ -23,6 +23,17 @@ mode-switch-bad: mode-switch-netlist
 	bash tests/mode_switch_run.sh --fault $(MODE_SWITCH_NETLIST) $(MODE_SWITCH_DIR)/bad
 	@grep -q '^MODE SWITCH FAIL .*pulse of' $(MODE_SWITCH_DIR)/bad/run.log
 	@echo "mode-switch-bad: the bench failed on the broken mux, as it must"
+
+# The mux output rises 0.3 ps late, so every FAST high pulse is 620.3 ps, just short of half the
+# FAST period, and the bench must fail on it
+MODE_SWITCH_LATE_RISE ?= 0.3
+
+mode-switch-limit-bad: mode-switch-netlist
+	bash tests/mode_switch_run.sh --late-rise $(MODE_SWITCH_LATE_RISE) $(MODE_SWITCH_NETLIST) \
+	  $(MODE_SWITCH_DIR)/limit_bad
+	@grep -Eq '^MODE SWITCH FAIL (high|low) pulse of 620\.[0-5][0-9]* ps .*, below 620\.600 ps' \
+	  $(MODE_SWITCH_DIR)/limit_bad/run.log
+	@echo "mode-switch-limit-bad: the bench failed on pulses 0.3 ps short of the limit, as it must"
 
 # Timed rate switches: the final routed partition with its SDF at SS and at FF
 # The bench runs one corner a process, both side by side. Each SDF is written in a session of its

@@ -1,13 +1,18 @@
 #!/bin/bash
-# Rate-switch bench on a partition netlist: mode_switch_run.sh [--fault] [--sdf SDF] NETLIST WORK_DIR
+# Rate-switch bench on a partition netlist:
+# mode_switch_run.sh [--fault] [--late-rise PS] [--sdf SDF] NETLIST WORK_DIR
 set -euo pipefail
 
 fault=0
+late_rise=""
 sdf=""
-while [ "${1:-}" = "--fault" ] || [ "${1:-}" = "--sdf" ]; do
+while [ "${1:-}" = "--fault" ] || [ "${1:-}" = "--late-rise" ] || [ "${1:-}" = "--sdf" ]; do
   if [ "$1" = "--fault" ]; then
     fault=1
     shift
+  elif [ "$1" = "--late-rise" ]; then
+    late_rise=$2
+    shift 2
   else
     sdf=$(realpath -m "$2")
     shift 2
@@ -69,6 +74,13 @@ if [ -n "$sdf" ]; then
   timing=(-gspecify -ginterconnect -Tmax "-DMODE_SWITCH_SDF=\"$work/timed/sqm_port.sdf\"")
 fi
 python3 tests/mode_switch_probe.py "$work/sqm_port.v" "$work/mode_switch_probe.vh"
+
+# The late rise goes in after the probe has found the mux output, so that the bench watches the
+# delayed net there rather than the new one behind it.
+if [ -n "$late_rise" ]; then
+  python3 tests/mode_switch_rise_fault.py --delay "$late_rise" "$work/sqm_port.v" "$work/sqm_port_fault.v"
+  mv "$work/sqm_port_fault.v" "$work/sqm_port.v"
+fi
 
 # Icarus, because Verilator lets one sequential UDP see another's new output on the same edge
 if ! iverilog -g2012 "${timing[@]}" -I tb -I "$work" -o "$work/sim" -s mode_switch_tb -s mode_switch_powerup \
