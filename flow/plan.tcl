@@ -5,6 +5,9 @@ global plan
 set plan(port_utilization) 0.58
 set plan(port_utilization_tolerance) 0.02
 
+# The specification's ceiling on the partition's die area (um2)
+set plan(port_die_area_max) 4780.0
+
 # Placed standard-cell area over the scan netlist's area (taps, port buffers, repair)
 set plan(place_growth) 1.01
 

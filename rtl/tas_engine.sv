@@ -229,10 +229,17 @@ module tas_engine (
   // An inactive port (disabled, or in rx reset) is out of the merge too, and its bound comes back
   // a cycle after port_active rises, so its first head after it becomes active waits a cycle
   // longer. While it is inactive its heads are popped at once and dropped as disabled.
+
+  // Kept apart in synthesis, which would otherwise merge the four engines' equal copies into one
+  // and send it across the die to the late test's compare.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) granted_seen <= 1'b0;
     else granted_seen <= granted_valid;
     granted_ts_seen <= granted_ts;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
       returning <= '0;
       returned <= '0;
@@ -659,10 +666,17 @@ module tas_engine (
   end
 
   // Latency checks
+  // The checks start after a first reset, because the state before it is arbitrary and the
+  // registered reset reaches the engine only at the second clock edge.
+  logic checked = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) checked <= 1'b1;
+  end
+
   // A descriptor popped outside a reset has its verdict, with its own timestamp, address and
   // length, one to seven cycles later unless a core reset comes first.
   property verdict_within_seven(logic popped, logic [65:0] tag, logic valid, logic [65:0] verdict);
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checked)
       $past(popped, 7) && !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) && !$past(rst, 5)
         && !$past(rst, 6)
       |-> (valid && verdict == $past(tag, 7)) || ($past(valid, 1) && $past(verdict, 1) == $past(tag, 7))
@@ -673,7 +687,7 @@ module tas_engine (
 
   // Every verdict belongs to a descriptor popped one to seven cycles earlier
   property verdict_popped(logic popped, logic [65:0] tag, logic valid, logic [65:0] verdict);
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checked)
       valid
       |-> ($past(popped, 1) && $past(tag, 1) == verdict) || ($past(popped, 2) && $past(tag, 2) == verdict)
         || ($past(popped, 3) && $past(tag, 3) == verdict) || ($past(popped, 4) && $past(tag, 4) == verdict)
@@ -693,17 +707,17 @@ module tas_engine (
 
   // A word's test and set reaches ram_wdata in one cycle. The next slot that reads the same word
   // must see that set word through the bypass, and the slot after next from the macro.
-  a_set_one_cycle: assert property (@(posedge clk) disable iff (rst)
+  a_set_one_cycle: assert property (@(posedge clk) disable iff (rst || !checked)
     $past(test_access) && !$past(rst) |-> ram_wdata == $past(new_word))
   else $error("ram_wdata %h one cycle after the test of word %0d, the set word is %h", ram_wdata, $past(test_slot),
               $past(new_word));
 
-  a_word_forwarded: assert property (@(posedge clk) disable iff (rst)
+  a_word_forwarded: assert property (@(posedge clk) disable iff (rst || !checked)
     (test_keep | test_single | test_clear) && $past(test_access, 2) && $past(test_slot, 2) == test_slot
     |-> old_word == $past(new_word, 2))
   else $error("word %0d tested as %h, the previous slot set it to %h", test_slot, old_word, $past(new_word, 2));
 
-  a_word_written: assert property (@(posedge clk) disable iff (rst)
+  a_word_written: assert property (@(posedge clk) disable iff (rst || !checked)
     (test_keep | test_single | test_clear) && !($past(test_access, 2) && $past(test_slot, 2) == test_slot)
       && $past(test_access, 4) && $past(test_slot, 4) == test_slot
     |-> old_word == $past(new_word, 4))

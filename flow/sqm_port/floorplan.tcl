@@ -17,6 +17,12 @@ set core_width [expr {$area / $core_height}]
 set inset $plan(port_core_inset)
 set width [snap [expr {$core_width + 2 * $inset}] $plan(grid_x)]
 set height [snap [expr {$core_height + 2 * $inset}] $plan(grid_y)]
+
+# A row that the snap adds beyond the specification's die area is left out, and the
+# utilization rises a little instead.
+while {$width * $height > $plan(port_die_area_max)} {
+  set height [expr {$height - $plan(grid_y)}]
+}
 utl::info FLW 711 [format "Partition outline %.3f x %.3f um for %.1f um2 of cells" $width $height [std_cell_area]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
