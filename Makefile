@@ -63,7 +63,7 @@ early-top: synth-top-early
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS = signoff-port signoff-top flat-timing clock-tree floorplan-targets scan-shift \
-  four-state mode-switch-final mode-switch-timed mode-switch-top
+  four-state mode-switch-final mode-switch-timed mode-switch-top stopped-clock-top
 
 signoff:
 	@failed=""; \

@@ -16,11 +16,32 @@ records and report excerpts are in [runs/](runs/).
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1, which adds the feed-order timeout (FEED_HOLD) as a functional
-ECO on release 1.0's routed top, has its specification, RTL, model and bench, and its ECO flow has
-placed, clocked and routed it to the end with no marker (run E7, commit d242961). E7's sign-off run
-fails on timing, slew and its [frozen] exception list, so release 1.1 is **not signed off** (below,
-and runs/release_1_1.rst).
+Release 1.1 is what rtl/ now holds: release 1.0 with the feed-order timeout (FEED_HOLD) and three
+mends (a port enabled in traffic is late-tested, a counter read withdrawn by presetn no longer blocks
+later reads, and every domain's synchronous resets take a registered copy of the reset
+synchronizer). It is built by the normal flow as a new run of both levels, run N1, from commit
+65ba4fa on. **Release 1.1 is not signed off yet**: run N1 is in progress, and the table below gives
+what it has measured so far. Release 1.0 (commit e109aee, run M7) remains the signed-off release.
+
+### Release 1.1
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| bench on the RTL | every run passes | 33 of 33 runs of the bench before the three new tests | `signoff run --only ...,bench`, 774cdf6 |
+| partition die area | at most 4,780 um² | 4,825.4 um² on N1's first partition (a row added by the outline's snap), FAIL; the outline now stops at the ceiling | N1 (first partition), 774cdf6; fix 65ba4fa |
+| sign-off verdict, sqm_port | SIGNOFF PASS | not yet: N1's first partition passed every layout and timing check (setup +53.9 ps, hold +2.4 ps), and failed goals (die area, above) and gatesim (a latency assertion at the first clock edge, fixed in 65ba4fa) | N1 (first partition), 774cdf6 |
+| placed top, setup at SS (FAST, ideal clocks) | 0 or more | -10.4 ps at one endpoint (u_merge.frame_ts[9]), after -67.4 ps with the engines' granted-timestamp copies merged by synthesis | N1, 65ba4fa |
+| sign-off verdict, sqm_top | SIGNOFF PASS | not yet run | |
+| mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1's first partition, c5825a5 |
+| mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.7 ps at SS and 618.5 ps at FF at the mux output, fifo_wclk 610.2 ps at SS and 619.6 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1's first partition, c5825a5 |
+
+The three new bench tests, coverage and mutants on the new bench, the top's layout and sign-off
+run, the release runs and the own checks on the new netlists (flat-timing, clock-tree,
+floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) are still to come.
+The ECO route to release 1.1 (runs E1 to E7, a functional ECO on release 1.0's routed top) is no
+longer built: the partition changes too, so both levels are laid out again. Its patches and scripts
+stay in eco/ and flow/sqm_top_eco/, outside the build and CI, and run at commit 1ef723d
+(`make signoff-eco`, runs/release_1_1.rst).
 
 ### Release 1.0
 
@@ -66,93 +87,43 @@ at those counts gave M7's figures again. `make signoff` still builds and signs o
 Figures marked as estimates rest on the RAMs' typical-only Liberty views, which the sign-off
 timing derates, or on the RAMs' specified power.
 
-### Release 1.1 (not signed off)
-
-The feed-order timeout of doc/plan.rst (sections Feed-order timeout, Late test, FEED_HOLD windows,
-Loss per event) removes release 1.0's limitation K1. Its RTL is the patch eco/rtl_feed_timeout.patch
-on release 1.0's rtl/ (tas_engine with tas_pop_select, fifo_read, merge_tree, apb_regs, and their
-wiring in sqm_top). The partition's RTL and layout do not change.
-
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| FEED_HOLD windows and reset values | in the window | 466 to 512 cycles (FAST), 1,158 to 1,297 (SLOW); reset 496 and 1,232 | doc/plan.rst, confirmed by the feed_timeout runs, ddbbe81 |
-| loss per event, other port at line rate with 64-byte frames | as stated | none at the reset values and at the window tops; 2 frames at 550 (FAST) and 1,390 (SLOW) | feed_timeout runs, ddbbe81 |
-| bench on release 1.1's RTL | every run passes | 12 of 12 runs (33 items); the stopped-clock cases fail on release 1.0's RTL (`make feed-timeout-on-1-0`) | `signoff run --only ...,bench` on 124e3b7 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100%; 27/30 and 19/20 (default draw, on 124e3b7's RTL and bench); 26/30 and 18/20 (`--seed 2`, on ddbbe81's RTL) | 124e3b7 |
-| model of the feed order | no error; a broken rule fails | 601,888 states, no error; four broken copies fail | `make model`, e8ef681 |
-| whole-top stopped-clock run, zero delay | the other port's numbers all leave | 184 of 184 on release 1.1's RTL; release 1.0's netlist loses 98 (fails, as it must) | `make stopped-clock-top-rtl`, `stopped-clock-top-1-0`, 25687ae |
-| netlist patch proved against the new synthesis | equal | proved; fails on one swapped gate | `make eco-patch`, `eco-patch-bad`, e0e1dde |
-| cells added, removed, resized, moved; nets routed again | moved: none outside the exceptions | 4,924 logic cells added (530 flops, 131 hold cells), 965 removed by the patch and 4,616 fill under new cells; 367 of release 1.0's logic cells resized, 44 of them moved, no other moved (and 1,651 fill cells put back with another fill master); every net laid again (7,065 with changed pins) | run E7, d242961 |
-| core_clk at SS and FF with the new flops (placed, estimated parasitics) | 560 ps, 100 ps | SS 481.0 to 556.8 ps, new flops 481.7 to 534.0 ps; FF 289.0 to 368.0 ps, new flops 284.9 to 329.2 ps | clock gate of run E6, 124e3b7 |
-| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS with `--release`, 28 checks | M7's partition, 9fda9dd |
-| setup slack of the ECO top | 0 or more | before detailed routing at SS: +0.3 ps with 222 new flops sized to x3 on the incremental global route's estimates (a session stopped there), then -166.5 ps at 83 endpoints on E7's fresh global route of every net (E6 -46.2, E5 -102.6, E4 -126.2 ps); no routed figure | E6's placement, d242961 (run E7) |
-| detailed routing of the ECO top | no marker | 0 markers after 13 passes (54.5 min at 12 threads); E6 had stopped after 21 passes at 893, mostly M6 shorts | run E7, d242961 |
-| sign-off verdict, sqm_top_eco | SIGNOFF PASS | FAIL: setup -694.3 ps at SS (3,259 endpoints) and hold -74.9 ps at FF (67), 797 slew and 8 capacitance pins over, all from a cloned core reset gate on 84 loads and the late-test hold; [frozen] named unchanged cells (passes with the list cut down, `--only lock,frozen`, cdb66f5); equiv, lvs, crossings, power, bench, coverage pass | run E7, 782a51f |
-| own checks on the ECO netlist (zero delay) | pass | stopped-clock-top 184 of 184 numbers, FEED_TIMEOUTS[0] = 1; four-state pass; scan-shift and mode-switch-top not finished; flat-timing, clock-tree, floorplan-targets not run | run E7 |
-
-Runs E2 to E4 each missed setup before detailed routing, and each miss led to the next change: the
-patch's reuse of release 1.0's logic by function (E2), the feed counter's hold condition registered
-(E3), G loaded from the registered grant (E4), new gates placed nearer their pins (E5), the pop
-decision picked by the compare and the reset kept off the merge-hold logic (E6), new flops with far
-loads sized up (E7). E5's sessions of detailed routing over release 1.0's wires each stopped on
-DRT-1231, so from E6 on every wire is laid again. E6's incremental global route put the new nets on
-M6, where detailed routing did not converge, so E7 routes every net globally again with release
-1.0's settings (runs/release_1_1.rst).
-
 ## What is closed and what is open
 
-Closed: the specification, the protocol models, the RTL (frozen at ac5438c, with two fixes that
-failing tests called for and, later, assertions only), the testbench with full line and branch
-coverage at both levels, both levels from RTL to GDS with SIGNOFF PASS and the release bars (run
-M7), the top's timing in every mode and corner, the core_clk tree within 560 ps and 100 ps at SS
-(the trunk with one tap a column, its heads balanced again on the routed parasitics in the routing
-ECO's first pass; runs/core_clk_tree.rst), DRC on the windows drawn, LVS and IR drop, flat timing,
-the scan, four-state and zero-delay mode-switch simulations, the whole top's mode-switch simulation
-and its counting on a bad input, the latency assertions, and `make handoff` (run on M7's databases, runs/handoff_m7.rst).
+Closed for release 1.0 (run M7, e109aee): both levels from RTL to GDS with SIGNOFF PASS and the
+release bars, the top's timing in every mode and corner, the core_clk tree within 560 ps and 100 ps
+at SS (runs/core_clk_tree.rst), DRC on the windows drawn, LVS and IR drop, flat timing, the scan,
+four-state and zero-delay mode-switch simulations, the whole top's mode-switch simulation, the
+latency assertions and `make handoff` (runs/handoff_m7.rst).
+
+Closed for release 1.1: the specification, the RTL with the feed-order timeout and the three mends,
+the model of the feed order (`make model`), and the bench on the RTL (33 runs before the new tests).
 
 Open (`signoff/pending` and the records):
 
-- The rate mux output with delays annotated (`mode-switch-timed`): 618.6 ps at SS and 618.8 ps at
-  FF against 620 ps, on every FAST cycle, because the clock path's rising and falling delays
-  differ, by +2.0 ps at SS and -1.8 ps at FF. The signs differ, so no one cell swap mends both
-  corners, and it waits for a re-layout of the partition's clock path. No switch makes a pulse
-  shorter than the steady clock's, and no frame is lost.
-- core_clk meets 560 ps at SS by 3.2 ps only; the latest sink is a bitmap RAM's clock pin on
-  column 1's nearest leaf.
-- The sign-off DRC deck ran on 173 of the top's 861 windows, the draw that signoff makes; the
-  other 688 were not run.
-- The routing ECO's two passes print a worst setup and hold slack before detailed routing (M7:
-  -606.4 ps and -127.2 ps in the second pass) that their own path reports and the sign-off run do
-  not show; where those figures come from was not found.
-- The DRT-1231 stop of the routing ECO's first pass (M1 to M3) did not come back in M5, M6 or M7;
-  its cause in the router was not found, and the flow still allows up to three routing sessions.
+- Release 1.1's layout: run N1 builds both levels again from rtl/, and neither level has its
+  sign-off run on the final layout yet (Status above).
+- The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
+  half FAST period, 620.6 ps, on every FAST cycle, because the clock path's rising and falling
+  delays differ: on N1's first partition 618.7 ps at SS and 618.5 ps at FF at the mux output, and
+  fifo_wclk 610.2 ps at SS and 619.6 ps at FF. No switch makes a pulse shorter than the steady
+  clock's, and no frame is lost. It waits for a re-layout of the partition's clock path.
+- The sign-off DRC deck runs on a draw of the windows (release 1.0's top: 173 of 861); the others
+  were not run.
+- The routing ECO's passes print a worst setup and hold slack before detailed routing (M7: -606.4
+  ps and -127.2 ps in the second pass) that their own path reports and the sign-off run do not
+  show; where those figures come from was not found.
 - The partition is about two thirds of the requirements' 19,000 cells even at the largest
   descriptor depth, and the top five times its 17,000 (doc/plan.rst, Cell counts and outline).
-- Release 1.0 has no feed-order timeout, so a port whose PCS clock stops without a reset stalls its
-  feed's other port (doc/design_review.rst, K1). Release 1.1 closes it in the RTL, the model and the
-  bench, but its ECO layout is open: runs E1 to E6 placed and clocked it within the limits, with no
-  release 1.0 cell moved outside the exceptions, and E7 routed it to the end with no marker (E5:
-  DRT-1231 in each of three sessions; E6: 893 markers, mostly M6 shorts, after 21 passes, stopped).
-  E7's sign-off run fails: the setup repair cloned the core reset's OR gate onto 84 loads (158 fF,
-  1.3 ns of slew), which the stage's own timing, reading release 1.0's extraction, did not see
-  (setup -694.3 ps at SS, 797 slew pins over), and the late test's check_disabled to
-  resolve_order_late misses hold by 74.9 ps at FF. The next run estimates every net's parasitics
-  from the global route before repairing, without gate cloning, and then needs a sign-off run,
-  its record and release runs, and the own checks that read its extraction (flat-timing,
-  clock-tree, floorplan-targets).
-- signoff/sqm_top_eco.frozen.toml holds E7's exceptions as sign-off's placement keep counts them: the
-  965 cells that the patch removed and the 44 resized cells that legalization moved. The 323 cells
-  resized in place and the fill are not named, since the keep does not count them and refuses an
-  exception that matches no change (E7's sign-off run failed [frozen] on the first list, which named
-  them); `make eco11-frozen` writes the list.
-- Six mutants of the `--seed 2` draw survive the release 1.1 bench: an equivalent one in the feed
-  order's compare, two the interface makes unreachable (a counter select, the word delay's reset),
-  a fill that starts two cycles early into a bank that ends the same, and two that only a timed or
-  scan netlist run could show (a scan clock mux and a rate mux's slow clock). A hand-made mutant that
-  drops the "nothing in the pipeline" term of the feed count is caught by no test, since it shows only
-  with a limit of about 5 cycles.
-- After a timeout, a returning port's frame with the same timestamp as the last granted one leaves after
-  it even when its port is lower (doc/interface.rst, Egress); the bench has no case that hits it.
+- The registered reset copy samples the asynchronously asserted synchronizer output in one flop,
+  which has the rest of the cycle less the reset tree's delay to resolve (doc/plan.rst, Crossings).
+- Mutants: six of the `--seed 2` draw survived release 1.1's bench before the new tests (an
+  equivalent one in the feed order's compare, two that the interface makes unreachable, a fill
+  that starts two cycles early into a bank that ends the same, and two that only a timed or scan
+  netlist run could show). A hand-made mutant that drops the "nothing in the pipeline" term of the
+  feed count is caught by no test, since it shows only with a limit of about 5 cycles.
+- After a timeout or an enable, a returning port's frame with the same timestamp as the last
+  granted one leaves after it even when its port is lower (doc/interface.rst, Egress); the bench
+  has no case that hits it.
 
 ## Tools
 
@@ -167,14 +138,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels
-and on release 1.1's top (signoff/sqm_top_eco.toml, on the patched copy of the sources),
+It runs `signoff lock`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the CI flow (synthesis and global placement of `sqm_port`, failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 6 jobs and an empty HOME, it took 1,927 s on commit d242961, with an ECO
-routing run of 12 threads beside it (1,660 s on a255792, before release 1.1's top was added).
+clean checkout with 6 jobs and an empty HOME, it took 1,927 s on commit d242961, which also ran
+release 1.1's ECO top.
 
 Sign-off, outside CI (hours):
 
@@ -182,23 +152,16 @@ Sign-off, outside CI (hours):
 
 It builds both levels from a clean checkout to GDS through the ECO stage, runs `signoff run` on the
 partition and then the top, and then the project's own checks: `flat-timing`, `clock-tree`,
-`floorplan-targets`, `scan-shift`, `four-state`, `mode-switch-final`, `mode-switch-timed` and
-`mode-switch-top`. Each own check has a `-bad` target that must fail on a planted fault. Run M3
+`floorplan-targets`, `scan-shift`, `four-state`, `mode-switch-final`, `mode-switch-timed`,
+`mode-switch-top` and `stopped-clock-top`. Each own check has a `-bad` target that must fail on a planted fault. Run M3
 ran the steps of that time side by side from a clean checkout in 4 h 30 min, and run M7 in 5 h
 11 min with both release runs (the partition's flow at 8 threads, the top's at 12;
 runs/make_signoff.rst). `make release` then runs `signoff run --release` on both built levels;
 a change that moves the figures is recorded (`SIGNOFF_RECORD=--record`) and committed first.
 
-Release 1.1, after `make signoff` (it starts from release 1.0's final top and its sign-off
-extraction):
-
-    make signoff-eco
-
-It patches and synthesizes the RTL, patches release 1.0's routed top (`eco-patch`), places, clocks,
-routes and streams the ECO (`eco-top-11`), runs `signoff run signoff/sqm_top_eco.toml` and then the
-own checks on the ECO top, the whole-top stopped-clock run on the ECO netlist, and the same run on
-release 1.0's netlist, which must fail. `make release-eco` runs the release bars on the partition and
-the ECO top.
+`make signoff` now builds release 1.1. Release 1.0 and its ECO route to release 1.1 build at
+their own commits: release 1.0 at e109aee (`make signoff`), and the ECO at 1ef723d after
+`make signoff` there (`make signoff-eco`, which patches release 1.0's routed top).
 
 Other targets:
 
@@ -215,12 +178,8 @@ Other targets:
 | `make mode-switch-timed` | the same on the routed partition with its SDF at SS and FF |
 | `make mode-switch-top` | ten rate switches of all eight ports on the top's netlist with eight partition netlists, zero delay (about 21 minutes) |
 | `make mode-switch-top-bad`, `make mode-switch-top-count-bad` | the same bench on a broken rate mux, and on a top netlist whose egress drops a sequence number bit, each of which must fail |
-| `make eco-source` | the copies of rtl/, tb/ and model/ with the release 1.1 patches in build/eco/src |
-| `make eco-synth`, `make eco-patch`, `make eco-patch-bad` | synthesis of the patched RTL, the patch of release 1.0's routed top with its proof, and the proof failing on a broken patch |
-| `make eco-top-11`, `make eco11-place-bad` | the ECO's placement, clock gate, routing and GDS; the placement stage failing on a moved release 1.0 cell |
-| `make picture-eco` | the layout picture of the routed ECO top in runs/ |
-| `make stopped-clock-top`, `make stopped-clock-top-1-0`, `make stopped-clock-top-rtl` | the whole-top stopped-clock run on the ECO netlist, on release 1.0's netlist (must fail) and on the RTL |
-| `make feed-timeout-on-1-0` | the feed_timeout cases on release 1.0's RTL, where the stopped-clock cases must fail |
+| `make mode-switch-limit-bad` | the partition bench on a netlist whose rate mux output rises 0.3 ps late (620.3 ps pulses), which must fail |
+| `make stopped-clock-top`, `make stopped-clock-top-rtl` | the whole-top run with port 0's PCS clock stopped under line-rate traffic on port 4, on the routed netlists and on the RTL |
 | `make model-feed-timeout`, `make model-feed-timeout-bad` | the feed-order model, and its broken copies that must fail |
 | `make assertions`, `make assertions-bad` | the test-and-set engine's latency assertions with their figures, and each on a planted fault |
 
