@@ -84,11 +84,11 @@
       "+test=ab_lossless+fifo_limits",
       "+test=sizes_errors",
       "+test=window",
-      "+test=rx_resets",
+      "+test=rx_resets+rx_reset_split",
       "+test=core_reset",
-      "+test=apb_reset+rate_switch",
+      "+test=apb_reset+rate_switch+counter_withdraw",
       "+test=resets_together",
-      "+test=merge_order",
+      "+test=merge_order+enable_in_frame",
       "+test=review_cases",
       "+test=feed_timeout +rate=fast",
       "+test=feed_timeout +rate=slow"

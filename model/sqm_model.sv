@@ -205,7 +205,8 @@ module sqm_model;
       frames[id].ready = 1;
     endfunction
 
-    // A descriptor that the late test drops after a timeout: counted as late, the window untouched
+    // A descriptor that the late test drops after a timeout or an enable: counted as late, the window
+    // untouched
     function void set_late(int id);
       frames[id].late = 1;
     endfunction

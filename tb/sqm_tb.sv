@@ -271,6 +271,7 @@ module sqm_tb;
   int rx_reset_after_eop [PORTS];
   real rx_reset_time [PORTS];
   real rx_release_time [PORTS];
+  real rx_fall_ns [PORTS];
 
   tx_frame sent[$];
   int sent_index [bit [63:0]];
@@ -3043,6 +3044,7 @@ module sqm_tb;
     endtask
 
 `include "feed_timeout_cases.svh"
+`include "port_event_cases.svh"
 
   endclass
 
@@ -3116,6 +3118,7 @@ module sqm_tb;
       rx_reset_after_eop[p] = -1;
       rx_reset_time[p] = 0.0;
       rx_release_time[p] = 0.0;
+      rx_fall_ns[p] = -1.0;
       fate_floor[p] = FATE_CERTAIN;
       fate_floor_until[p] = -1.0;
       tx_word[p] = 0;
@@ -3130,6 +3133,14 @@ module sqm_tb;
         else
           @(negedge rx_fast_clk[p]);
         bench.rx_step(p);
+
+        // A reset edge that the class code places inside this rx cycle. Verilator takes a write
+        // from class code into the DUT only at the next event, so the pin is driven from here.
+        if (rx_fall_ns[p] >= 0.0 && rx_fall_ns[p] < $realtime + (rx_rate[p] ? SLOW_PERIOD : FAST_PERIOD)) begin
+          #(rx_fall_ns[p] - $realtime);
+          rx_rst_n[p] = 1'b0;
+          rx_fall_ns[p] = -1.0;
+        end
       end
     end
   end
@@ -3237,6 +3248,9 @@ module sqm_tb;
         "merge_order": bench.test_merge_order();
         "review_cases": bench.test_review_cases();
         "feed_timeout": bench.test_feed_timeout();
+        "enable_in_frame": bench.test_enable_in_frame();
+        "counter_withdraw": bench.test_counter_withdraw();
+        "rx_reset_split": bench.test_rx_reset_split();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
       bench.note($sformatf("%0d frames sent, %0d left the egress, %0.1f us simulated", sent.size(),
