@@ -51,6 +51,7 @@ early-top: synth-top-early
 -include flow/checks.mk
 -include flow/handoff.mk
 -include tests/stopped_clock_top.mk
+-include tests/reset_skew.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.

@@ -1,19 +1,19 @@
 name,figure,value
 sqm_port,bench_egress_words_per_cycle,1
 sqm_port,bench_tas_decisions_per_cycle,0.5
-sqm_port,cell_area_um2,2691.25
+sqm_port,cell_area_um2,2674.56
 sqm_port,core_area_um2,4628.04
 sqm_port,die_area_um2,4779.44
 sqm_port,excepted_endpoints,1652
 sqm_port,exceptions,39
-sqm_port,hold_slack_ns,0.003136
+sqm_port,hold_slack_ns,0.002922
 sqm_port,max_delays_ns,2.3079
 sqm_port,period_ns,1.0667
-sqm_port,power_mw,2.68289
-sqm_port,setup_slack_ns,0.057718
-sqm_port,synth_cells,12911
-sqm_port,timed_endpoints,24236
-sqm_port,wire_length_um,69070.3
+sqm_port,power_mw,2.63192
+sqm_port,setup_slack_ns,0.048945
+sqm_port,synth_cells,12919
+sqm_port,timed_endpoints,24248
+sqm_port,wire_length_um,68796.4
 sqm_top,bench_egress_words_per_cycle,1
 sqm_top,bench_tas_decisions_per_cycle,0.5
 sqm_top,cell_area_um2,15377.2

@@ -19,29 +19,37 @@ records and report excerpts are in [runs/](runs/).
 Release 1.1 is what rtl/ now holds: release 1.0 with the feed-order timeout (FEED_HOLD) and three
 mends (a port enabled in traffic is late-tested, a counter read withdrawn by presetn no longer blocks
 later reads, and every domain's synchronous resets take a registered copy of the reset
-synchronizer). It is built by the normal flow as a new run of both levels, run N1, from commit
-65ba4fa on. **Release 1.1 is not signed off yet**: run N1 is in progress, and the table below gives
-what it has measured so far. Release 1.0 (commit e109aee, run M7) remains the signed-off release.
+synchronizer). It is built by the normal flow as a new run of both levels, run N1, at commit
+65ba4fa (flow and RTL; the bench of fec7899). **Release 1.1 is not signed off**: its partition
+passes `signoff run` (SIGNOFF PASS, 27 checks, recorded), and its top is routed, but the top's ECO
+stage stopped in its first routing pass (a crash of OpenROAD's buffer insertion, below), so the top
+has no sign-off run yet. Release 1.0 (commit e109aee, run M7) remains the signed-off release.
 
 ### Release 1.1
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| bench on the RTL | every run passes | 33 of 33 runs of the bench before the three new tests | `signoff run --only ...,bench`, 774cdf6 |
-| partition die area | at most 4,780 um² | 4,825.4 um² on N1's first partition (a row added by the outline's snap), FAIL; the outline now stops at the ceiling | N1 (first partition), 774cdf6; fix 65ba4fa |
-| sign-off verdict, sqm_port | SIGNOFF PASS | not yet: N1's first partition passed every layout and timing check (setup +53.9 ps, hold +2.4 ps), and failed goals (die area, above) and gatesim (a latency assertion at the first clock edge, fixed in 65ba4fa) | N1 (first partition), 774cdf6 |
-| placed top, setup at SS (FAST, ideal clocks) | 0 or more | -10.4 ps at one endpoint (u_merge.frame_ts[9]), after -67.4 ps with the engines' granted-timestamp copies merged by synthesis | N1, 65ba4fa |
-| sign-off verdict, sqm_top | SIGNOFF PASS | not yet run | |
-| mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1's first partition, c5825a5 |
-| mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.7 ps at SS and 618.5 ps at FF at the mux output, fifo_wclk 610.2 ps at SS and 619.6 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1's first partition, c5825a5 |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `--record`; no release run yet | N1, 65ba4fa (bench fec7899) |
+| setup slack, sqm_port (SS, every mode) | 0 or more | +48.9 ps | N1, 65ba4fa |
+| hold slack, sqm_port (FF, SS) | 0 or more | +2.9 ps | N1, 65ba4fa |
+| partition utilization, die area | 58%; at most 4,780 um² | 58.2%; 4,779.4 um² (85.104 x 56.160 um) | N1, 65ba4fa |
+| cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
+| bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 |
+| the three mends, each test failing before the mend | fails on afd3eab, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now | fec7899 |
+| placed top, setup at SS (FAST, ideal clocks) | 0 or more | -10.4 ps at one endpoint (u_merge.frame_ts[9]); the flow's repair after the tree and after global routing met it (+5.4 ps with a 5 ps margin) | N1 (top on the first partition's views), 65ba4fa |
+| top global route | no overflow | 0 overflow, 998,881 um | N1 (top on the first partition's views), 65ba4fa |
+| sign-off verdict, sqm_top | SIGNOFF PASS | not run: the ECO stage's first routing pass crashed in OpenROAD (insertBufferBeforeLoad, a hold cell for scan_out[8]) | N1, 65ba4fa |
+| mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1, 65ba4fa |
+| mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.5 ps at SS and 618.8 ps at FF at the mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1, 65ba4fa |
+| mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
-The three new bench tests, coverage and mutants on the new bench, the top's layout and sign-off
-run, the release runs and the own checks on the new netlists (flat-timing, clock-tree,
-floorplan-targets, scan-shift, four-state, mode-switch-top, stopped-clock-top) are still to come.
-The ECO route to release 1.1 (runs E1 to E7, a functional ECO on release 1.0's routed top) is no
-longer built: the partition changes too, so both levels are laid out again. Its patches and scripts
-stay in eco/ and flow/sqm_top_eco/, outside the build and CI, and run at commit 1ef723d
-(`make signoff-eco`, runs/release_1_1.rst).
+Still to come for release 1.1: the top's ECO stage and sign-off run, the release runs of both levels,
+and the own checks on the new netlists (flat-timing, clock-tree, floorplan-targets, scan-shift,
+four-state, mode-switch-top, stopped-clock-top). The ECO route to release 1.1 (runs E1 to E7, a
+functional ECO on release 1.0's routed top) is no longer built: the partition changes too, so both
+levels are laid out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the
+build and CI, and run at commit 1ef723d (`make signoff-eco`, runs/release_1_1.rst). Run N1's record
+is runs/release_1_1_n1.rst.
 
 ### Release 1.0
 
@@ -96,16 +104,18 @@ four-state and zero-delay mode-switch simulations, the whole top's mode-switch s
 latency assertions and `make handoff` (runs/handoff_m7.rst).
 
 Closed for release 1.1: the specification, the RTL with the feed-order timeout and the three mends,
-the model of the feed order (`make model`), and the bench on the RTL (33 runs before the new tests).
+the model of the feed order (`make model`), the bench on the RTL with the three new tests, and the
+partition's layout with SIGNOFF PASS (run N1).
 
 Open (`signoff/pending` and the records):
 
-- Release 1.1's layout: run N1 builds both levels again from rtl/, and neither level has its
-  sign-off run on the final layout yet (Status above).
+- Release 1.1's top: N1's ECO stage crashed in its first routing pass, inside OpenROAD's
+  insert_buffer for a hold cell (scan_out[8], two HB4xp67), so the top has no ECO database and no
+  sign-off run (Status above). Neither level has had its release run.
 - The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
   half FAST period, 620.6 ps, on every FAST cycle, because the clock path's rising and falling
-  delays differ: on N1's first partition 618.7 ps at SS and 618.5 ps at FF at the mux output, and
-  fifo_wclk 610.2 ps at SS and 619.6 ps at FF. No switch makes a pulse shorter than the steady
+  delays differ: on N1's partition 618.5 ps at SS and 618.8 ps at FF at the mux output, and
+  fifo_wclk 609.4 ps at SS and 620.0 ps at FF. No switch makes a pulse shorter than the steady
   clock's, and no frame is lost. It waits for a re-layout of the partition's clock path.
 - The sign-off DRC deck runs on a draw of the windows (release 1.0's top: 173 of 861); the others
   were not run.
@@ -153,7 +163,7 @@ Sign-off, outside CI (hours):
 It builds both levels from a clean checkout to GDS through the ECO stage, runs `signoff run` on the
 partition and then the top, and then the project's own checks: `flat-timing`, `clock-tree`,
 `floorplan-targets`, `scan-shift`, `four-state`, `mode-switch-final`, `mode-switch-timed`,
-`mode-switch-top` and `stopped-clock-top`. Each own check has a `-bad` target that must fail on a planted fault. Run M3
+`mode-switch-top` and `stopped-clock-top`. Each own check but stopped-clock-top has a `-bad` target that must fail on a planted fault (stopped-clock-top failed on release 1.0's netlist at 1ef723d). Run M3
 ran the steps of that time side by side from a clean checkout in 4 h 30 min, and run M7 in 5 h
 11 min with both release runs (the partition's flow at 8 threads, the top's at 12;
 runs/make_signoff.rst). `make release` then runs `signoff run --release` on both built levels;
@@ -179,6 +189,7 @@ Other targets:
 | `make mode-switch-top` | ten rate switches of all eight ports on the top's netlist with eight partition netlists, zero delay (about 21 minutes) |
 | `make mode-switch-top-bad`, `make mode-switch-top-count-bad` | the same bench on a broken rate mux, and on a top netlist whose egress drops a sequence number bit, each of which must fail |
 | `make mode-switch-limit-bad` | the partition bench on a netlist whose rate mux output rises 0.3 ps late (620.3 ps pulses), which must fail |
+| `make reset-skew`, `make reset-skew-before` | the bench's rx_reset_split run with 500 ps of reset skew bound into every frame writer (tb/reset_skew.sv) on rtl/, which must pass, and on afd3eab's RTL, which must fail |
 | `make stopped-clock-top`, `make stopped-clock-top-rtl` | the whole-top run with port 0's PCS clock stopped under line-rate traffic on port 4, on the routed netlists and on the RTL |
 | `make model-feed-timeout`, `make model-feed-timeout-bad` | the feed-order model, and its broken copies that must fail |
 | `make assertions`, `make assertions-bad` | the test-and-set engine's latency assertions with their figures, and each on a planted fault |
