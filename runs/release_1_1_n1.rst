@@ -131,6 +131,7 @@ swaps ran, and the first routing pass crashed inside OpenROAD while it inserted 
     6# odb::dbNet::insertBufferBeforeLoad(...)
     7# rsz::Resizer::insertBufferBeforeLoad(...)
 
-The crash came at the hold cells for the port scan_out[8], the first hold miss on a top-level output
-in these lists; release 1.0's runs never listed one. Its cause was not analysed in this run, and the
-top has no ECO database and no sign-off run yet.
+The crash came at the hold cells for the output port scan_out[8], which the stage puts in front of
+the port's driver with ``insert_buffer -load_pins``. The cause inside OpenROAD was not analysed. The
+stage now puts a port's hold cells after its driver, on the port's net, as its scan-out repeaters
+already are (commit after 2dd8233), and the ECO stage was started again from its functional swaps.
