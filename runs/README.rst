@@ -358,6 +358,24 @@ unless a row says otherwise.
      - 0
      - 0 (router, 13 passes, 54.5 min)
      - 4,924 logic cells added, 965 removed by the patch, 367 resized, 44 of those moved
+   * - N1
+     - sqm_port
+     - signoff run on the ECO stage's route (release 1.1 from rtl/)
+     - +48.9 ps (SS, every mode)
+     - 0
+     - +2.9 ps
+     - 0
+     - 0
+     - 85.104 x 56.160 um, 58.2% utilization, 12,919 cells
+   * - N1
+     - sqm_top
+     - placed (on the first partition's views); routed; ECO stage stopped in its first pass
+     - -10.4 ps at placement (ideal clocks), +5.4 ps after the repair at global routing (flow's own)
+     - -10.4 ps at placement
+     - not read
+     - 0
+     - not read
+     - 401.76 x 200.88 um
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -393,6 +411,9 @@ Runs that decided something have a record:
   the clean build whose figures the README gives.
 - ``release_1_1.rst``: release 1.1's ECO, its netlist patch, runs E1 and E2, the partition's
   release run and checksums, runs E3 to E7, and the side-by-side own checks.
+- ``release_1_1_n1.rst``: run N1, release 1.1 built from rtl/ by the normal flow: the partition's
+  die area over the ceiling and its fix, the merged granted-timestamp register on the first top
+  placement, the partition's SIGNOFF PASS, and the ECO stage's stop.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 
@@ -400,4 +421,4 @@ Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.
 ``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),
 ``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7, written by ``make picture-eco``) and ``sqm_top_routed.png`` (M5),
 the last three written by ``make pictures``. ``signoff.csv`` holds the figures that ``signoff run
---record`` wrote: the partition's from P5, the top's from M7.
+--record`` wrote: the partition's from N1, the top's from M7.
