@@ -131,7 +131,21 @@ swaps ran, and the first routing pass crashed inside OpenROAD while it inserted 
     6# odb::dbNet::insertBufferBeforeLoad(...)
     7# rsz::Resizer::insertBufferBeforeLoad(...)
 
-The crash came at the hold cells for the output port scan_out[8], which the stage puts in front of
-the port's driver with ``insert_buffer -load_pins``. The cause inside OpenROAD was not analysed. The
-stage now puts a port's hold cells after its driver, on the port's net, as its scan-out repeaters
-already are (commit after 2dd8233), and the ECO stage was started again from its functional swaps.
+The stage was started again with a port's hold cells put after the port's driver, on the port's net,
+as the scan-out repeaters are (3d1388d). It crashed again at the same point, this time in
+insertBufferAfterDriver, while it created the new net:
+
+.. code-block:: text
+
+   [INFO FLW-0812] Hold scan_out[8]: -39.0 ps, 2 x HB4xp67_ASAP7_75t_R
+   Signal 11 received
+    2# odb::dbTable<odb::_dbNet, 128u>::create()
+    4# odb::dbInsertBuffer::createNewFlatNet(...)
+    6# odb::dbNet::insertBufferAfterDriver(...)
+
+So both crashes come after scan_out[8]'s two cells are in, at the next endpoint of the merged list,
+the port scan_out[0] (-30.3 ps in shift at FF), and not at scan_out[8] itself. The change did not
+help and was taken back. The cause inside OpenROAD was not found in this run, and the top has no ECO
+database and no sign-off run. The hold lists of the first pass held five endpoints under 0 ps in
+shift (two top scan-out ports, u_apb.u_fill_sync.meta[3], a gap counter's scan input and three
+counter_value bits at FF) and none in the functional mode.

@@ -325,21 +325,8 @@ dict for {endpoint slack} $hold_misses {
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   for {set k 0} {$k < $cells} {incr k} {
-    if {$bterm ne "NULL"} {
-      # At an output port the cells go in after the port's driver, as the scan-out repeaters do:
-      # insert_buffer with -load_pins in front of that driver crashed OpenROAD (run N1, scan_out[8])
-      set iterm [[$bterm getNet] getFirstOutput]
-      set out [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set source [$iterm getInst]
-      set source_held [$source isDoNotTouch]
-      $source setDoNotTouch 0
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $out] \
-        -location $location -buffer_name eco_hold -net_name eco_hold_net
-      $source setDoNotTouch $source_held
-    } else {
-      insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
-        -location $location -buffer_name eco_hold -net_name eco_hold_net
-    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects $load] -load_pins $load \
+      -location $location -buffer_name eco_hold -net_name eco_hold_net
     incr hold_inserted
   }
   $inst setDoNotTouch $held

@@ -38,7 +38,7 @@ has no sign-off run yet. Release 1.0 (commit e109aee, run M7) remains the signed
 | the three mends, each test failing before the mend | fails on afd3eab, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now | fec7899 |
 | placed top, setup at SS (FAST, ideal clocks) | 0 or more | -10.4 ps at one endpoint (u_merge.frame_ts[9]); the flow's repair after the tree and after global routing met it (+5.4 ps with a 5 ps margin) | N1 (top on the first partition's views), 65ba4fa |
 | top global route | no overflow | 0 overflow, 998,881 um | N1 (top on the first partition's views), 65ba4fa |
-| sign-off verdict, sqm_top | SIGNOFF PASS | not run: the ECO stage's first routing pass crashed in OpenROAD (insertBufferBeforeLoad, a hold cell for scan_out[8]) | N1, 65ba4fa |
+| sign-off verdict, sqm_top | SIGNOFF PASS | not run: the ECO stage's first routing pass crashed in OpenROAD's buffer insertion at the hold cells of the output ports (after scan_out[8], at scan_out[0]) | N1, 65ba4fa |
 | mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1, 65ba4fa |
 | mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.5 ps at SS and 618.8 ps at FF at the mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
@@ -110,8 +110,10 @@ partition's layout with SIGNOFF PASS (run N1).
 Open (`signoff/pending` and the records):
 
 - Release 1.1's top: N1's ECO stage crashed in its first routing pass, inside OpenROAD's
-  insert_buffer for a hold cell (scan_out[8], two HB4xp67), so the top has no ECO database and no
-  sign-off run (Status above). Neither level has had its release run.
+  insert_buffer while it created a hold cell's net, at the output port scan_out[0] just after the
+  two cells of scan_out[8] went in (twice, with the cells before and after the port's driver), so
+  the top has no ECO database and no sign-off run (Status above, runs/release_1_1_n1.rst). Neither
+  level has had its release run.
 - The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
   half FAST period, 620.6 ps, on every FAST cycle, because the clock path's rising and falling
   delays differ: on N1's partition 618.5 ps at SS and 618.8 ps at FF at the mux output, and
