@@ -149,3 +149,10 @@ help and was taken back. The cause inside OpenROAD was not found in this run, an
 database and no sign-off run. The hold lists of the first pass held five endpoints under 0 ps in
 shift (two top scan-out ports, u_apb.u_fill_sync.meta[3], a gap counter's scan input and three
 counter_value bits at FF) and none in the functional mode.
+
+A stand-alone session on the functional swaps' database (eco_swap/6_final.odb) with the same
+libraries and constraints put two HB4xp67 in front of the drivers of scan_out[8] and then of
+scan_out[0], with and without ``global_route -start_incremental``, and did not crash. The crash
+therefore needs what the routing session does before its hold cells (26 scan-out repeaters, the
+trunk nets made clock nets, the heads' inputs moved, the first two hold endpoints' cells); which of
+these was not narrowed down in this run.
