@@ -41,11 +41,12 @@ has no sign-off run yet. Release 1.0 (commit e109aee, run M7) remains the signed
 | sign-off verdict, sqm_top | SIGNOFF PASS | not run: the ECO stage's first routing pass crashed in OpenROAD's buffer insertion at the hold cells of the output ports (after scan_out[8], at scan_out[0]) | N1, 65ba4fa |
 | mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1, 65ba4fa |
 | mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.5 ps at SS and 618.8 ps at FF at the mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1, 65ba4fa |
+| mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
 Still to come for release 1.1: the top's ECO stage and sign-off run, the release runs of both levels,
-and the own checks on the new netlists (flat-timing, clock-tree, floorplan-targets, scan-shift,
-four-state, mode-switch-top, stopped-clock-top). The ECO route to release 1.1 (runs E1 to E7, a
+and the own checks on the final netlists (flat-timing, clock-tree, floorplan-targets, scan-shift,
+four-state, stopped-clock-top, and mode-switch-top again after the ECO stage). The ECO route to release 1.1 (runs E1 to E7, a
 functional ECO on release 1.0's routed top) is no longer built: the partition changes too, so both
 levels are laid out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the
 build and CI, and run at commit 1ef723d (`make signoff-eco`, runs/release_1_1.rst). Run N1's record
@@ -155,8 +156,8 @@ the CI flow (synthesis and global placement of `sqm_port`, failing on an unconst
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 6 jobs and an empty HOME, it took 1,927 s on commit d242961, which also ran
-release 1.1's ECO top.
+clean checkout with 6 jobs and an empty HOME, it took 1,408 s on commit 2dd8233, beside layout
+runs (1,927 s on d242961, which also ran release 1.1's ECO top).
 
 Sign-off, outside CI (hours):
 
