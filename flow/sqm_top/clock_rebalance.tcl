@@ -67,6 +67,10 @@ proc clock_rebalance {block} {
           $iterm connect $input
         }
       }
+      # A chain loses its cells from the head's end, so the output net of this cell can be the
+      # input net that the cell after it returned: it leaves the list before it is destroyed,
+      # since any later write to a destroyed net corrupts the database's free list
+      set touched [lsearch -all -inline -not -exact $touched $output]
       odb::dbInst_destroy $cell
       odb::dbNet_destroy $output
       if {$input ni $touched} {
