@@ -52,6 +52,7 @@ early-top: synth-top-early
 -include flow/handoff.mk
 -include tests/stopped_clock_top.mk
 -include tests/reset_skew.mk
+-include tests/reset_at_pop.mk
 
 # Sign-off
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the figures.

@@ -84,7 +84,7 @@
       "+test=ab_lossless+fifo_limits",
       "+test=sizes_errors",
       "+test=window",
-      "+test=rx_resets+rx_reset_split",
+      "+test=rx_resets+rx_reset_split+reset_at_pop",
       "+test=core_reset",
       "+test=apb_reset+rate_switch+counter_withdraw",
       "+test=resets_together",

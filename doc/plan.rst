@@ -616,9 +616,12 @@ that exists:
 3. Else the timestamp of the port's descriptor FIFO head, seen through the show-ahead read.
 4. Else the partition's time bound (section Time bound).
 
-The last two count only while the port is active. A port that is disabled or in reset has no bound
-unless it still holds verdicts or descriptors in the pipeline, because those frames are committed
-and will be sent. An active port with none of the four is unbounded and counts as older than any
+The last one counts only while the port is active. A port that is disabled or in reset has no bound
+unless it still holds verdicts, descriptors in the pipeline or a descriptor head, because those
+frames are committed. The head counts for an inactive port too, since a head popped in the cycle in
+which the port becomes inactive enters the pipeline only in the next cycle; without it the port
+would have no bound for that cycle, and a younger frame of another port could be granted ahead of
+it. An inactive port's other heads are popped at once or flushed within a cycle. An active port with none of the four is unbounded and counts as older than any
 timestamp, so it holds back every other port.
 
 A passed head leaves when its timestamp is older than the bound of every other port that has one,
@@ -743,7 +746,8 @@ Late test
 
 While p is left out of its feed or of the merge, frames of other ports younger than p's next frame
 can be granted. The same holds while p is inactive (its PORT_ENABLE bit 0, or in rx reset), because
-an inactive port's descriptor heads and partition bound do not count in the merge. The merge
+an inactive port's partition bound does not count in the merge, and its descriptor heads count
+only until they are popped. The merge
 therefore keeps the timestamp of the newest frame that it granted (G, loaded from the registered
 grant a cycle after it) and whether it has granted any frame since the core reset. G is made at the
 east end of the block, so each engine tests against a copy that is one cycle older. Each port has a
@@ -1857,8 +1861,9 @@ it. Which frames are ignored around the hold is given in the interface document,
 reasons.
 
 At the top, the port counts as in reset from the core reset or its own reset until its release has
-passed a two-stage synchronizer into core_clk. In that time it bounds the merge only with the verdicts
-and pipeline descriptors that it already has, and the feed's other port is not held by it. A
+passed a two-stage synchronizer into core_clk. In that time it bounds the merge only with the verdicts,
+pipeline descriptors and descriptor head that it already has, and the feed's other port is not held
+by it. A
 descriptor that the top pops while it sees the reset is dropped and counted in cnt_disabled. Whether
 a given unpopped descriptor is flushed by the partition or popped and counted as disabled by the top
 depends on the two synchronizers, and either is correct. A counter read from the port is answered

@@ -182,7 +182,9 @@ module fifo_read #(
 
   // Port bound
   // Oldest first: queue head, test-and-set pipeline, descriptor head, partition bound. An
-  // inactive port still bounds with the frames it has committed.
+  // inactive port still bounds with the frames it has committed and with its descriptor head: a
+  // head popped in the cycle in which the port becomes inactive is in the pipeline only from the
+  // next cycle, so without it the port would have no bound for that cycle.
   always_comb begin
     bound_present = 1'b1;
     bound_unbounded = 1'b0;
@@ -193,10 +195,10 @@ module fifo_read #(
       bound_value = head_ts_next;
     end else if (inflight_valid) begin
       bound_value = inflight_ts;
-    end else if (!port_active) begin
-      bound_present = 1'b0;
     end else if (desc_valid) begin
       bound_value = desc_ts;
+    end else if (!port_active) begin
+      bound_present = 1'b0;
     end else if (bound_valid) begin
       bound_value = bound_ts;
     end else begin

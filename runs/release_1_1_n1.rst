@@ -117,8 +117,8 @@ sign-off run passed with the final bench:
 Its timed mode-switch run still misses 620.6 ps on every FAST cycle (618.5 ps at SS and 618.8 ps at
 FF at the rate mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF), as release 1.0's did.
 
-Top: the ECO stage stopped
-==========================
+Top: the ECO stage
+==================
 
 The top was built again on the new views and routed (commit 65ba4fa). The ECO stage's functional
 swaps ran, and the first routing pass crashed inside OpenROAD while it inserted hold cells:
@@ -155,4 +155,19 @@ libraries and constraints put two HB4xp67 in front of the drivers of scan_out[8]
 scan_out[0], with and without ``global_route -start_incremental``, and did not crash. The crash
 therefore needs what the routing session does before its hold cells (26 scan-out repeaters, the
 trunk nets made clock nets, the heads' inputs moved, the first two hold endpoints' cells); which of
-these was not narrowed down in this run.
+these was not narrowed down in that session.
+
+Cause: a destroyed net written to
+---------------------------------
+
+The crash was in the routing session's own script. In the first pass, ``clock_rebalance.tcl`` takes
+delay cells off the end of each column head's chain and returns the nets in front of them to be
+routed again. Where a head lost two cells (core_clk_column_0_flops, 2 of 10), the first removal
+returned the net between the two cells, and the second removal destroyed that same net while it
+stayed on the list. ``eco_route.tcl`` then made every returned net a clock net (``setSigType``), a
+write into a destroyed net's memory, which broke the database's list of free net slots. The six
+removals had freed six slots; the six nets of the first three hold endpoints took them, and the
+seventh net, the first of scan_out[0], crashed in ``dbTable<_dbNet>::create``. That is why the
+stand-alone session, which moved no head, ran clean. A destroyed net now leaves the list before it
+is destroyed (commit 55d5f28), and the first pass then ran through its hold cells (215 at 211
+endpoints), its repeaters and its repair.

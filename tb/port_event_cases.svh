@@ -1,4 +1,5 @@
-// Port events: an enable during a frame, a withdrawn counter read, a split rx reset
+// Port events: an enable during a frame, a withdrawn counter read, a split rx reset, an rx reset
+// seen at a pop
 
     // Port 0 enabled while its frame is in reception, after younger frames of port 1 have left.
     // Variant 0 ends the frame between the command and STATUS[0] clearing, variant 1 after it.
@@ -233,4 +234,40 @@
       checkpoint("split rx reset with committed frames waiting", 300, 8'h11, 16'h0003);
       expect_seen(probe, "frame of port 0 after a split rx reset");
       case_done("rx reset split across the frame writer's flops", errors_before);
+    endtask
+
+    // An rx reset of port 2 that the top first sees around the cycle in which it pops the port's
+    // committed head, while a younger frame of port 7 (feed 3) waits for that head's bound. The
+    // head may leave or be flushed, but if it leaves it must leave first. The reset's start is swept
+    // from the head's EOP in steps of 0.37 ns, so that over 64 steps it meets every phase of the
+    // pop and of the core_clk synchronizer.
+    task test_reset_at_pop();
+      int errors_before;
+      int head_seen;
+      init_dut(48'h0000_0F0A_0000_0000);
+      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
+      errors_before = error_count;
+      head_seen = 0;
+      for (int k = 0; k < 64; k++) begin
+        tx_frame head;
+        tx_frame younger;
+        real t;
+        t = $realtime + 20.0;
+        head = send_number(2, next_number[2], 256, t);
+        next_number[2]++;
+        younger = send_number(7, next_number[3], 64, t + 6.0);
+        next_number[3]++;
+        while (head.eop_ns < 0.0)
+          #0.5;
+        #(0.37 * real'(k));
+        rx_reset_now(2, 24.0);
+        mark_port(2, $realtime - 300.0, $realtime + 100.0, FATE_RESET);
+        quiesce(150);
+        expect_seen(younger, $sformatf("port 7's frame at step %0d", k));
+        if (head.id >= 0 && u_model.state.seen_of(head.id) != 0)
+          head_seen++;
+      end
+      note($sformatf("rx reset at a pop: %0d of 64 heads left the egress, the others were flushed", head_seen));
+      checkpoint("rx reset seen at the pop of the port's head", 300);
+      case_done("rx reset seen at the pop of the port's head", errors_before);
     endtask

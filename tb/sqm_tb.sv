@@ -1950,7 +1950,9 @@ module sqm_tb;
       feed_stream(0, 2'b11, work_id[0], next_number[0], 1, 6, 64, 256, $realtime + 10.0, 0.8, 200.0, FATE_CERTAIN,
                   end_ns);
       next_number[0] += 6;
-      while (tx_busy(0))
+      // Port 4 carries the B copies 200 ns later. Until each has arrived, port 0's head can wait
+      // for it in the feed order, and a head still unpopped at the reset is flushed, as specified.
+      while (tx_busy(0) || tx_busy(4))
         #5.0;
       #60.0;
       rx_reset_now(0, 24.0);
@@ -3251,6 +3253,7 @@ module sqm_tb;
         "enable_in_frame": bench.test_enable_in_frame();
         "counter_withdraw": bench.test_counter_withdraw();
         "rx_reset_split": bench.test_rx_reset_split();
+        "reset_at_pop": bench.test_reset_at_pop();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
       bench.note($sformatf("%0d frames sent, %0d left the egress, %0.1f us simulated", sent.size(),
