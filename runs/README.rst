@@ -376,6 +376,26 @@ unless a row says otherwise.
      - 0
      - not read
      - 401.76 x 200.88 um
+   * - N1
+     - sqm_top
+     - signoff run after the ECO stage (the clock rebalance mend of 55d5f28): SIGNOFF FAIL (gatesim,
+       clocks, levels)
+     - +11.9 ps (SS, fast and slow)
+     - 0
+     - +12.0 ps (FF)
+     - 0
+     - 0 (sign-off DRC on its windows)
+     - 401.76 x 200.88 um, 77.8% utilization, 88,973 cells
+   * - N2
+     - sqm_top
+     - built again from 25eb55b (an inactive port's descriptor head bounds the merge) on N1's
+       partition; running at this commit
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - not read yet
+     - 401.76 x 200.88 um
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -413,12 +433,16 @@ Runs that decided something have a record:
   release run and checksums, runs E3 to E7, and the side-by-side own checks.
 - ``release_1_1_n1.rst``: run N1, release 1.1 built from rtl/ by the normal flow: the partition's
   die area over the ceiling and its fix, the merged granted-timestamp register on the first top
-  placement, the partition's SIGNOFF PASS, and the ECO stage's stop.
+  placement, the partition's SIGNOFF PASS, the ECO stage's crash and its cause in the clock
+  rebalance script, the top's failed sign-off run, the RTL defect behind its gate-level failure and
+  the test for it, the own checks on N1, and run N2.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
-``sqm_top_placed.png`` (P1, T2), ``sqm_port_routed.png`` (P5; M3's came out the same),
-``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7, written by ``make picture-eco``) and ``sqm_top_routed.png`` (M5),
-the last three written by ``make pictures``. ``signoff.csv`` holds the figures that ``signoff run
+``sqm_top_placed.png`` (P1, T2), ``sqm_port_p5_routed.png`` (P5; M3's came out the same),
+``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7,
+written by ``make picture-eco``), ``sqm_top_m7_routed.png`` (M7), and ``sqm_port_routed.png`` and
+``sqm_top_routed.png`` (N1, after the ECO stage), the last five written by ``make pictures`` (the
+older ones under the names of their runs since). ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote: the partition's from N1, the top's from M7.

@@ -145,8 +145,7 @@ insertBufferAfterDriver, while it created the new net:
 
 So both crashes come after scan_out[8]'s two cells are in, at the next endpoint of the merged list,
 the port scan_out[0] (-30.3 ps in shift at FF), and not at scan_out[8] itself. The change did not
-help and was taken back. The cause inside OpenROAD was not found in this run, and the top has no ECO
-database and no sign-off run. The hold lists of the first pass held five endpoints under 0 ps in
+help and was taken back. The cause was not found then (it is given below), and the stage was left. The hold lists of the first pass held five endpoints under 0 ps in
 shift (two top scan-out ports, u_apb.u_fill_sync.meta[3], a gap counter's scan input and three
 counter_value bits at FF) and none in the functional mode.
 
@@ -171,3 +170,119 @@ seventh net, the first of scan_out[0], crashed in ``dbTable<_dbNet>::create``. T
 stand-alone session, which moved no head, ran clean. A destroyed net now leaves the list before it
 is destroyed (commit 55d5f28), and the first pass then ran through its hold cells (215 at 211
 endpoints), its repeaters and its repair.
+
+ECO stage completed
+-------------------
+
+``make eco-top`` from the routed base, with the mend, took 104 minutes at 12 threads:
+
+* Functional swaps: none needed.
+* First pass: hold lists of 4, 20 and 211 endpoints under 12 ps in shift at SS, TT and FF, 1 and
+  165 in the functional mode at TT and FF; 26 scan-out repeaters, 5 head inputs moved, 215 hold
+  cells at 211 endpoints, 97 repeaters into partition inputs, 922 nets routed again. Its first
+  routing session stopped on a pin without an access point (the scan input of
+  u_fifo_read[0].u_reader.second_ts[6], beside the hold cell of its D input); the second session
+  routed that net too and ended clean.
+* Second pass: hold lists of 13, 26 and 68 endpoints in shift, 25 and 63 in the functional mode,
+  one under 0 ps (u_apb.u_ack_sync.meta[0], -2.4 ps in shift at FF); 68 hold cells, 168 nets routed
+  again.
+
+Sign-off run of the top: gate-level order error
+===============================================
+
+``signoff run signoff/sqm_top.toml -j 10 --record`` on N1's top (2,133 s) failed three checks
+(excerpt: ``excerpts/sqm_top_n1_signoff_verdict.txt``):
+
+.. code-block:: text
+
+   FAIL  gatesim      23 of 24 items passed, 614 s
+           fail final/test=rx_resets+rx_reset_split: fails from seed1, seed2, seed3, ones: BENCH FAIL
+           ... [1538.005 ns] ERROR rx_resets: order: port 2 ts 03330000059b left after port 7 ts 03330000059d
+   FAIL  clocks       18 of 21 items passed, 2118 s
+           fail slew/fast/TT: 68.503 ps (at most 60), u_tas[1].u_engine.top_seq[30]$_DFFE_PP_/CLK; 2 of 18852 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail sqm_port: build/signoff/sqm_port/report.json says PASS, but changed since: rtl/fifo_read.sv
+   SIGNOFF FAIL sqm_top (not signed off): 26 passed; failed: gatesim, clocks, levels
+
+The levels failure comes from the mend below, written into the checkout while the run went on. The
+clock slew miss is a flop hung directly on a level-6 net of core_clk_column_1_flops's tree
+(clknet_6_2__leaf_core_clk_column_1_flops, a BUFx8 driving two leaf buffers and that flop) and was
+not looked into further, since the top is built again. Its other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sqm_top, N1)
+     - Release 1.0 (M7)
+     - N1
+   * - setup slack (SS, fast and slow)
+     - +14.6 ps
+     - +11.9 ps
+   * - hold slack (FF; SS)
+     - +11.2 ps
+     - +12.0 ps; +17.6 ps
+   * - synthesized cells
+     - 85,729
+     - 88,973
+   * - cell area, utilization
+     - 15,377 um²
+     - 15,881 um², 77.8%
+   * - wire
+     -
+     - 812,054 um
+   * - power; IR drop
+     - 227.2 mW; 1.39%
+     - 227.6 mW; 1.39%
+   * - core_clk latency, skew (signoff's figures)
+     -
+     - 871.4 ps, 98.8 ps
+
+The figures were written to runs/signoff.csv by ``--record`` and taken out again, since the run
+failed; the csv keeps M7's top and N1's partition.
+
+Cause of the order error
+------------------------
+
+The gate-level runs draw other frames than the RTL run, since the netlist's start-up differs, and
+the failing frames could be traced in the RTL too: ``+seed=23`` of rx_resets on rtl/ failed the
+same way (port 2's ts 0x526 after port 7's 0x52e), and a per-cycle print of the top's bound and
+merge signals showed:
+
+.. code-block:: text
+
+   1390.712 ns  port 2 active, descriptor head ts 0x526, bound 0x526
+   1391.778 ns  rx reset first seen: port_active 0, the head popped in this cycle, bound absent
+   1392.844 ns  the head in the test-and-set pipeline (inflight), bound 0x526 again
+   1396.042 ns  port 7 (key 0x52e) granted: the merge tree decided on the cycle without port 2
+   1401.372 ns  port 2's frame 0x526 granted after it
+
+A port that becomes inactive bounds the merge only with its verdict queue and the descriptors in
+the test-and-set pipeline. A head popped in the cycle in which the rx reset is first seen is in
+neither: it enters the pipeline only in the next cycle, and the descriptor head did not count for
+an inactive port. That one cycle without a bound let the merge grant a younger frame. Release 1.0's
+fifo_read has the same order of cases. The head now counts for an inactive port too (commit
+25eb55b): a disabled port's heads are popped at once, and an rx reset flushes the others a cycle
+after it is seen, so the change holds no frame back for longer than that.
+
+The test ``reset_at_pop`` (chained onto the rx_resets run in both designs) sends a 256-byte frame on
+port 2 and a younger 64-byte frame on port 7, and starts port 2's rx reset 0 to 23.3 ns after the
+head's EOP in 64 steps of 0.37 ns. On 55d5f28's RTL it fails with three order errors
+(``make reset-at-pop-before``); on 25eb55b's it passes, 38 of the 64 heads leaving and the rest
+flushed (``make reset-at-pop``). The twelve sign-off bench runs and seeds 2 to 40 of rx_resets,
+resets_together and reset_at_pop then passed on the new RTL (a scratch build, not a committed
+target).
+
+The seed sweep found a bench weakness too: with ``+seed=25``, rx_resets' case of passed frames
+waiting at port 0's reset failed its own check (a frame of port 0 lost) while the model allowed the
+loss. Port 0's last head still waited for its B copy in the feed order at the reset and was flushed,
+as the plan specifies for unpopped descriptors. The case now waits for port 4's copies as well
+before the reset.
+
+Own checks on N1's top
+----------------------
+
+Run on the ECO netlists (``build/sqm_top/.../eco/6_final.v``) beside the sign-off run: scan-shift
+passed (22 of 22 chains: partition 2 of 2, top 20 of 20), four-state passed (76 control outputs, 0
+unknown), stopped-clock-top passed. flat-timing, clock-tree and floorplan-targets were not run on
+N1, since its RTL is superseded.
+

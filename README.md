@@ -7,7 +7,7 @@ in ASAP7 as eight copies of one hardened port partition (`sqm_port`: FCS check, 
 counters, descriptor FIFO) and a top (`sqm_top`: 16 frame FIFO macros, 4 bitmap banks, the
 test-and-set engines, the timestamp merge, the read spine, the egress and the APB registers).
 
-<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run M7)" width="600">
+<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run N1, after its ECO stage)" width="600">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
@@ -16,41 +16,53 @@ records and report excerpts are in [runs/](runs/).
 
 ## Status
 
-Release 1.1 is what rtl/ now holds: release 1.0 with the feed-order timeout (FEED_HOLD) and three
-mends (a port enabled in traffic is late-tested, a counter read withdrawn by presetn no longer blocks
-later reads, and every domain's synchronous resets take a registered copy of the reset
-synchronizer). It is built by the normal flow as a new run of both levels, run N1, at commit
-65ba4fa (flow and RTL; the bench of fec7899). **Release 1.1 is not signed off**: its partition
-passes `signoff run` (SIGNOFF PASS, 27 checks, recorded), and its top is routed, but the top's ECO
-stage stopped in its first routing pass (a crash of OpenROAD's buffer insertion, below), so the top
-has no sign-off run yet. Release 1.0 (commit e109aee, run M7) remains the signed-off release.
+Release 1.1 is what rtl/ now holds: release 1.0 with the feed-order timeout (FEED_HOLD) and four
+mends (a port enabled in traffic is late-tested; a port's descriptor head bounds the merge while
+the port is inactive, so that an rx reset seen in the cycle of a pop leaves no cycle without a
+bound; a counter read withdrawn by presetn no longer blocks later reads; every domain's synchronous
+resets take a registered copy of the reset synchronizer). **Release 1.1 is not signed off.** Release
+1.0 (commit e109aee, run M7) remains the signed-off release.
+
+- Run N1 (commit 65ba4fa, bench fec7899) built both levels. Its partition passes `signoff run`
+  with `--record` (27 checks) and with `--release` (SIGNOFF PASS, 28 checks). Its top went through
+  the ECO stage once a fault in the stage's own clock rebalance script was mended (55d5f28), and its
+  sign-off run failed: the gate-level run of rx_resets sent a frame of port 2 after a younger one of
+  port 7, two clock pins at TT had 68.5 ps of slew against 60 ps, and the levels check saw an RTL
+  file changed during the run. The order error is an RTL defect, found in the RTL with another seed
+  and mended at commit 25eb55b (runs/release_1_1_n1.rst).
+- Run N2 builds the top again from 25eb55b on N1's partition, whose netlist the mend does not
+  change (fifo_read is a top module). **At this commit N2 is still running and has no result**; the
+  partition's sign-off run on 25eb55b's sources is running beside it.
 
 ### Release 1.1
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `--record`; no release run yet | N1, 65ba4fa (bench fec7899) |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `--record`; SIGNOFF PASS, 28 checks, `--release` | N1, 65ba4fa (bench fec7899); release run from 1017222's checkout |
 | setup slack, sqm_port (SS, every mode) | 0 or more | +48.9 ps | N1, 65ba4fa |
 | hold slack, sqm_port (FF, SS) | 0 or more | +2.9 ps | N1, 65ba4fa |
 | partition utilization, die area | 58%; at most 4,780 um² | 58.2%; 4,779.4 um² (85.104 x 56.160 um) | N1, 65ba4fa |
 | cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
-| bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 |
-| the three mends, each test failing before the mend | fails on afd3eab, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now | fec7899 |
-| placed top, setup at SS (FAST, ideal clocks) | 0 or more | -10.4 ps at one endpoint (u_merge.frame_ts[9]); the flow's repair after the tree and after global routing met it (+5.4 ps with a 5 ps margin) | N1 (top on the first partition's views), 65ba4fa |
-| top global route | no overflow | 0 overflow, 998,881 um | N1 (top on the first partition's views), 65ba4fa |
-| sign-off verdict, sqm_top | SIGNOFF PASS | not run: the ECO stage's first routing pass crashed in OpenROAD's buffer insertion at the hold cells of the output ports (after scan_out[8], at scan_out[0]) | N1, 65ba4fa |
+| bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 (before reset_at_pop) |
+| the mends, each test failing before the mend | fails before, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now; reset_at_pop fails on 55d5f28's RTL with three order errors and passes now (`make reset-at-pop-before`, `make reset-at-pop`) | fec7899, 25eb55b |
+| sign-off verdict, sqm_top | SIGNOFF PASS | N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2: not run yet | N1 (ECO stage with 55d5f28's mend) |
+| setup, hold slack, sqm_top (N1) | 0 or more | +11.9 ps (SS); +12.0 ps (FF), +17.6 ps (SS) | N1 |
+| top die area and aspect (N1) | at most 80,706 um², 1.99 to 2.01 | 80,706 um², 2.00 (401.76 x 200.88 um); 88,973 cells synthesized, 77.8% utilization | N1 |
+| IR drop, power, sqm_top (N1) | 2.0%; (reported) | 1.39%; 227.6 mW (estimates, as for release 1.0) | N1 |
+| scan shift, four-state, stopped clock, whole top (N1) | every chain; all outputs known; pass | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS | N1's ECO netlists |
 | mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1, 65ba4fa |
 | mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.5 ps at SS and 618.8 ps at FF at the mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1, 65ba4fa |
 | mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
-Still to come for release 1.1: the top's ECO stage and sign-off run, the release runs of both levels,
-and the own checks on the final netlists (flat-timing, clock-tree, floorplan-targets, scan-shift,
-four-state, stopped-clock-top, and mode-switch-top again after the ECO stage). The ECO route to release 1.1 (runs E1 to E7, a
-functional ECO on release 1.0's routed top) is no longer built: the partition changes too, so both
-levels are laid out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the
-build and CI, and run at commit 1ef723d (`make signoff-eco`, runs/release_1_1.rst). Run N1's record
-is runs/release_1_1_n1.rst.
+Still to come for release 1.1: N2's top through its ECO stage and sign-off run, the partition's
+sign-off run on the new sources (its layout is N1's), the release runs of both levels, and the own
+checks on N2's netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
+stopped-clock-top, mode-switch-top). The ECO route to release 1.1 (runs E1 to E7, a functional ECO on
+release 1.0's routed top) is no longer built: the partition changes too, so both levels are laid
+out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the build and CI,
+and run at commit 1ef723d (`make signoff-eco`, runs/release_1_1.rst). Runs N1 and N2 are recorded in
+runs/release_1_1_n1.rst.
 
 ### Release 1.0
 
@@ -104,17 +116,19 @@ at SS (runs/core_clk_tree.rst), DRC on the windows drawn, LVS and IR drop, flat 
 four-state and zero-delay mode-switch simulations, the whole top's mode-switch simulation, the
 latency assertions and `make handoff` (runs/handoff_m7.rst).
 
-Closed for release 1.1: the specification, the RTL with the feed-order timeout and the three mends,
-the model of the feed order (`make model`), the bench on the RTL with the three new tests, and the
-partition's layout with SIGNOFF PASS (run N1).
+Closed for release 1.1: the specification, the RTL with the feed-order timeout and the four mends,
+the model of the feed order (`make model`), the bench on the RTL with the four new tests, and the
+partition's layout with SIGNOFF PASS, recorded and with the release bars (run N1, on 65ba4fa's
+sources).
 
 Open (`signoff/pending` and the records):
 
-- Release 1.1's top: N1's ECO stage crashed in its first routing pass, inside OpenROAD's
-  insert_buffer while it created a hold cell's net, at the output port scan_out[0] just after the
-  two cells of scan_out[8] went in (twice, with the cells before and after the port's driver), so
-  the top has no ECO database and no sign-off run (Status above, runs/release_1_1_n1.rst). Neither
-  level has had its release run.
+- Release 1.1's top: N1's sign-off run failed (gatesim, clocks, levels; Status above). The RTL
+  defect behind the gate-level failure is mended and tested (25eb55b), and run N2 lays out the top
+  again; until N2 is signed off, neither level has a release run of release 1.1's sources (the
+  partition's `--release` run of N1 used 65ba4fa's sources).
+- N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT) was not
+  looked into; N2 has its own tree.
 - The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
   half FAST period, 620.6 ps, on every FAST cycle, because the clock path's rising and falling
   delays differ: on N1's partition 618.5 ps at SS and 618.8 ps at FF at the mux output, and
@@ -193,6 +207,7 @@ Other targets:
 | `make mode-switch-top-bad`, `make mode-switch-top-count-bad` | the same bench on a broken rate mux, and on a top netlist whose egress drops a sequence number bit, each of which must fail |
 | `make mode-switch-limit-bad` | the partition bench on a netlist whose rate mux output rises 0.3 ps late (620.3 ps pulses), which must fail |
 | `make reset-skew`, `make reset-skew-before` | the bench's rx_reset_split run with 500 ps of reset skew bound into every frame writer (tb/reset_skew.sv) on rtl/, which must pass, and on afd3eab's RTL, which must fail |
+| `make reset-at-pop`, `make reset-at-pop-before` | the bench's reset_at_pop test on rtl/, which must pass, and on 55d5f28's RTL, whose inactive port has no bound in the cycle of a pop, which must fail (tests/rtl_bench_run.sh) |
 | `make stopped-clock-top`, `make stopped-clock-top-rtl` | the whole-top run with port 0's PCS clock stopped under line-rate traffic on port 4, on the routed netlists and on the RTL |
 | `make model-feed-timeout`, `make model-feed-timeout-bad` | the feed-order model, and its broken copies that must fail |
 | `make assertions`, `make assertions-bad` | the test-and-set engine's latency assertions with their figures, and each on a planted fault |
