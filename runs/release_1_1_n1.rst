@@ -283,6 +283,7 @@ Own checks on N1's top
 
 Run on the ECO netlists (``build/sqm_top/.../eco/6_final.v``) beside the sign-off run: scan-shift
 passed (22 of 22 chains: partition 2 of 2, top 20 of 20), four-state passed (76 control outputs, 0
-unknown), stopped-clock-top passed. flat-timing, clock-tree and floorplan-targets were not run on
+unknown), stopped-clock-top passed, and mode-switch-top passed (352 of 352 numbers once and in
+order, fifo_wclk at least 620.585 ps on every port, 1,240 s). flat-timing, clock-tree and floorplan-targets were not run on
 N1, since its RTL is superseded.
 

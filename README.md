@@ -49,7 +49,7 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | setup, hold slack, sqm_top (N1) | 0 or more | +11.9 ps (SS); +12.0 ps (FF), +17.6 ps (SS) | N1 |
 | top die area and aspect (N1) | at most 80,706 um², 1.99 to 2.01 | 80,706 um², 2.00 (401.76 x 200.88 um); 88,973 cells synthesized, 77.8% utilization | N1 |
 | IR drop, power, sqm_top (N1) | 2.0%; (reported) | 1.39%; 227.6 mW (estimates, as for release 1.0) | N1 |
-| scan shift, four-state, stopped clock, whole top (N1) | every chain; all outputs known; pass | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS | N1's ECO netlists |
+| scan shift, four-state, stopped clock, mode switch, whole top (N1) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N1's ECO netlists |
 | mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on N1, 65ba4fa |
 | mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.5 ps at SS and 618.8 ps at FF at the mux output, fifo_wclk 609.4 ps at SS and 620.0 ps at FF (open), 275 of 275 frames | make mode-switch-timed on N1, 65ba4fa |
 | mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
