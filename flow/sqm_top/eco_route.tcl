@@ -3,7 +3,8 @@
 # routed again, every other wire kept.
 #  1. Scan-out port nets longer than the repeater pitch get repeaters along the way to the port,
 #     and the core_clk trunk from the pin to the root mux gets a buffer at the pin and repeaters.
-#     In the first pass the core_clk column heads are balanced again on the loaded parasitics.
+#     In the first pass the core_clk column heads are balanced again on the loaded parasitics, and
+#     registers that the tree builder hung on a net above the leaves move to a leaf net.
 #  2. Each hold miss that eco_hold_list.tcl listed (shift mode, and the functional mode after a
 #     first pass) gets hold cells in front of its endpoint where the functional setup slack
 #     there pays for them, and lighter buffers where it pays only for those.
@@ -264,6 +265,75 @@ if {[info exists ::env(ECO_CLOCK_REBALANCE)] && $::env(ECO_CLOCK_REBALANCE) eq "
     lappend trunk_nets $net
   }
   stage "core_clk heads balanced again: [llength $rebalanced] head inputs moved"
+}
+
+# 1e. Registers on a tree net above the leaves, first pass only (ECO_CLOCK_REBALANCE=1)
+# The tree builder hangs a few registers on a net that also drives leaf buffers: N1's routed top had
+# five, and one of them, 16 um from a BUFx8 that drove six leaf buffers, had 68.5 ps of clock slew
+# at TT against the specification's 60 ps. Each such register moves to the output net of the
+# nearest leaf buffer below that net, if one is within 20 um, which also gives it the leaf level's
+# latency like the registers around it. Both nets are routed again with the trunk's; the second pass's hold lists
+# see the later clock.
+if {[info exists ::env(ECO_CLOCK_REBALANCE)] && $::env(ECO_CLOCK_REBALANCE) eq "1"} {
+  set retapped 0
+  # Farther than this, the leaf net's own wire would cost more slew than it saves
+  set retap_reach 20.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]
+        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [place_of $iterm] rx ry
+      set best ""
+      set best_distance 0.0
+      foreach leaf $leaves {
+        lassign [place_of [$leaf findITerm A]] lx ly
+        set distance [expr {abs($lx - $rx) + abs($ly - $ry)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best_distance > $retap_reach} {
+        utl::warn FLW 828 [format "Clock sink %s/%s stays on %s: its nearest leaf buffer is %.1f um away" \
+          [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $best_distance]
+        continue
+      }
+      set leaf_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      foreach touched [list $net $leaf_net] {
+        if {$touched ni $trunk_nets} {
+          lappend trunk_nets $touched
+        }
+      }
+      incr retapped
+      utl::info FLW 827 [format "Clock sink %s/%s: from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [$leaf_net getName] $best_distance]
+    }
+  }
+  stage "$retapped registers moved from a tree net to a leaf net"
 }
 
 # 2. Hold, in shift and in the functional mode
