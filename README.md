@@ -170,8 +170,8 @@ the CI flow (synthesis and global placement of `sqm_port`, failing on an unconst
 constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early`
 on both levels, the floorplan and scan check, together with its run on a bad input, and the
 routing ECO's reading of the router's marker report on a clean report and three bad ones. From a
-clean checkout with 6 jobs and an empty HOME, it took 1,408 s on commit 2dd8233, beside layout
-runs (1,927 s on d242961, which also ran release 1.1's ECO top).
+clean checkout with 5 jobs and an empty HOME, it took 1,502 s on commit f2f8a7d, beside layout
+runs (1,408 s on 2dd8233 with 6 jobs).
 
 Sign-off, outside CI (hours):
 
