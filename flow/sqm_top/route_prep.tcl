@@ -87,9 +87,13 @@ utl::info FLW 770 "Non-default rule taken off $ndr_nets clock nets"
 # Layer adjustments
 # The RAMs block M1 to M4, so the band's east-west traffic crosses the RAM columns on M6 and
 # squeezes through the gaps between them on M4. With the stock 25% held back on every layer,
-# global routing left about 170 overflows there (scratch run after the edge-strip fix).
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.05
+# global routing left about 170 overflows there (scratch run after the edge-strip fix). With 10%
+# on M4 and 5% on M6, run N2's top (25eb55b) left 39 overflows of one track, 19 on M4 and 20 on M6,
+# all in the 8 um gap between frame FIFO 5's and frame FIFO 1's first RAMs (x 118 to 127 um, at
+# their pin edge), and the flow's incremental route after repair_design stopped on them
+# (GRT-0232). M4 now holds back 5% and M6 nothing.
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M6 0.0
 
 # Clock gate pin cuts
 # The router sees the technology LEF's 18 nm cut spacing only. On run M2 it placed a V1 on a clock
