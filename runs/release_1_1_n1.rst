@@ -287,3 +287,27 @@ unknown), stopped-clock-top passed, and mode-switch-top passed (352 of 352 numbe
 order, fifo_wclk at least 620.585 ps on every port, 1,240 s). flat-timing, clock-tree and floorplan-targets were not run on
 N1, since its RTL is superseded.
 
+
+Run N2: the top built again
+===========================
+
+N2 builds the top from 25eb55b with ``make eco-top`` (12 threads) on N1's partition views, in a
+work folder of its own beside N1's (``TOP_WORK=build/sqm_top_n2``), so that N1's databases stayed
+readable for its sign-off run. The partition's layout is N1's, since the mend is in a top module.
+
+The partition's sign-off run on 25eb55b's sources passed (``signoff run signoff/sqm_port.toml -j 3
+--record``: SIGNOFF PASS, 27 checks, the same figures as recorded for N1; excerpt
+``excerpts/sqm_port_n2_signoff_verdict.txt``).
+
+Placement (``make timing-top`` on N2's 3_place.odb, SS, FAST mode, ideal clocks): core_clk -3.8 ps
+(TNS -4.5 ps) at u_tas[3].u_engine.holding_seen[0], from partition 7's desc_valid through three
+buffers (fanout 64) into the feed-order hold logic; hold +33.0 ps; 89,205 cells, LVT 25.9%,
+SLVT 0%. The tree step's repair then met setup with its 5 ps margin (+6.1 ps) and hold.
+
+Global routing stopped: the first route left 39 overflows of one track (19 on M4, 20 on M6), all in
+the 8 um gap between the first RAMs of frame FIFOs 5 and 1 at their pin edge (x 118 to 127 um, y 94
+to 114 um), and the flow's incremental route after its repair_design stopped on them
+(GRT-0232). N1 had routed the same floorplan without overflow. The cells in that window cover 12% of
+it, so the squeeze is the band's east-west traffic through the RAM gaps, which the layer adjustments
+already address; M4 now holds back 5% and M6 nothing (commit after 3b708b5), and global routing
+runs again from the tree step's database.
