@@ -31,8 +31,11 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   file changed during the run. The order error is an RTL defect, found in the RTL with another seed
   and mended at commit 25eb55b (runs/release_1_1_n1.rst).
 - Run N2 builds the top again from 25eb55b on N1's partition, whose netlist the mend does not
-  change (fifo_read is a top module). **At this commit N2 is still running and has no result**; the
-  partition's sign-off run on 25eb55b's sources is running beside it.
+  change (fifo_read is a top module). The partition's sign-off run on 25eb55b's sources passes
+  (SIGNOFF PASS, 27 checks, `--record`, N1's figures). N2's top placed at -3.8 ps with ideal clocks
+  and met setup and hold after the tree step; its global routing stopped on 39 one-track overflows
+  in one RAM gap and runs again with smaller M4 and M6 adjustments (529a337). **At this commit N2's
+  top has no routed database and no sign-off run.**
 
 ### Release 1.1
 
