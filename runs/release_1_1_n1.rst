@@ -309,5 +309,9 @@ the 8 um gap between the first RAMs of frame FIFOs 5 and 1 at their pin edge (x 
 to 114 um), and the flow's incremental route after its repair_design stopped on them
 (GRT-0232). N1 had routed the same floorplan without overflow. The cells in that window cover 12% of
 it, so the squeeze is the band's east-west traffic through the RAM gaps, which the layer adjustments
-already address; M4 now holds back 5% and M6 nothing (commit 529a337), and global routing
-runs again from the tree step's database.
+already address; M4 now holds back 5% and M6 nothing (commit 529a337). Global routing then ran
+again from the tree step's database and ended without overflow (1,005,670 um), and its repair met
+setup with the 5 ps margin (+5.2 ps) and hold (+12.0 ps).
+
+The partition's release run on 25eb55b's sources passed too (``--release``: SIGNOFF PASS, 28 checks;
+excerpt ``excerpts/sqm_port_n2_release_verdict.txt``).
