@@ -59,9 +59,8 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
-Still to come for release 1.1: N2's top through its ECO stage and sign-off run, the partition's
-sign-off run on the new sources (its layout is N1's), the release runs of both levels, and the own
-checks on N2's netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
+Still to come for release 1.1: N2's top through its ECO stage, its sign-off run and its release
+run, and the own checks on N2's netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
 stopped-clock-top, mode-switch-top). The ECO route to release 1.1 (runs E1 to E7, a functional ECO on
 release 1.0's routed top) is no longer built: the partition changes too, so both levels are laid
 out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the build and CI,
@@ -129,8 +128,8 @@ Open (`signoff/pending` and the records):
 
 - Release 1.1's top: N1's sign-off run failed (gatesim, clocks, levels; Status above). The RTL
   defect behind the gate-level failure is mended and tested (25eb55b), and run N2 lays out the top
-  again; until N2 is signed off, neither level has a release run of release 1.1's sources (the
-  partition's `--release` run of N1 used 65ba4fa's sources).
+  again; until N2 is signed off, the top has no release run (the partition's, on N1's layout
+  and 25eb55b's sources, passes).
 - N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT) was not
   looked into; N2 has its own tree.
 - The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
