@@ -315,3 +315,17 @@ setup with the 5 ps margin (+5.2 ps) and hold (+12.0 ps).
 
 The partition's release run on 25eb55b's sources passed too (``--release``: SIGNOFF PASS, 28 checks;
 excerpt ``excerpts/sqm_port_n2_release_verdict.txt``).
+
+Detailed routing of the flow ended clean (0 violations, 0 antenna violations), about 40 minutes.
+The ECO stage (``make eco-top TOP_WORK=build/sqm_top_n2``) then swapped one cell for hold in the
+functional mode and listed hold misses for its first pass: 24, 40 and 235 endpoints under 12 ps in
+shift at SS, TT and FF (worst scan_out[0], -45.0 ps at FF), 14 and 187 in the functional mode at TT
+and FF (worst +2.9 ps). The first routing pass loaded the routed top at -16.6 ps of setup (SS,
+extracted) and made 30 scan-out repeaters, moved 4 head inputs, moved 7 registers from a tree net to
+a leaf net (0.6 to 8.9 um, the new step of 9a53134), put in 237 hold cells at 235 endpoints and 91
+repeaters into partition inputs, and gave 39 cells a faster flavour, which left +16.6 ps of setup
+before its detailed routing. The session ended (its stop ended every run) while that pass or the
+second was still routing, so N2 has no ECO database yet: the next step is ``make eco-top`` from the
+routed base, then ``signoff run signoff/sqm_top.toml --record`` and the release run. Sign-off reads
+build/sqm_top, so N2's folder takes that name first (or ``make eco-top`` rebuilds it there from
+the committed files).
