@@ -389,13 +389,15 @@ unless a row says otherwise.
    * - N2
      - sqm_top
      - built again from 25eb55b (an inactive port's descriptor head bounds the merge) on N1's
-       partition; running at this commit
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - not read yet
-     - 401.76 x 200.88 um
+       partition; placed, routed (global routing again with the adjustments of 529a337), ECO stage
+       stopped by the session's end
+     - -3.8 ps at placement (ideal clocks); +5.2 ps after the flow's repair at global routing (5 ps
+       margin); -16.6 ps extracted on the routed base, +16.6 ps before the first ECO pass's routing
+     - -4.5 ps at placement
+     - +12.0 ps after the flow's repair at global routing
+     - 0 (second global route)
+     - 0 (flow's detailed routing)
+     - 401.76 x 200.88 um, 89,205 cells at placement
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the

@@ -36,7 +36,9 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   checks). N2's top placed at -3.8 ps with ideal clocks and met setup and hold after the tree
   step; its global routing stopped on 39 one-track overflows in one RAM gap, and with smaller M4
   and M6 adjustments (529a337) routed without overflow (+5.2 ps after the flow's repair with its 5
-  ps margin). **At this commit N2's top is in detailed routing and has no sign-off run.**
+  ps margin); the flow's detailed routing ended clean. Its ECO stage was in its routing passes when
+  the session ended, so **N2's top has no ECO database and no sign-off run** (runs/release_1_1_n1.rst
+  says what comes next).
 
 ### Release 1.1
 
