@@ -785,10 +785,11 @@ written, while path B has lost N. After the timeout, port 4's N+1 onward are pop
 merge behind the other ports' bounds. If port 0's clock returns before N+1 is granted, N is popped,
 is not older than G and leaves before N+1. If it returns after, N is dropped as late.
 
-One case remains. If p is left out and its next frame comes more than 2\ :sup:`47` ns after the newest
-grant, because the whole block was idle that long, the frame reads as older than G and is dropped, and
-so is every later frame of p until a frame of another port is granted and moves G. With both paths of
-the feed running, the other path's copies are granted and nothing is missing from the output.
+One case remains. If p is left out or inactive and its next frame comes more than 2\ :sup:`47` ns
+after the newest grant, because the whole block was idle that long, the frame reads as older than G
+and is dropped, and so is every later frame of p until a frame of another port is granted and moves G.
+With both paths of the feed running, the other path's copies are granted and nothing is missing from
+the output.
 
 Freeing frames
 --------------

@@ -76,7 +76,7 @@ runs/make_signoff.rst). Both levels pass `signoff run --release`: sqm_port **SIG
 checks, and sqm_top **SIGNOFF PASS**, 30 checks, each against its recorded figures (the top's
 recorded by the run before its release run, since signoff refuses `--record` in a release run). Of
 the project's own checks on M7 all pass but one, which stands on the pending list:
-`mode-switch-timed` (618.6 ps against 620 ps). The records and excerpts of M7 were committed after
+`mode-switch-timed` (618.6 ps against 620.6 ps). The records and excerpts of M7 were committed after
 e109aee. Since then the Makefile pins each level's thread count (the partition at 8 and the top at
 12, as M7 ran them), so that `make signoff` rebuilds release 1.0's layouts as released; a clean build
 at those counts gave M7's figures again. `make signoff` still builds and signs off release 1.0.
@@ -103,8 +103,8 @@ at those counts gave M7's figures again. `make signoff` still builds and signs o
 | rx insertion and skew through the mux | 500 ps, 100 ps | at most 424.4 ps, 39.3 ps | make clock-tree on M7, e109aee |
 | egress throughput, test-and-set rate | 1.0 word, 0.5 a cycle | 1.0, 0.5 | run M7, e109aee |
 | verdict latency after the descriptor's pop | at most 7 cycles | 5 cycles for every verdict of the bench | make assertions, 5ec9714 |
-| mode switch, routed partition, zero delay | 620 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on M7, e109aee |
-| mode switch, routed partition with SDF (SS, FF) | 620 ps, no frame lost | 618.6 ps and 618.8 ps at the mux output (open), 275 of 275 frames | make mode-switch-timed on M7, e109aee |
+| mode switch, routed partition, zero delay | 620.6 ps, no frame lost | 620.6 ps, 275 of 275 frames | make mode-switch-final on M7, e109aee |
+| mode switch, routed partition with SDF (SS, FF) | 620.6 ps, no frame lost | 618.6 ps and 618.8 ps at the mux output (open), 275 of 275 frames | make mode-switch-timed on M7, e109aee |
 | mode switch, whole top, zero delay | none lost, in order | 352 of 352 numbers once and in order, 620.6 ps | make mode-switch-top on M7, e109aee |
 | mode switch, whole top, on a bad input | fails | a broken egress bit fails it (48 of 96 lost, 48 duplicated) | make mode-switch-top-count-bad on M5, e77bb99 |
 | scan shift, four-state | every chain; all outputs known | 22 of 22; 76 of 76 | run M7, e109aee |
