@@ -329,3 +329,21 @@ second was still routing, so N2 has no ECO database yet: the next step is ``make
 routed base, then ``signoff run signoff/sqm_top.toml --record`` and the release run. Sign-off reads
 build/sqm_top, so N2's folder takes that name first (or ``make eco-top`` rebuilds it there from
 the committed files).
+
+N2 built again from the committed files
+---------------------------------------
+
+The next session's machine had no build folder, so ``make eco-top`` built both levels again from
+the committed files of 6c15b30 (the partition at 8 threads, the top at 12), into build/sqm_port and
+build/sqm_top.
+
+The partition came out as N1's: its ECO stage swapped one cell, and ``signoff run
+signoff/sqm_port.toml -j 3 --record`` passed (SIGNOFF PASS, 27 checks) with every figure equal to
+the recorded ones, so runs/signoff.csv did not change (setup +48.9 ps, hold +2.9 ps, 12,919 cells,
+4,779.4 um², 68,796 um of wire). The release run on the same build passed too (``--release --out
+build/signoff/sqm_port_release``: SIGNOFF PASS, 28 checks, 2,011 s beside the top's flow; excerpt
+``excerpts/sqm_port_n2_rebuilt_release_verdict.txt``).
+
+The top's flow repeated N2's figures up to global routing: after the flow's repair there, setup
++5.173 ps and hold +12.003 ps, as before (the repair started at -218.6 ps with 577 endpoints, the
+worst u_merge.half_q[38]).
