@@ -347,3 +347,15 @@ build/signoff/sqm_port_release``: SIGNOFF PASS, 28 checks, 2,011 s beside the to
 The top's flow repeated N2's figures up to global routing: after the flow's repair there, setup
 +5.173 ps and hold +12.003 ps, as before (the repair started at -218.6 ps with 577 endpoints, the
 worst u_merge.half_q[38]).
+
+On the rebuilt partition, ``make mode-switch-final`` passed (620.6 ps at the rate mux output and on
+fifo_wclk, 275 of 275 frames) and ``make mode-switch-timed`` failed as on N1, with N1's figures:
+618.478 ps (low) at SS and 618.849 ps (high) at FF at the rate mux output, fifo_wclk 619.975 ps
+(high) at FF, 275 of 275 frames and no error but the short pulses; the pending row stands.
+
+The top's flow routed clean again (0 violations after the detailed router's iterations, about 85
+minutes at 12 threads). Its ECO stage swapped one cell for hold and listed the same hold misses as
+before (shift 24, 40 and 235 endpoints under 12 ps at SS, TT and FF; functional 14 and 187 at TT
+and FF). The first routing pass made the same edits (91 partition-input repeaters, 941 nets to
+route again for 497 new or changed cells, 11 setup rounds) and stood at +16.6 ps of setup before
+its detailed routing.
