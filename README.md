@@ -31,20 +31,19 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   file changed during the run. The order error is an RTL defect, found in the RTL with another seed
   and mended at commit 25eb55b (runs/release_1_1_n1.rst).
 - Run N2 builds the top again from 25eb55b on N1's partition, whose netlist the mend does not
-  change (fifo_read is a top module). The partition's sign-off run on 25eb55b's sources passes
-  with `--record` (SIGNOFF PASS, 27 checks, N1's figures) and with `--release` (SIGNOFF PASS, 28
-  checks). N2's top placed at -3.8 ps with ideal clocks and met setup and hold after the tree
-  step; its global routing stopped on 39 one-track overflows in one RAM gap, and with smaller M4
-  and M6 adjustments (529a337) routed without overflow (+5.2 ps after the flow's repair with its 5
-  ps margin); the flow's detailed routing ended clean. Its ECO stage was in its routing passes when
-  the session ended, so **N2's top has no ECO database and no sign-off run** (runs/release_1_1_n1.rst
-  says what comes next).
+  change (fifo_read is a top module). Built again from the committed files of 6c15b30 on a new
+  machine, the partition came out as N1's: `signoff run --record` SIGNOFF PASS, 27 checks, with
+  every recorded figure unchanged, and `--release` SIGNOFF PASS, 28 checks. N2's top placed at
+  -3.8 ps with ideal clocks, met setup and hold after the tree step, routed globally without
+  overflow with the smaller M4 and M6 adjustments of 529a337 (+5.2 ps and +12.0 ps after the
+  flow's repair) and routed clean in the flow's detailed routing. **N2's top is in its ECO stage
+  and has no sign-off run yet** (runs/release_1_1_n1.rst, which says what comes next).
 
 ### Release 1.1
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `--record`; SIGNOFF PASS, 28 checks, `--release`; the same on 25eb55b's sources | N1's layout (65ba4fa); sources of 65ba4fa (bench fec7899) and of 25eb55b |
+| sign-off verdict, sqm_port | SIGNOFF PASS | SIGNOFF PASS, 27 checks, `--record`; SIGNOFF PASS, 28 checks, `--release`; the same on 25eb55b's sources, and on the layout built again from 6c15b30 | N1's layout (65ba4fa); sources of 65ba4fa (bench fec7899) and of 25eb55b; N2's rebuild, 6c15b30 |
 | setup slack, sqm_port (SS, every mode) | 0 or more | +48.9 ps | N1, 65ba4fa |
 | hold slack, sqm_port (FF, SS) | 0 or more | +2.9 ps | N1, 65ba4fa |
 | partition utilization, die area | 58%; at most 4,780 um² | 58.2%; 4,779.4 um² (85.104 x 56.160 um) | N1, 65ba4fa |
