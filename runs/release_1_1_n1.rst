@@ -359,3 +359,8 @@ before (shift 24, 40 and 235 endpoints under 12 ps at SS, TT and FF; functional 
 and FF). The first routing pass made the same edits (91 partition-input repeaters, 941 nets to
 route again for 497 new or changed cells, 11 setup rounds) and stood at +16.6 ps of setup before
 its detailed routing.
+That pass's detailed routing took 33 minutes for its first iteration (5,536 markers) and was in its
+second when this record was written. The rebuild of both levels on this machine took about 4 h 40
+min to that point, so N2's top has still no ECO database and no sign-off run; what comes next is
+unchanged (``make eco-top``, then the top's sign-off run with ``--record``, its release run and the
+own checks on N2's netlists).
