@@ -359,8 +359,13 @@ before (shift 24, 40 and 235 endpoints under 12 ps at SS, TT and FF; functional 
 and FF). The first routing pass made the same edits (91 partition-input repeaters, 941 nets to
 route again for 497 new or changed cells, 11 setup rounds) and stood at +16.6 ps of setup before
 its detailed routing.
-That pass's detailed routing took 33 minutes for its first iteration (5,536 markers) and was in its
-second when this record was written. The rebuild of both levels on this machine took about 4 h 40
-min to that point, so N2's top has still no ECO database and no sign-off run; what comes next is
-unchanged (``make eco-top``, then the top's sign-off run with ``--record``, its release run and the
-own checks on N2's netlists).
+That pass's detailed routing took 33 minutes for its first iteration (5,536 markers) and about 25
+for its second (243 markers), and stopped in its third on a pin without an access point
+(DRT-1231 at u_fifo_read[2].u_reader.u_store.g_entry[3].value[36]$_DFF_P_/SE, a register's scan
+enable that the ECO did not touch; FLW-0824), as in the first attempt at N2's ECO. The stage's loop
+then started the routing session again with that pin's net routed anew, which repeats the pass's
+edits and its detailed routing (about 70 minutes). The rebuild of both levels on this machine took
+about 4 h 40 min to the first pass, so N2's top has still no ECO database and no sign-off run; what
+comes next is unchanged (``make eco-top``, then the top's sign-off run with ``--record``, its
+release run and the own checks on N2's netlists). The pass's detailed routing, about 70 minutes
+for each session at 12 threads, is most of the stage's time.
