@@ -369,3 +369,9 @@ about 4 h 40 min to the first pass, so N2's top has still no ECO database and no
 comes next is unchanged (``make eco-top``, then the top's sign-off run with ``--record``, its
 release run and the own checks on N2's netlists). The pass's detailed routing, about 70 minutes
 for each session at 12 threads, is most of the stage's time.
+
+The second session routed the pass clean (0 markers, 4,165 s from the session's start to the end of
+detailed routing) and wrote the pass with 30 scan-out repeaters, 237 hold cells and 40 flavour
+swaps. The second pass's hold lists on that database: shift 2, 6 and 62 endpoints under 12 ps at
+SS, TT and FF, functional 2 and 37 at TT and FF. Its routing session was running when this record
+was written.
