@@ -203,6 +203,7 @@ Other targets:
 | `make final-port`, `make final-top` | the flow to GDS |
 | `make eco-port`, `make eco-top` | the ECO stage on the routed database, and its GDS (the top's adds two passes of the routing ECO: hold lists per mode and corner on Liberty with the clock gates' arcs as sign-off reads them, repeaters, hold cells, slew repair, setup flavours, the cells and nets at listed DRC markers) |
 | `make eco-top-pass2` | the top's second routing pass and its GDS alone, from the first pass's routed database (to go on after a stop in the second pass) |
+| `make clock-pin-slew` | a probe, not a check: clock-pin slew of the routed top at TT, the registers' and the clock gates' pins apart, every pin over `PROBE_SLEW` (60 ps) listed; `PROBE_DIR` names the database's folder |
 | `make views-port` | the partition's LEF and Liberty, one session a corner |
 | `make handoff` | the hand-off to chip integration in build/handoff: GDS, LEF, netlist and SPEF of both levels, each mode's SDC written stand-alone and read back on the views (`handoff-sdc-bad` shows that reading fail on three broken copies), the Liberty of both levels, each clock's insertion tables and a manifest; `HANDOFF_RUN` names the run, `HANDOFF_PORT_ECO`, `HANDOFF_TOP_ECO` and `HANDOFF_PORT_VIEWS` the databases |
 | `make pictures` | the layout pictures of both routed levels in runs/ |
