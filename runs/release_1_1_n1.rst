@@ -373,5 +373,64 @@ for each session at 12 threads, is most of the stage's time.
 The second session routed the pass clean (0 markers, 4,165 s from the session's start to the end of
 detailed routing) and wrote the pass with 30 scan-out repeaters, 237 hold cells and 40 flavour
 swaps. The second pass's hold lists on that database: shift 2, 6 and 62 endpoints under 12 ps at
-SS, TT and FF, functional 2 and 37 at TT and FF. Its routing session was running when this record
-was written.
+SS, TT and FF, functional 2 and 37 at TT and FF. Its routing session was running when that
+session's machine stopped.
+
+N2's second pass, its sign-off run and the slew step
+----------------------------------------------------
+
+The next session found the build folder intact, with the first pass written and the second pass's
+lists, and went on from there with ``make eco-top-pass2`` (commit d6f04a2), which runs the second
+pass and the GDS from the first pass's database. The same commit starts each pass's first routing
+session with the pin that had stopped every first session since M1
+(``flow/sqm_top/eco_access_pins.txt``) and with the previous pass's pins; a session reads nothing
+else from an earlier one, so the first session now does what the second did.
+
+The second pass repeated the lists (shift 2, 6 and 62, functional 2 and 37 endpoints under 12 ps)
+and loaded the first pass's database at -45.1 ps of setup with SS and FF in one session (M5's
+second pass read -27.3 ps there and signed off). It made no scan-out repeaters, 61 hold cells and
+58 flavour swaps over twelve setup rounds, left one listed endpoint unmended
+(u_egress.head$_SDFF_PP0_/D, +5.6 ps of hold in shift at FF, kept for its 50.8 ps of setup), and
+printed -596.9 ps of setup before detailed routing, the figure that no path report shows (README,
+open items). Its detailed routing ran in the first session, with the seeded pin's net routed
+again: 975 markers after the first iteration, then 32, 5, 5 and 0, 3,899 s from the session's
+start to the routed database. The GDS followed; the stage took 77 minutes in all.
+
+Own checks on that database (the second pass's netlists), beside the sign-off run: scan-shift
+passed (22 of 22 chains, partition 2 of 2 and top 20 of 20, 33 min), four-state passed (76
+control outputs, 0 unknown), stopped-clock-top passed, and mode-switch-top passed (352 of 352
+numbers once and in order, fifo_wclk at least 620.585 ps on every port, 29 min).
+
+``signoff run signoff/sqm_top.toml -j 10 --record`` (4,294 s) failed one check,
+electrical, on one pin (excerpt ``excerpts/sqm_top_n2_signoff_verdict.txt``):
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 1194 s
+           fail slew/fast/SS: 1 pins over; worst eco_repeater25853/A 0.3366 ns (at most 0.32)
+   SIGNOFF FAIL sqm_top (not signed off): 28 passed; failed: electrical; ...
+
+Every other check passed, gatesim and clocks among them (N1's two failures), and levels. Its
+figures: setup +4.9 ps (SS), hold +8.6 ps, 88,981 synthesized cells, 15,946 um² of cells, 823,042
+um of wire, 227.8 mW. They were taken out of runs/signoff.csv again, since the run failed.
+
+The pin is the input of the first scan-out repeater of scan_out[13]: its driver, the port buffer
+scan_out_13_buffer (BUFx4, RVT), is 93 um away, one repeater pitch. The routing passes repair slew
+on estimated wires for the nets that they route; this net was routed again in the second pass
+and came out over. Clock pins were read by ``make clock-pin-slew`` (a probe) on the first pass's
+database and on the second's: the 18,852 register clock pins at most 47.2 ps at TT (sign-off's
+limit 60 ps, the item that N1 failed), and 131 of the 867 clock-gate clock pins over 60 ps, at most
+288.6 ps, on leaf nets of the gate heads that reach 40 to 52 um from their buffer
+(clknet_4_1__leaf_core_clk_column_1_gates: a BUFx12f driving 15 gates); the gates' own outputs
+read 12 to 18 ps. The gate pins are not in sign-off's clock-pin count, and the timing includes
+their delays; they are listed as a weakness.
+
+The slew step (``make eco-top-slew``, flow/sqm_top/eco_slew_swap.tcl) works on the second pass's
+database, kept in eco_pass2. It found three load pins over 300 ps at SS (the target, 20 ps under the
+SDC's 320 ps) and gave their drivers the LVT twin, which has the same footprint: _144322_/A 300.7
+to 285.5 ps, eco_pin_repeater26161/A 303.5 to 261.4 ps, and eco_repeater25853/A only 336.6 to
+321.8 ps, since that net's wire dominates. The first version of the step, swaps alone, stopped
+there (FLW-0871). The step now puts a repeater (BUFx4, LVT) halfway along a net that the swap does
+not mend, legalizes it with every other cell locked, routes its two nets again and extracts; a pin
+over the target on the extracted result, or a router marker, stops it.
+
