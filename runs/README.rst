@@ -398,6 +398,16 @@ unless a row says otherwise.
      - 0 (second global route)
      - 0 (flow's detailed routing)
      - 401.76 x 200.88 um, 89,205 cells at placement
+   * - N2
+     - sqm_top
+     - signoff run after the second routing ECO pass (d6f04a2): SIGNOFF FAIL (electrical: 336.6 ps
+       of slew at SS on one pin, limit 320 ps)
+     - +4.9 ps (SS)
+     - 0
+     - +8.6 ps
+     - 0
+     - 0 (sign-off DRC on its windows)
+     - 401.76 x 200.88 um, 88,981 cells synthesized, 15,946 um² of cells
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -444,7 +454,9 @@ Runs that decided something have a record:
 Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.png`` and
 ``sqm_top_placed.png`` (P1, T2), ``sqm_port_p5_routed.png`` (P5; M3's came out the same),
 ``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7,
-written by ``make picture-eco``), ``sqm_top_m7_routed.png`` (M7), and ``sqm_port_routed.png`` and
-``sqm_top_routed.png`` (N1, after the ECO stage), the last five written by ``make pictures`` (the
-older ones under the names of their runs since). ``signoff.csv`` holds the figures that ``signoff run
+written by ``make picture-eco``), ``sqm_top_m7_routed.png`` (M7),
+``sqm_top_n1_routed.png`` (N1, after the ECO stage), ``sqm_port_routed.png`` (N1's partition;
+its rebuild for N2 came out the same) and ``sqm_top_routed.png`` (N2, after its second routing ECO
+pass), the last four written by ``make pictures`` (the older ones under the names of
+their runs since). ``signoff.csv`` holds the figures that ``signoff run
 --record`` wrote: the partition's from N1, the top's from M7.

@@ -7,7 +7,7 @@ in ASAP7 as eight copies of one hardened port partition (`sqm_port`: FCS check, 
 counters, descriptor FIFO) and a top (`sqm_top`: 16 frame FIFO macros, 4 bitmap banks, the
 test-and-set engines, the timestamp merge, the read spine, the egress and the APB registers).
 
-<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run N1, after its ECO stage)" width="600">
+<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run N2, after its second routing ECO pass)" width="600">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
@@ -36,8 +36,12 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   every recorded figure unchanged, and `--release` SIGNOFF PASS, 28 checks. N2's top placed at
   -3.8 ps with ideal clocks, met setup and hold after the tree step, routed globally without
   overflow with the smaller M4 and M6 adjustments of 529a337 (+5.2 ps and +12.0 ps after the
-  flow's repair) and routed clean in the flow's detailed routing. **N2's top is in its ECO stage
-  and has no sign-off run yet** (runs/release_1_1_n1.rst, which says what comes next).
+  flow's repair) and routed clean in the flow's detailed routing. Its two routing ECO passes
+  routed clean, and its sign-off run (`--record`, 4,294 s) failed one check, electrical, on one
+  pin: the input of scan_out[13]'s first repeater read 336.6 ps of slew at SS against 320 ps.
+  Every other check passed, gatesim and clocks among them; setup +4.9 ps, hold +8.6 ps. The
+  slew step added for it (`make eco-top-slew`) and N2's second sign-off run are in
+  runs/release_1_1_n1.rst. **N2's top is not signed off.**
 
 ### Release 1.1
 
@@ -50,7 +54,9 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
 | bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 (before reset_at_pop) |
 | the mends, each test failing before the mend | fails before, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now; reset_at_pop fails on 55d5f28's RTL with three order errors and passes now (`make reset-at-pop-before`, `make reset-at-pop`) | fec7899, 25eb55b |
-| sign-off verdict, sqm_top | SIGNOFF PASS | N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2: not run yet | N1 (ECO stage with 55d5f28's mend) |
+| sign-off verdict, sqm_top | SIGNOFF PASS | N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
+| setup, hold slack, sqm_top (N2, second pass) | 0 or more | +4.9 ps (SS); +8.6 ps | N2, sign-off run that failed electrical |
+| scan shift, four-state, stopped clock, mode switch, whole top (N2, second pass) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N2's second-pass netlists |
 | setup, hold slack, sqm_top (N1) | 0 or more | +11.9 ps (SS); +12.0 ps (FF), +17.6 ps (SS) | N1 |
 | top die area and aspect (N1) | at most 80,706 um², 1.99 to 2.01 | 80,706 um², 2.00 (401.76 x 200.88 um); 88,973 cells synthesized, 77.8% utilization | N1 |
 | IR drop, power, sqm_top (N1) | 2.0%; (reported) | 1.39%; 227.6 mW (estimates, as for release 1.0) | N1 |
@@ -152,6 +158,16 @@ Open (`signoff/pending` and the records):
   that starts two cycles early into a bank that ends the same, and two that only a timed or scan
   netlist run could show). A hand-made mutant that drops the "nothing in the pipeline" term of the
   feed count is caught by no test, since it shows only with a limit of about 5 cycles.
+- N2's top: 131 of the 867 clock gates' clock pins read over 60 ps of slew at TT, at most 288.6
+  ps, on gate-head leaf nets that reach 40 to 52 um from their buffer (`make clock-pin-slew`, a
+  probe, on N2's second pass). Sign-off's clock-slew item counts the 18,852 register clock pins
+  (at most 47.2 ps there); the timing includes the gates' input slew. Not mended.
+- Four mutants of the top's sign-off draws survive the bench (N2's run, as M5's): the
+  pipeline-idle term of u_tas[2] (rtl/tas_engine.sv), the disabled counter's increment of
+  u_tas[1] (rtl/tas_event_counter.sv) and the rate control's apply_last of port 4
+  (rtl/rate_control.sv) in the draw of 30, and the time bound's reset term of port 2
+  (rtl/time_bound.sv) in the control draw of 20. The mutants check passes (27 of 30 and 19 of 20
+  against 26 and 14); no test was added for them.
 - After a timeout or an enable, a returning port's frame with the same timestamp as the last
   granted one leaves after it even when its port is lower (doc/interface.rst, Egress); the bench
   has no case that hits it.
