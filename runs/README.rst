@@ -408,6 +408,16 @@ unless a row says otherwise.
      - 0
      - 0 (sign-off DRC on its windows)
      - 401.76 x 200.88 um, 88,981 cells synthesized, 15,946 um² of cells
+   * - N2
+     - sqm_top
+     - signoff run after the slew step (ad8e3bc: three LVT twins, one repeater): SIGNOFF PASS, 29
+       checks, ``--record``
+     - +4.8 ps (SS)
+     - 0
+     - +5.2 ps
+     - 0
+     - 0 (sign-off DRC on its windows)
+     - 401.76 x 200.88 um, 88,981 cells synthesized, 15,946 um² of cells
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -459,4 +469,5 @@ written by ``make picture-eco``), ``sqm_top_m7_routed.png`` (M7),
 its rebuild for N2 came out the same) and ``sqm_top_routed.png`` (N2, after its second routing ECO
 pass), the last four written by ``make pictures`` (the older ones under the names of
 their runs since). ``signoff.csv`` holds the figures that ``signoff run
---record`` wrote: the partition's from N1, the top's from M7.
+--record`` wrote: the partition's from N1, the top's from N2 after the slew step (release 1.0's
+top figures, M7's, are in the README).

@@ -434,3 +434,23 @@ there (FLW-0871). The step now puts a repeater (BUFx4, LVT) halfway along a net 
 not mend, legalizes it with every other cell locked, routes its two nets again and extracts; a pin
 over the target on the extracted result, or a router marker, stops it.
 
+The step's second run placed the repeater 46.7 um from the port buffer, routed its two nets again
+(the detailed router went over the whole die: 12 minutes of pin access, then 26, 4, 4, 1, 1 and 0
+markers in 43 minutes at 12 threads) and read on the extracted result 51.1 ps at eco_repeater25853/A, 285.5 ps at _144322_/A
+and 261.4 ps at eco_pin_repeater26161/A, no load pin over 300 ps, and setup +4.7 ps (fast mode, SS).
+Its hold lists: 0, 0 and 1 endpoints under 12 ps in shift at SS, TT and FF (u_egress.head, +5.2
+ps at FF), none in the functional mode. The GDS followed (``make eco-top-slew``, 06:19 to 07:23).
+
+``signoff run signoff/sqm_top.toml -j 12 --record`` on that database (07:29 to about 08:42, beside
+a CI rehearsal): **SIGNOFF PASS sqm_top: 29 passed** (excerpt
+``excerpts/sqm_top_n2_slew_signoff_verdict.txt``), electrical 19 of 19, clocks 21 of 21, gatesim
+24 of 24, levels 1 of 1, DRC on its windows. record wrote its 16 figures to runs/signoff.csv: setup
++4.8 ps (SS), hold +5.2 ps, 88,981 synthesized cells, 15,946 um² of cells, 822,960 um of wire,
+227.8 mW.
+
+Not run on this database, for want of time in the session: the top's release run
+(``--release``), and the own checks on its netlists (flat-timing, clock-tree, floorplan-targets,
+scan-shift, four-state, stopped-clock-top, mode-switch-top). Those four simulations passed on the
+second pass's netlists, which differ from these by three flavour swaps and one repeater on the
+scan_out[13] path. They come next, then ``issues`` of release 1.1 can close.
+

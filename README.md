@@ -37,11 +37,12 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   -3.8 ps with ideal clocks, met setup and hold after the tree step, routed globally without
   overflow with the smaller M4 and M6 adjustments of 529a337 (+5.2 ps and +12.0 ps after the
   flow's repair) and routed clean in the flow's detailed routing. Its two routing ECO passes
-  routed clean, and its sign-off run (`--record`, 4,294 s) failed one check, electrical, on one
-  pin: the input of scan_out[13]'s first repeater read 336.6 ps of slew at SS against 320 ps.
-  Every other check passed, gatesim and clocks among them; setup +4.9 ps, hold +8.6 ps. The
-  slew step added for it (`make eco-top-slew`) and N2's second sign-off run are in
-  runs/release_1_1_n1.rst. **N2's top is not signed off.**
+  routed clean; its first sign-off run failed electrical on one pin (the input of scan_out[13]'s
+  first repeater, 336.6 ps of slew at SS against 320 ps). The slew step added for it (`make
+  eco-top-slew`: three LVT twins and one repeater, then 51.1 ps there) gave the layout whose
+  `signoff run --record` is **SIGNOFF PASS, 29 checks** (setup +4.8 ps, hold +5.2 ps; commit
+  ad8e3bc's flow). **Still open for release 1.1's top:** its `--release` run and the own checks
+  on these netlists (runs/release_1_1_n1.rst).
 
 ### Release 1.1
 
@@ -54,7 +55,8 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
 | bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 (before reset_at_pop) |
 | the mends, each test failing before the mend | fails before, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now; reset_at_pop fails on 55d5f28's RTL with three order errors and passes now (`make reset-at-pop-before`, `make reset-at-pop`) | fec7899, 25eb55b |
-| sign-off verdict, sqm_top | SIGNOFF PASS | N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
+| sign-off verdict, sqm_top | SIGNOFF PASS | N2 after the slew step: SIGNOFF PASS, 29 checks, `--record`; `--release` not run yet. N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
+| setup, hold slack, sqm_top (N2) | 0 or more | +4.8 ps (SS); +5.2 ps | N2 after the slew step (ad8e3bc), `--record` |
 | setup, hold slack, sqm_top (N2, second pass) | 0 or more | +4.9 ps (SS); +8.6 ps | N2, sign-off run that failed electrical |
 | scan shift, four-state, stopped clock, mode switch, whole top (N2, second pass) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N2's second-pass netlists |
 | setup, hold slack, sqm_top (N1) | 0 or more | +11.9 ps (SS); +12.0 ps (FF), +17.6 ps (SS) | N1 |
@@ -66,8 +68,8 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
-Still to come for release 1.1: N2's top through its ECO stage, its sign-off run and its release
-run, and the own checks on N2's netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
+Still to come for release 1.1: the top's release run on N2's layout, and the own checks on
+N2's final netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
 stopped-clock-top, mode-switch-top). The ECO route to release 1.1 (runs E1 to E7, a functional ECO on
 release 1.0's routed top) is no longer built: the partition changes too, so both levels are laid
 out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the build and CI,
@@ -129,16 +131,18 @@ latency assertions and `make handoff` (runs/handoff_m7.rst).
 Closed for release 1.1: the specification, the RTL with the feed-order timeout and the four mends,
 the model of the feed order (`make model`), the bench on the RTL with the four new tests, and the
 partition's layout with SIGNOFF PASS, recorded and with the release bars (run N1, on 65ba4fa's
-sources).
+sources), and the top's layout of run N2 with SIGNOFF PASS, recorded (29 checks).
 
 Open (`signoff/pending` and the records):
 
-- Release 1.1's top: N1's sign-off run failed (gatesim, clocks, levels; Status above). The RTL
-  defect behind the gate-level failure is mended and tested (25eb55b), and run N2 lays out the top
-  again; until N2 is signed off, the top has no release run (the partition's, on N1's layout
-  and 25eb55b's sources, passes).
-- N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT) was not
-  looked into; N2 has its own tree.
+- Release 1.1's top: run N2 (25eb55b's RTL, the ECO stage with the slew step of ad8e3bc) passes
+  `signoff run --record` (29 checks, runs/signoff.csv). Its `--release` run, and flat-timing,
+  clock-tree, floorplan-targets, scan-shift, four-state, stopped-clock-top and mode-switch-top
+  on its netlists, were not run (the four simulations passed on the second pass's netlists,
+  before the slew step). Until the release run passes, release 1.0 is the signed-off release.
+- N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT): the
+  routing ECO's first pass now moves such registers to a leaf net (9a53134), and N2's clocks
+  check passes (register clock pins at most 47.2 ps at TT by the probe).
 - The rate mux output with delays annotated (`mode-switch-timed`) misses the requirement's
   half FAST period, 620.6 ps, on every FAST cycle, because the clock path's rising and falling
   delays differ: on N1's partition 618.5 ps at SS and 618.8 ps at FF at the mux output, and
