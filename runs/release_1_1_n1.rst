@@ -448,9 +448,20 @@ a CI rehearsal): **SIGNOFF PASS sqm_top: 29 passed** (excerpt
 +4.8 ps (SS), hold +5.2 ps, 88,981 synthesized cells, 15,946 um² of cells, 822,960 um of wire,
 227.8 mW.
 
-Not run on this database, for want of time in the session: the top's release run
-(``--release``), and the own checks on its netlists (flat-timing, clock-tree, floorplan-targets,
-scan-shift, four-state, stopped-clock-top, mode-switch-top). Those four simulations passed on the
-second pass's netlists, which differ from these by three flavour swaps and one repeater on the
-scan_out[13] path. They come next, then ``issues`` of release 1.1 can close.
+Own checks on this database, started at 09:02 after the run (the sign-off run's netlist and
+parasitics):
+
+- floorplan-targets passed (SLVT 0% on both levels; partition 58.24%; IR total passed).
+- four-state passed (76 control outputs, 0 unknown); stopped-clock-top passed (11 min).
+- flat-timing passed in fast at SS (setup +4.8 ps, hold +15.3 ps), fast at FF (setup +253.2 ps,
+  hold +3.1 ps) and slow at SS; its other mode-corner runs were still going at the landing.
+- **clock-tree failed**: core_clk insertion 588.3 ps at SS (u_fifo_read[5].u_reader.u_store.g_entry[5].value[39],
+  a flop behind a clock gate, limit 560 ps) and skew 115.2 ps at SS (limit 100 ps) in fast and
+  slow, and skew 113.1 ps at FF (fast). M7's tree met both (556.8 ps, 75.9 ps). The cause was not
+  looked into; the clock gates' long leaf nets above (up to 288.6 ps of slew at the gates' clock
+  pins) are one candidate, not shown.
+- scan-shift (the partition's 2 chains passed; the top's 20 still running) and mode-switch-top
+  were stopped unfinished at the landing.
+
+Not run: the top's release run (``--release``).
 

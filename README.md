@@ -41,8 +41,9 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   first repeater, 336.6 ps of slew at SS against 320 ps). The slew step added for it (`make
   eco-top-slew`: three LVT twins and one repeater, then 51.1 ps there) gave the layout whose
   `signoff run --record` is **SIGNOFF PASS, 29 checks** (setup +4.8 ps, hold +5.2 ps; commit
-  ad8e3bc's flow). **Still open for release 1.1's top:** its `--release` run and the own checks
-  on these netlists (runs/release_1_1_n1.rst).
+  ad8e3bc's flow). **Still open for release 1.1's top:** its `--release` run, the clock-tree
+  check (588.3 ps insertion and 115.2 ps skew at SS against 560 ps and 100 ps) and two own
+  simulations on these netlists (runs/release_1_1_n1.rst).
 
 ### Release 1.1
 
@@ -136,10 +137,13 @@ sources), and the top's layout of run N2 with SIGNOFF PASS, recorded (29 checks)
 Open (`signoff/pending` and the records):
 
 - Release 1.1's top: run N2 (25eb55b's RTL, the ECO stage with the slew step of ad8e3bc) passes
-  `signoff run --record` (29 checks, runs/signoff.csv). Its `--release` run, and flat-timing,
-  clock-tree, floorplan-targets, scan-shift, four-state, stopped-clock-top and mode-switch-top
-  on its netlists, were not run (the four simulations passed on the second pass's netlists,
-  before the slew step). Until the release run passes, release 1.0 is the signed-off release.
+  `signoff run --record` (29 checks, runs/signoff.csv). Its `--release` run was not made. On
+  its final netlists floorplan-targets, four-state and stopped-clock-top pass, flat-timing passed
+  the three runs that finished, and **clock-tree fails**: core_clk insertion 588.3 ps at SS
+  against 560 ps and skew 115.2 ps against 100 ps (113.1 ps at FF); cause not looked into.
+  scan-shift and mode-switch-top were stopped unfinished (both passed on the second pass's
+  netlists, before the slew step). Until the release run passes, release 1.0 is the
+  signed-off release.
 - N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT): the
   routing ECO's first pass now moves such registers to a leaf net (9a53134), and N2's clocks
   check passes (register clock pins at most 47.2 ps at TT by the probe).
