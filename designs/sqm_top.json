@@ -201,7 +201,7 @@
       "+test=rx_resets+rx_reset_split+reset_at_pop",
       "+test=core_reset",
       "+test=apb_reset+rate_switch+counter_withdraw",
-      "+test=resets_together",
+      "+test=resets_together+bound_after_reset",
       "+test=merge_order+enable_in_frame",
       "+test=review_cases",
       "+test=feed_timeout +rate=fast",

@@ -2188,6 +2188,9 @@ bench with a probe that prints the verdict latency and the same-word access coun
    * - resets_together
      - every overlap of the three kinds of reset at their minimum lengths from a random start state.
        The rate working copy follows RATE_SEL only while the core and rx resets are both asserted.
+       In the top's bench, bound_after_reset follows it in the same run. It stops port 2's PCS
+       clock at the edge that releases its rx reset, so that no bound arrives after the reset, and
+       MERGE_HOLD must then leave the port out.
    * - rate_switch
      - ten rate switches with both PCS clocks running, on the RTL and on the netlist. No mux output
        pulse is shorter than 620.6 ps and no frame is lost or repeated.

@@ -1,5 +1,5 @@
 // Port events: an enable during a frame, a withdrawn counter read, a split rx reset, an rx reset
-// seen at a pop
+// seen at a pop, a bound after an rx reset
 
     // Port 0 enabled while its frame is in reception, after younger frames of port 1 have left.
     // Variant 0 ends the frame between the command and STATUS[0] clearing, variant 1 after it.
@@ -270,4 +270,38 @@
       note($sformatf("rx reset at a pop: %0d of 64 heads left the egress, the others were flushed", head_seen));
       checkpoint("rx reset seen at the pop of the port's head", 300);
       case_done("rx reset seen at the pop of the port's head", errors_before);
+    endtask
+
+    // Port 2's rx clock stops at the third rx edge after rx2_rst_n rises, the edge at which its rx
+    // reset releases, so no bound can arrive after the reset. The port is then active without a
+    // bound and holds back port 0's long frame, which started during the reset, until MERGE_HOLD
+    // leaves it out. The clock first stops 40 rx edges into the reset, 41 in the second round, so
+    // that the two rounds meet the bound handshake in different phases.
+    task test_bound_after_reset();
+      int errors_before;
+      init_dut(48'h0000_0B0D_0000_0000);
+      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3), 16'd300);
+      errors_before = error_count;
+      for (int round = 0; round < 2; round++) begin
+        tx_frame frame;
+        rx_hold(2, 1'b1);
+        frame = send_number(0, next_number[0], 1518, $realtime + 5.0);
+        next_number[0]++;
+        rx_edges(2, 40 + round);
+        #40.0;
+        rx_hold(2, 1'b0);
+        rx_edges(2, 3);
+        expected_timeouts[2]++;
+        wait_output(frame, 3000.0);
+      end
+
+      // Port 2 runs again and carries feed 2
+      rx_clock_stop[2] = 1'b0;
+      #200.0;
+      void'(send_number(2, next_number[2], 64, $realtime + 10.0));
+      void'(send_number(6, next_number[2], 64, $realtime + 12.0));
+      next_number[2]++;
+      checkpoint("rx reset ending at a stopped clock, MERGE_HOLD 300", 300);
+      configure(8'hFF, 4'hF, run_feed_id(0), run_feed_id(1), run_feed_id(2), run_feed_id(3));
+      case_done("no bound from inside an rx reset", errors_before);
     endtask

@@ -3254,6 +3254,7 @@ module sqm_tb;
         "counter_withdraw": bench.test_counter_withdraw();
         "rx_reset_split": bench.test_rx_reset_split();
         "reset_at_pop": bench.test_reset_at_pop();
+        "bound_after_reset": bench.test_bound_after_reset();
         default: bench.fail($sformatf("unknown test %s", test_name));
       endcase
       bench.note($sformatf("%0d frames sent, %0d left the egress, %0.1f us simulated", sent.size(),
