@@ -41,9 +41,10 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   first repeater, 336.6 ps of slew at SS against 320 ps). The slew step added for it (`make
   eco-top-slew`: three LVT twins and one repeater, then 51.1 ps there) gave the layout whose
   `signoff run --record` is **SIGNOFF PASS, 29 checks** (setup +4.8 ps, hold +5.2 ps; commit
-  ad8e3bc's flow). **Still open for release 1.1's top:** its `--release` run, the clock-tree
-  check (588.3 ps insertion and 115.2 ps skew at SS against 560 ps and 100 ps) and two own
-  simulations on these netlists (runs/release_1_1_n1.rst).
+  ad8e3bc's flow), and whose `signoff run --release` is **SIGNOFF PASS, 30 checks** (commit
+  9f493f1, runs/excerpts/sqm_top_n2_slew_release_verdict.txt). **Still open for release 1.1's
+  top:** the clock-tree check (588.3 ps insertion and 115.2 ps skew at SS against 560 ps and
+  100 ps) and two own simulations on these netlists (runs/release_1_1_n1.rst).
 
 ### Release 1.1
 
@@ -56,7 +57,7 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
 | bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 (before reset_at_pop) |
 | the mends, each test failing before the mend | fails before, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now; reset_at_pop fails on 55d5f28's RTL with three order errors and passes now (`make reset-at-pop-before`, `make reset-at-pop`) | fec7899, 25eb55b |
-| sign-off verdict, sqm_top | SIGNOFF PASS | N2 after the slew step: SIGNOFF PASS, 29 checks, `--record`; `--release` not run yet. N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
+| sign-off verdict, sqm_top | SIGNOFF PASS | N2 after the slew step: SIGNOFF PASS, 29 checks, `--record`; SIGNOFF PASS, 30 checks, `--release` (9f493f1). N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
 | setup, hold slack, sqm_top (N2) | 0 or more | +4.8 ps (SS); +5.2 ps | N2 after the slew step (ad8e3bc), `--record` |
 | setup, hold slack, sqm_top (N2, second pass) | 0 or more | +4.9 ps (SS); +8.6 ps | N2, sign-off run that failed electrical |
 | scan shift, four-state, stopped clock, mode switch, whole top (N2, second pass) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N2's second-pass netlists |
