@@ -418,6 +418,17 @@ unless a row says otherwise.
      - 0
      - 0 (sign-off DRC on its windows)
      - 401.76 x 200.88 um, 88,981 cells synthesized, 15,946 um² of cells
+   * - N2
+     - sqm_top
+     - signoff run after the clock step (710292c: one gate leaf net split, a third routing ECO
+       pass, nine gates to LVT): SIGNOFF PASS, 29 checks, ``--record``; make clock-tree passes
+       (core_clk 473.0 to 551.2 ps, skew 78.1 ps at SS)
+     - +15.5 ps (SS)
+     - 0
+     - +5.4 ps
+     - 0
+     - 0 (sign-off DRC on its windows)
+     - 401.76 x 200.88 um, 88,981 cells synthesized, 15,948 um² of cells
 
 P5 and M7 give the partition's figures in the README, and M7 the top's (M5's until M7). P1 is the partition at DESC_DEPTH 20 with scan flops
 stitched, and T2 the top from the RTL of the commit that adds the egress output registers and the
@@ -457,7 +468,7 @@ Runs that decided something have a record:
   die area over the ceiling and its fix, the merged granted-timestamp register on the first top
   placement, the partition's SIGNOFF PASS, the ECO stage's crash and its cause in the clock
   rebalance script, the top's failed sign-off run, the RTL defect behind its gate-level failure and
-  the test for it, the own checks on N1, and run N2.
+  the test for it, the own checks on N1, and run N2 with its slew and clock steps.
 - ``core_clk_tree.rst`` also holds M5's tree, the trials T15 to T19 on M5's placement, M6's
   heads after the first routing pass, and M7's tree, which make clock-tree passes.
 
@@ -466,8 +477,9 @@ Report excerpts are in ``excerpts/``. The layout pictures are ``sqm_port_placed.
 ``sqm_top_t12_routed.png`` (T12), ``sqm_top_m2_routed.png`` (M2), ``sqm_top_eco_routed.png`` (E7,
 written by ``make picture-eco``), ``sqm_top_m7_routed.png`` (M7),
 ``sqm_top_n1_routed.png`` (N1, after the ECO stage), ``sqm_port_routed.png`` (N1's partition;
-its rebuild for N2 came out the same) and ``sqm_top_routed.png`` (N2, after its second routing ECO
-pass), the last four written by ``make pictures`` (the older ones under the names of
+its rebuild for N2 came out the same), ``sqm_top_n2_pass2_routed.png`` (N2, after its second
+routing ECO pass) and ``sqm_top_routed.png`` (N2's final layout, after the clock step), the last
+five written by ``make pictures`` (the older ones under the names of
 their runs since). ``signoff.csv`` holds the figures that ``signoff run
---record`` wrote: the partition's from N1, the top's from N2 after the slew step (release 1.0's
+--record`` wrote: the partition's from N1, the top's from N2's final layout, after the clock step (release 1.0's
 top figures, M7's, are in the README).

@@ -465,3 +465,104 @@ parasitics):
 
 Not run: the top's release run (``--release``).
 
+
+N2's clock tree: the split gate net, the third pass and the gate flavours
+--------------------------------------------------------------------------
+
+``signoff run --release`` on the slew step's layout (commit 9f493f1, 10:53 to about 12:25 at 11
+jobs): **SIGNOFF PASS sqm_top: 30 passed** (excerpt ``excerpts/sqm_top_n2_slew_release_verdict.txt``).
+That left the clock-tree check as the top's open item.
+
+A probe of every top sink's core_clk arrival at SS on that database (not committed; the same
+path search as ``flow/checks/clock_tree.tcl``) found the cause. All 57 sinks over 560 ps sat behind
+15 clock gates of u_fifo_read[5]'s store on one leaf net, clknet_4_1__leaf_core_clk_column_1_gates.
+Its BUFx12f stood at (107.6, 60.8) um and its gates at x 102.9 to 106.0 um, y 6.2 to 23.0 um, 38 to
+55 um away, and their clock pins read up to 291.2 ps of slew. Every other sink of the tree lay
+between 472.5 and 551.1 ps. The flops behind those gates had 79 ps of setup slack at SS and at
+least 12.1 ps of hold at FF, so an earlier clock there was expected to cost hold between store
+entries on different gates.
+
+The fix went in three steps, all scripted in the Makefile (710292c):
+
+- ``make eco-top-clock`` (flow/sqm_top/eco_clock_split.tcl) splits every gate leaf net whose gate
+  clock pins read over 200 ps at SS: a BUFx12f at the centre of its gates, legalized with every
+  other cell locked at (101.63, 13.77) um, its two nets routed again (0 markers) and extracted. The
+  gate pins came down to 132.4 ps and the latest gated flop to 562.4 ps, with 89.9 ps of skew, so
+  the insertion still missed by 2.4 ps. The script's own before-and-after line read 0.0 ps on the
+  extracted result because it searched paths before timing was updated; it did not stop the step.
+  This is mended in 710292c, and the line now fails when it finds no arrival. The first run of the
+  step was killed by the kernel out of memory at 10% of detailed routing (31 GB) beside the release
+  run. The second ran alone from 11:50 to 13:06.
+- Hold lists on the split's database: in fast mode at FF 12 endpoints under the 12 ps target, the
+  worst -20.0 ps at u_fifo_read[5].u_reader.u_store.g_entry[4].value[38]/SI. These are scan-in paths
+  between store entries whose gates now differ by up to 40 ps. ``make eco-top-pass3`` runs the
+  routing ECO pass again without the head balance: 12 hold cells (HB4xp67), 5 setup flavour swaps,
+  34 nets routed again, 116, 10, 4, 1, 1 and 0 markers, 3,801 s. Its hold lists were 0, 0 and 1
+  endpoints under 12 ps in shift (u_egress.head, +5.0 ps at FF, as before) and 0 and 0 in the
+  functional mode.
+- ``make eco-top-flavour`` (flow/sqm_top/eco_clock_flavour.tcl) gives the LVT twin, with the same
+  footprint and pins, to each gate with a flop over 550 ps at SS. There were 9 gates, and the latest
+  gated flop went from 562.9 to 548.4 ps with setup at +15.5 ps (flow timing, fast, SS). The wires
+  are unchanged, so the step writes no new parasitics. Hold lists after it: shift at FF 2 endpoints
+  under 12 ps (worst u_egress.head +5.4 ps), fast at FF 1 (g_entry[9].value[47]/SI, +8.6 ps). The
+  GDS followed (14:20 to 14:30).
+
+.. list-table::
+   :header-rows: 1
+
+   * - core_clk at SS (every sink, make clock-tree)
+     - slew step (9f493f1)
+     - after the clock step (710292c)
+   * - insertion, earliest to latest
+     - 473.0 to 588.3 ps
+     - 473.0 to 551.2 ps
+   * - skew at SS; at FF
+     - 115.2 ps; 113.1 ps
+     - 78.1 ps; 66.3 ps
+   * - latest sink
+     - u_fifo_read[5] store, g_entry[5].value[39]
+     - u_tas[1].u_engine.resolve_ts[34]
+   * - gate clock pins of the split net
+     - up to 291.2 ps
+     - up to 132.4 ps (flow extraction)
+
+``make clock-tree`` on the sign-off run's netlist and parasitics passed in every mode, corner and
+level (excerpt ``excerpts/sqm_top_n2_clock_tree.txt``): core_clk 473.0 to 551.2 ps and 78.1 ps at
+SS, 282.1 to 348.4 ps and 66.3 ps at FF, and rx at most 422.9 ps with 29.9 ps of skew at the top
+(the partition alone 421.0 ps and 53.7 ps).
+
+``signoff run signoff/sqm_top.toml -j 12 --record`` on that layout, with the bench of 233b196
+(bound_after_reset chained after resets_together), 14:31 to 15:41: **SIGNOFF PASS sqm_top: 29
+passed** (excerpt ``excerpts/sqm_top_n2_clock_signoff_verdict.txt``). record wrote its figures to
+runs/signoff.csv: setup +15.5 ps (SS), hold +5.4 ps, 88,981 synthesized cells, 15,948 um² of cells,
+822,844 um of wire, 227.8 mW. Mutants 27 of 30 and 20 of 20: the time bound's reset term of port
+2, which had survived the control draw, fails bound_after_reset, and three survivors of the draw
+of 30 stay (the README's open list says why).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sqm_top, sign-off run
+     - slew step (``--record``)
+     - clock step (``--record``)
+   * - setup (SS); hold
+     - +4.8 ps; +5.2 ps
+     - +15.5 ps; +5.4 ps
+   * - cell area; wire
+     - 15,946 um²; 822,960 um
+     - 15,948 um²; 822,844 um
+   * - mutants (30; control 20)
+     - 27; 19
+     - 27; 20
+
+Own checks on this layout, beside the sign-off run (the clock-tree and flat-timing makes one a
+mode, on the run's netlist and parasitics; the simulations on the ECO netlist): clock-tree passed
+(above), flat-timing passed (setup +10.3 ps at SS in fast and slow, +183.1 ps in shift; hold +15.3
+ps at SS, +3.1 ps at FF in fast and slow, +5.4 ps at FF in shift), floorplan-targets passed (SLVT
+0% on both levels, 37,463 LVT cells at the top; IR drop 0.194% and 1.393%, 1.587% in all),
+scan-shift passed (22 of 22 chains), four-state passed (76 outputs, 0 unknown),
+stopped-clock-top passed, and mode-switch-top passed (352 of 352 numbers, fifo_wclk at least
+620.585 ps). The picture ``sqm_top_routed.png`` is this layout; the second pass's picture is now
+``sqm_top_n2_pass2_routed.png``.
+
+Not run on this layout: the top's ``--release`` run, and the clock-pin slew probe.

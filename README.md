@@ -7,7 +7,7 @@ in ASAP7 as eight copies of one hardened port partition (`sqm_port`: FCS check, 
 counters, descriptor FIFO) and a top (`sqm_top`: 16 frame FIFO macros, 4 bitmap banks, the
 test-and-set engines, the timestamp merge, the read spine, the egress and the APB registers).
 
-<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run N2, after its second routing ECO pass)" width="600">
+<img src="runs/sqm_top_routed.png" alt="sqm_top routed (run N2, after its clock step)" width="600">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst),
@@ -40,11 +40,17 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
   routed clean; its first sign-off run failed electrical on one pin (the input of scan_out[13]'s
   first repeater, 336.6 ps of slew at SS against 320 ps). The slew step added for it (`make
   eco-top-slew`: three LVT twins and one repeater, then 51.1 ps there) gave the layout whose
-  `signoff run --record` is **SIGNOFF PASS, 29 checks** (setup +4.8 ps, hold +5.2 ps; commit
-  ad8e3bc's flow), and whose `signoff run --release` is **SIGNOFF PASS, 30 checks** (commit
-  9f493f1, runs/excerpts/sqm_top_n2_slew_release_verdict.txt). **Still open for release 1.1's
-  top:** the clock-tree check (588.3 ps insertion and 115.2 ps skew at SS against 560 ps and
-  100 ps) and two own simulations on these netlists (runs/release_1_1_n1.rst).
+  `signoff run --record` is SIGNOFF PASS, 29 checks (setup +4.8 ps, hold +5.2 ps; commit
+  ad8e3bc's flow), and whose `signoff run --release` is SIGNOFF PASS, 30 checks (commit
+  9f493f1), but whose core_clk tree missed the specification (588.3 ps insertion and 115.2 ps
+  skew at SS against 560 ps and 100 ps). The cause was one clock-gate leaf net 38 to 55 um long.
+  The clock step (`make eco-top-clock`, 710292c) splits that net with a buffer at its gates,
+  routes a third ECO pass for the hold that this costs (12 hold cells), and gives nine gates their
+  LVT twin. The layout that it gives is N2's final one: `signoff run --record` **SIGNOFF PASS, 29
+  checks** (setup +15.5 ps, hold +5.4 ps; bench 233b196, flow 710292c), and `make clock-tree`
+  passes (core_clk 473.0 to 551.2 ps, skew 78.1 ps at SS). Every own check passes on its netlists.
+  **Still open for release 1.1's top:** the `--release` run on this final layout
+  (runs/release_1_1_n1.rst).
 
 ### Release 1.1
 
@@ -57,8 +63,13 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | cells, sqm_port | 19,000 (estimate) | 12,919 synthesized | N1, 65ba4fa |
 | bench, coverage, mutants (both levels) | every run; 90%; 26 of 30 and 14 of 20 | 33 of 33 runs; 100% lines and branches; 27/30 and 19/20 (top), 28/30 and 16/20 (partition) | `signoff run`, fec7899 (before reset_at_pop) |
 | the mends, each test failing before the mend | fails before, passes after | enable_in_frame and counter_withdraw fail on afd3eab's RTL and pass; rx_reset_split passes on both in the sign-off bench (which cannot reach the writer's flops), and its skewed run (`make reset-skew`, `make reset-skew-before`) fails on afd3eab with a committed frame's wrong byte and passes now; reset_at_pop fails on 55d5f28's RTL with three order errors and passes now (`make reset-at-pop-before`, `make reset-at-pop`) | fec7899, 25eb55b |
-| sign-off verdict, sqm_top | SIGNOFF PASS | N2 after the slew step: SIGNOFF PASS, 29 checks, `--record`; SIGNOFF PASS, 30 checks, `--release` (9f493f1). N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
-| setup, hold slack, sqm_top (N2) | 0 or more | +4.8 ps (SS); +5.2 ps | N2 after the slew step (ad8e3bc), `--record` |
+| sign-off verdict, sqm_top | SIGNOFF PASS | N2 after the clock step (final): SIGNOFF PASS, 29 checks, `--record`; `--release` not run yet. N2 after the slew step: SIGNOFF PASS, 29 checks, `--record`; SIGNOFF PASS, 30 checks, `--release` (9f493f1). N1: SIGNOFF FAIL, 26 passed; gatesim (order error, the defect mended at 25eb55b), clocks (68.5 ps of slew at TT on 2 of 18,852 clock pins, limit 60 ps), levels (an RTL file changed during the run). N2 after its second ECO pass: SIGNOFF FAIL, 28 passed; electrical (336.6 ps of slew at SS on 1 pin, limit 320 ps) | N1 (ECO stage with 55d5f28's mend); N2 (25eb55b's RTL, second pass at d6f04a2) |
+| setup, hold slack, sqm_top (N2, final) | 0 or more | +15.5 ps (SS); +5.4 ps | N2 after the clock step (710292c, bench 233b196), `--record` |
+| core_clk insertion and skew, every sink (N2, final) | 560 ps, 100 ps | 473.0 to 551.2 ps, 78.1 ps at SS; 282.1 to 348.4 ps, 66.3 ps at FF | make clock-tree on N2 after the clock step, 710292c |
+| rx insertion and skew through the mux (N2, final) | 500 ps, 100 ps | at most 422.9 ps; 29.9 ps at the top, 53.7 ps in the partition alone | make clock-tree on N2 after the clock step, 710292c |
+| flat timing across the hierarchy (N2, final) | 0 or more | setup +10.3 ps (SS), hold +3.1 ps (FF, functional), +5.4 ps (FF, shift) | make flat-timing on N2 after the clock step, 710292c |
+| scan shift, four-state, stopped clock, mode switch, whole top (N2, final) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N2 after the clock step, 710292c |
+| setup, hold slack, sqm_top (N2, slew step) | 0 or more | +4.8 ps (SS); +5.2 ps | N2 after the slew step (ad8e3bc), `--record` |
 | setup, hold slack, sqm_top (N2, second pass) | 0 or more | +4.9 ps (SS); +8.6 ps | N2, sign-off run that failed electrical |
 | scan shift, four-state, stopped clock, mode switch, whole top (N2, second pass) | every chain; all outputs known; pass; none lost, in order, half the FAST period | 22 of 22 chains; 76 of 76 outputs; STOPPED CLOCK TOP PASS; 352 of 352 numbers once and in order, fifo_wclk at least 620.585 ps | N2's second-pass netlists |
 | setup, hold slack, sqm_top (N1) | 0 or more | +11.9 ps (SS); +12.0 ps (FF), +17.6 ps (SS) | N1 |
@@ -70,9 +81,7 @@ resets take a registered copy of the reset synchronizer). **Release 1.1 is not s
 | mode switch, whole top, zero delay | none lost, in order, half the FAST period | 352 of 352 numbers once and in order; fifo_wclk at least 620.585 ps on every port, each at or above half its own bench clock (620.585 to 620.616 ps) | make mode-switch-top on N1's routed top before its ECO stage, 65ba4fa |
 | mode switch check on pulses just under the limit | fails | 620.3 ps pulses fail (`make mode-switch-limit-bad`) | N1's partition, c5825a5 |
 
-Still to come for release 1.1: the top's release run on N2's layout, and the own checks on
-N2's final netlists (flat-timing, clock-tree, floorplan-targets, scan-shift, four-state,
-stopped-clock-top, mode-switch-top). The ECO route to release 1.1 (runs E1 to E7, a functional ECO on
+Still to come for release 1.1: the top's release run on N2's final layout. The ECO route to release 1.1 (runs E1 to E7, a functional ECO on
 release 1.0's routed top) is no longer built: the partition changes too, so both levels are laid
 out again. Its patches and scripts stay in eco/ and flow/sqm_top_eco/, outside the build and CI,
 and run at commit 1ef723d (`make signoff-eco`, runs/release_1_1.rst). Runs N1 and N2 are recorded in
@@ -133,18 +142,17 @@ latency assertions and `make handoff` (runs/handoff_m7.rst).
 Closed for release 1.1: the specification, the RTL with the feed-order timeout and the four mends,
 the model of the feed order (`make model`), the bench on the RTL with the four new tests, and the
 partition's layout with SIGNOFF PASS, recorded and with the release bars (run N1, on 65ba4fa's
-sources), and the top's layout of run N2 with SIGNOFF PASS, recorded (29 checks).
+sources), and the top's final layout of run N2 (the clock step of 710292c) with SIGNOFF PASS,
+recorded (29 checks), and every own check on it: clock-tree, flat-timing, floorplan-targets,
+scan-shift, four-state, stopped-clock-top and mode-switch-top.
 
 Open (`signoff/pending` and the records):
 
-- Release 1.1's top: run N2 (25eb55b's RTL, the ECO stage with the slew step of ad8e3bc) passes
-  `signoff run --record` (29 checks, runs/signoff.csv). Its `--release` run was not made. On
-  its final netlists floorplan-targets, four-state and stopped-clock-top pass, flat-timing passed
-  the three runs that finished, and **clock-tree fails**: core_clk insertion 588.3 ps at SS
-  against 560 ps and skew 115.2 ps against 100 ps (113.1 ps at FF); cause not looked into.
-  scan-shift and mode-switch-top were stopped unfinished (both passed on the second pass's
-  netlists, before the slew step). Until the release run passes, release 1.0 is the
-  signed-off release.
+- Release 1.1's top: run N2's final layout (25eb55b's RTL, the ECO stage through the clock step
+  of 710292c) passes `signoff run --record` (29 checks, runs/signoff.csv), and its own checks
+  pass. Its `--release` run has not passed yet; the slew step's layout before it passed
+  `--release` (30 checks) but missed the clock-tree target. Until the final layout's release run
+  passes, release 1.0 is the signed-off release.
 - N1's clock slew miss (a flop on a level-6 net of a column head's tree, 68.5 ps at TT): the
   routing ECO's first pass now moves such registers to a leaf net (9a53134), and N2's clocks
   check passes (register clock pins at most 47.2 ps at TT by the probe).
@@ -170,13 +178,18 @@ Open (`signoff/pending` and the records):
 - N2's top: 131 of the 867 clock gates' clock pins read over 60 ps of slew at TT, at most 288.6
   ps, on gate-head leaf nets that reach 40 to 52 um from their buffer (`make clock-pin-slew`, a
   probe, on N2's second pass). Sign-off's clock-slew item counts the 18,852 register clock pins
-  (at most 47.2 ps there); the timing includes the gates' input slew. Not mended.
-- Four mutants of the top's sign-off draws survive the bench (N2's run, as M5's): the
-  pipeline-idle term of u_tas[2] (rtl/tas_engine.sv), the disabled counter's increment of
-  u_tas[1] (rtl/tas_event_counter.sv) and the rate control's apply_last of port 4
-  (rtl/rate_control.sv) in the draw of 30, and the time bound's reset term of port 2
-  (rtl/time_bound.sv) in the control draw of 20. The mutants check passes (27 of 30 and 19 of 20
-  against 26 and 14); no test was added for them.
+  (at most 47.2 ps there); the timing includes the gates' input slew. The clock step split only
+  the worst net (291.2 ps at SS, then 132.4 ps); the probe was not run again on the final layout.
+- Three mutants of the top's sign-off draw of 30 survive the bench (N2's final run: 27 of 30 and
+  20 of 20 against 26 and 14). The time bound's reset term of port 2 (rtl/time_bound.sv), which
+  survived the control draw before, now fails bound_after_reset (233b196). The pipeline-idle term
+  of u_tas[2] (rtl/tas_engine.sv) only lets a bank fill start up to four cycles earlier, inside
+  the plan's allowance for the fill. The inverted apply_last of port 4's rate control
+  (rtl/rate_control.sv) reloads a select that cannot move while the apply level is high. Neither
+  was found visible at any port or register, which is reasoning and not a proof. The disabled
+  counter's increment of u_tas[1] (rtl/tas_event_counter.sv) is visible only once
+  FEED_CNT[1][5] passes 65,535, about 650 us of traffic, which would more than double the bench's
+  time. No test was added for it.
 - After a timeout or an enable, a returning port's frame with the same timestamp as the last
   granted one leaves after it even when its port is lower (doc/interface.rst, Egress); the bench
   has no case that hits it.
@@ -228,6 +241,7 @@ Other targets:
 | `make final-port`, `make final-top` | the flow to GDS |
 | `make eco-port`, `make eco-top` | the ECO stage on the routed database, and its GDS (the top's adds two passes of the routing ECO: hold lists per mode and corner on Liberty with the clock gates' arcs as sign-off reads them, repeaters, hold cells, slew repair, setup flavours, the cells and nets at listed DRC markers) |
 | `make eco-top-pass2` | the top's second routing pass and its GDS alone, from the first pass's routed database (to go on after a stop in the second pass) |
+| `make eco-top-slew`, `make eco-top-clock`, `make eco-top-pass3`, `make eco-top-flavour` | the top's last ECO steps, each from a copy of the step before (eco_pass2, eco_slew, eco_clock, eco_pass3) and each calling the next: slew repair by flavour and repeater, the split of core_clk's gate leaf nets over 200 ps of gate-pin slew at SS, a third routing pass for hold, and the LVT twin for gates whose flops arrive over 550 ps at SS, then the hold lists and the GDS |
 | `make clock-pin-slew` | a probe, not a check: clock-pin slew of the routed top at TT, the registers' and the clock gates' pins apart, every pin over `PROBE_SLEW` (60 ps) listed; `PROBE_DIR` names the database's folder |
 | `make views-port` | the partition's LEF and Liberty, one session a corner |
 | `make handoff` | the hand-off to chip integration in build/handoff: GDS, LEF, netlist and SPEF of both levels, each mode's SDC written stand-alone and read back on the views (`handoff-sdc-bad` shows that reading fail on three broken copies), the Liberty of both levels, each clock's insertion tables and a manifest; `HANDOFF_RUN` names the run, `HANDOFF_PORT_ECO`, `HANDOFF_TOP_ECO` and `HANDOFF_PORT_VIEWS` the databases |
